@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the Upington-VFA requirements before design work,
+for faults in normal operation, at limits, at errors and mode changes, and against
+its budgets. Each row gives the failing case found, its severity, the fix taken
+into the plan and this specification, and the test or run that covers it. A cell
+that reads "open" names a check that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - FP64 HADD with only element 4 active (1.0) gave +0, because lane 0's
+       operand register held only lane 0's active bits. HMAX with only elements
+       0 (-5.0) and 6 (-3.0) active gave +0, because lane 2's pass-through
+       partial was zeroed and the fold bus carried no active bit.
+     - serious
+     - Separate active sets for OPR A and OPR B. Pass 1 takes B's set from
+       P(i+4). ``fold_out_act`` and ``fold_in_act`` carry one bit per element.
+       A partial is active when either operand was. Zeroing uses the merged
+       bit at writeback only.
+     - testbench run ``reduce``
+   * - R2
+     - FP64 HADD of {1.0, 0, 0, 0, 2^-60, 0, 0, 0}: pass 1 raises inexact, the
+       last pass is exact, and ``wb_flags`` was 0. HMIN lost invalid from an
+       sNaN in pass 1, and overflow in pass 1 was lost.
+     - serious
+     - A flag register in the top's shadow pipeline ORs every pass's
+       ``fold_out_flags`` into the final ``wb_flags`` and so into FLAGS.
+     - testbench run ``reduce``
+   * - R3
+     - An element-wise add left 3.0 in lane 5's last stage, and a following FP64
+       zeroing HADD wrote element 5 = 3.0 at its writeback edge. Lanes 1 to 3
+       wrote their partials too.
+     - serious
+     - A writeback bit for each lane and pass. A tile drives ``res_*`` to zero
+       unless its last stage holds a writeback pass.
+     - testbench run ``reduce``
+   * - R4
+     - An FP32 merging HADD with element 0 inactive and elements 1 to 15 at 1.0
+       had no byte enables for element 0, so the sum 15.0 was lost.
+     - moderate
+     - A horizontal result always writes element 0 with its byte enables set.
+     - testbench run ``reduce``
+   * - R5
+     - Latency read from ``crd_return`` came out one cycle short (4 for
+       element-wise), so a 9-cycle path would pass a bound of 8. The throughput
+       figure counted the pipeline fill, N/(N+6).
+     - moderate
+     - The read edge is the edge before ``crd_return`` is first sampled high
+       (interface, "Timing at the ports"). ``adds_per_cycle`` is counted over a
+       steady window from the first result to the last.
+     - testbench runs ``latency`` and ``workload``, asserting 5, 13, 17, 21
+       and 25 exactly
+   * - R6
+     - Synchronous resets did not reach clock-gated registers: CTRL.RM = RTZ held
+       through ``ahb_hresetn`` with the bus idle, and FLAGS survived ``rst_n``
+       the same way.
+     - serious
+     - Every clock gate in front of registers with a reset value is enabled
+       while that reset is asserted.
+     - testbench runs ``reset_core`` and ``reset_fabric``; the four-state
+       simulation after reset (open)
+   * - R7
+     - After ``rst_n`` alone the ``clk``-side copy of CTRL disagreed with CTRL
+       (RTZ read back, RNE used), or was undefined for the first operation
+       after power-on.
+     - serious
+     - The ``clk``-side copy is reset from ``ahb_hresetn`` through a reset
+       synchronizer and never from ``rst_n``.
+     - testbench run ``reset_core``
+   * - R8
+     - A FLAGS clear in the first ``hclk`` cycle of ``rst_n`` got OKAY, a read
+       then waited out the whole reset and stalled the bus, and a clear followed
+       by a read returned the cleared bit.
+     - serious
+     - One request and acknowledge channel for every FLAGS access, to a
+       ``clk``-side responder reset only by ``ahb_hresetn``, which answers
+       with a snapshot, the clear, or "in reset" (ERROR). The transfer waits
+       for the answer.
+     - testbench run ``flags_access``
+   * - R9
+     - The two macros of a pair cannot be stacked (2 x 28 um against a 45 um
+       pitch). Side by side and mirrored alike, the western macro's pins faced
+       the back of the eastern one with no room to leave.
+     - moderate
+     - A channel of about 10 um between the two macros of each pair, which
+       holds the western macro's issue registers.
+     - floorplan check in CI (macro orientation and keep-outs); global route
+       overflow at the macro column (open)
+   * - R10
+     - With S3 at the tile's west edge the east paths did not fit 551 ps
+       (1176 - 590 - 35). The flags path was about 460 ps of wire, OR gates
+       and buffers before about 90 ps of rounding and overflow logic, and
+       ``wb_flags`` at one end of the column missed even in SLVT.
+     - serious
+     - The tile flows west to east, with S3 and the result select at the east
+       edge. The fold output crosses back inside the tile. ``wb_flags`` sits at
+       mid-height with the OR in the east strip.
+     - placed timing at SS of every ``wb_`` port (runs/)
+   * - R11
+     - A pair draws 3.0 mW per 45 um pitch, and beside P a 50 um bump cell holds
+       4.9 mW (about 2 W/mm2). With one feed point a bump this gives 2.3 to
+       3.3% of drop, over the top's 2%.
+     - moderate
+     - A bump pitch of about 40 um, each bump fed over its pad, a bump row over
+       the macro column, denser straps over the macros, and P off the pairs'
+       rows.
+     - sign-off ``ir`` at the top with those sources (open)
+   * - R12
+     - The 4:1 ratio was applied to the core. With 1.08 um margins the die of a
+       137 x 34 um core is 3.85, outside the limit. The stage at which 58%
+       holds was not stated.
+     - moderate
+     - The die is 4:1 and the core is taken from it. 58% holds on the final
+       routed tile, with the growth measured on the first full pass.
+     - sign-off goal ``tile_aspect``; the floorplan check in CI
+   * - R13
+     - A macro clock tap 60 ps early at SS is about 32 ps early at FF, which
+       leaves about 9 ps over the 58 ps hold need at the write pins.
+     - moderate
+     - The tap is at least 60 ps early at FF.
+     - hold at FF on the macro pins at sign-off (open)
+   * - R14
+     - The tile's west edge holds about 320 pins against about 354 M4 slots at
+       two-track spacing.
+     - moderate
+     - West-edge pins use M2 and M4, and the pin plan is checked against the
+       slots.
+     - the floorplan check in CI (pin sides); tile global route overflow at the
+       west edge (open)
+   * - R15
+     - The limits set ``cells`` at twice each level's estimate, so a tile of
+       60,000 synthesized cells would pass the size check.
+     - not adopted
+     - ``cells`` is a ceiling against a runaway netlist. The size target of
+       about 197,000 placed cells is measured against ``CVT_WIDTH`` and
+       reported beside the target.
+     - the size table in the README and the plan

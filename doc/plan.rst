@@ -1,0 +1,222 @@
+Upington-VFA specification
+==========================
+
+Upington-VFA is the vector floating-point add and convert unit of one CPU core.
+It takes one operation a cycle from the scheduler, with two 512-bit sources and
+a 64-bit predicate, and returns a 512-bit result with byte enables and exception
+flags to the vector register file. It is an ASAP7 hard macro at 850 MHz
+(``clk``, 1176 ps) with a 500 MHz AHB-Lite register slave (``hclk``, 2000 ps),
+built in two levels: eight copies of the hardened 64-bit lane tile ``vfa_tile``
+and the top ``vfa_top``. The ports, registers, encodings and numerical rules are
+given in the interface specification (doc/interface.rst). This document covers
+the pipeline, the floorplan, the clocks, the power grid and the budgets, and
+derives the main sizes and margins.
+
+Block structure
+---------------
+
+======================= =============================================================
+unit                    contents
+======================= =============================================================
+``vfa_tile`` (x8)       operand registers (OPR A and B with separate active sets),
+                        the partitioned dual-path adder ``vfa_add``, compare and
+                        min-max ``vfa_cmp``, the convert unit ``vfa_cvt`` at
+                        ``CVT_WIDTH``, rounding and result select, writeback gating
+issue                   the issue register and the credit counter
+operand buffer          64 entries of 1088 bits in 17 ``vfa_regfile`` slices
+                        (A(i), B(i) for lane i, and P), the operation-field queue
+                        in flip-flops with its 64-to-1 read mux
+sequencer               read control, decode and legality, the reduction pass
+                        schedule and the shadow pipeline (valid, tag, byte
+                        enables, the pass-flag register)
+fold muxes              lanes 0 to 3: read data of A(i+4) for pass 1, the fold
+                        output of lane i+2 or i+1 for passes 2 and 3
+AHB slave               CTRL, FLAGS and STATUS, the CTRL handshake, the FLAGS
+                        request channel and its ``clk``-side responder
+======================= =============================================================
+
+Every SRAM, clock gate and synchronizer is reached through its wrapper
+(``vfa_regfile``, ``vfa_clock_gate``, ``vfa_sync``). The macro is the ASAP7
+two-port ``fakeregfile_64x64`` (8.36 x 28 um, one write and one read port, pins
+on its left edge on M4), with a simulation model of the project's own, because
+the kit's model has other ports.
+
+Pipeline
+--------
+
+=========== ================================================== ===============
+edge        stage                                              where
+=========== ================================================== ===============
+-1          issue register captures ``iss_*``                  top, west
+0           buffer write at the tail; read at the head         top, macros
+1           operand registers OPR A, OPR B, active bits        tile
+2, 3, 4     stages S1, S2, S3 of the unit in use               tile
+cycle 4     rounding select, result select and zeroing drive   tile, top
+            ``res_*``, the east ports and the fold bus
+5           the register file samples ``wb_*``; a fold result
+            enters the receiving lane's OPR
+=========== ================================================== ===============
+
+Element-wise operations take 5 cycles from the read edge. A reduction pass is
+OPR, S1, S2, S3 and back to OPR, four cycles, so a horizontal operation of p
+passes takes 4p + 1 cycles. Pass 1 pairs lane i with lane i+4 using the buffer's
+read data of slice A(i+4), which the top's fold mux of lane i selects. Passes 2
+and 3 fold lane i+2 and lane 1 through the fold muxes. Later passes stay within
+lane 0, whose OPR takes both operands from its own S3 result.
+
+======================== ======= ======== =======
+operation                passes  latency  bound
+======================== ======= ======== =======
+element-wise             1       5        8
+horizontal FP64          3       13       16
+horizontal FP32          4       17       20
+horizontal FP16, BF16    5       21       24
+HMIN, HMAX in FP8        6       25       28
+======================== ======= ======== =======
+
+The three spare cycles of each bound are kept unspent, and no stage can be added
+to the loop because the scheduler wakes dependent operations on these
+latencies. A horizontal operation holds the next read until its last pass has
+entered OPR, so results leave in read order and never meet on the east port.
+The top sends each lane a writeback bit with each pass, and a tile drives
+``res_*`` to zero unless its last stage holds a writeback pass. The pass-flag
+register in the shadow pipeline ORs in every lane's ``fold_out_flags`` of every
+pass of a horizontal operation, and ``wb_flags`` includes it.
+
+Clocking
+--------
+
+``clk`` enters at mid-height on the west edge of the top. A balanced tree runs
+down the logic column to each tile's clock pin at the middle of its west edge,
+so that the eight tiles see equal insertion, within 100 ps of each other when
+timed flat and aimed at 30 ps. The tiles' own trees are inside their views, and
+the top's flops are balanced to the tiles' internal latency. The macros' clock
+pins are tapped at least 60 ps ahead of the registers around them at the FF
+corner, which covers the macro's 50 ps hold need at its write pins without delay
+chains. ``hclk`` has its own small tree in the north strip. ``clk`` and ``hclk``
+are asynchronous, and every crossing goes through ``vfa_sync`` in a request and
+acknowledge handshake with held data.
+
+Clock gating is by pipeline stage valid in the tiles, by entry write in the
+operation-field queue and by write in the registers, each through
+``vfa_clock_gate`` (the kit's ICG cell, whose test enable is ``scan_en``).
+Every gate in front of registers that have a reset value is enabled while that
+reset is asserted, so that a synchronous reset reaches them.
+
+Both resets are synchronous, because no ASAP7 scan flip-flop has an asynchronous
+reset, and only control state is reset.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's die is four times as wide as it is tall, and its core is taken from
+the die. Data flow west to east: the operand registers sit at the west edge,
+where the operand buses and the fold bus arrive, and S3 with the rounding and
+result select sits at the east edge next to the result pins. The fold output
+crosses back to the west edge inside the tile. The west edge holds ``op_*``,
+``fold_in_*``, ``fold_out_*``, ``clk``, ``rst_n`` and ``scan_*`` on M2 and M4,
+and the east edge holds ``res_*``. The tile routes M1 to M5, with M1 and M2
+rails and M5 straps, which are its power pins.
+
+The west edge carries 318 pins:
+
+============================================ =====
+group                                        pins
+============================================ =====
+``op_a``, ``op_b``                           128
+``op_pred``                                  8
+``fold_in_data``, ``fold_in_act``            72
+``fold_out_data``, ``fold_out_act``,         76
+``fold_out_flags``
+operation control (``op_valid`` to           23
+``op_sat``)
+``clk``, ``rst_n``, ``scan_en``,             11
+``scan_in``, ``scan_out``
+============================================ =====
+
+On a 35 um edge, M4 (pitch 48 nm) gives 364 slots and M2 (seven tracks a
+270 nm row) 453 slots at every second track, so the pins fit with room for
+the tracks that reach the register columns behind them.
+
+Top
+~~~
+
+The top stacks the eight tiles in one column on the east side, lane 0 at the
+north, all in orientation R0, with channels of at most 10 um between them, so
+lane i+4 lies four tile pitches from lane i. West of the column runs the logic
+column, and west of that the macro column. A(i) and B(i) sit side by side beside
+tile i, both mirrored (MY) so that their pins face east, with a channel of about
+10 um between them for the western macro's pins and its issue registers. P sits
+at mid-height west of the pairs, beside the queue control and the
+operation-field queue. Read data goes east straight into tile i and, for lanes
+4 to 7, north to the fold mux of lane i-4. The fold muxes of lanes 0 to 3 sit in
+the logic column beside their tiles, and the fold bus runs north in that column
+on M7, crossing the operand buses on M6. The AHB slave and its crossings sit in
+a strip above lane 0 at the north edge. Result pins lie on the east edge at each
+tile's height, with a narrow strip of port buffers, and ``wb_flags`` at
+mid-height. Issue pins lie on the west edge at the height of their lane's
+slices, ``clk`` at mid-height on the west edge, ``ahb_*`` on the north edge and
+``scan_*`` on the south edge. The top routes signals up to M7, and M8 and M9
+carry power.
+
+Power
+-----
+
+The supply rails are VDD and VSS. The static IR-drop limit of 3% a rail is
+shared, 1% for a tile and 2% for the top, since the drops add. The top has
+rails in its own rows, M5 straps over the macros crossing their M4 power pins,
+and an M8 and M9 mesh over the whole die, joined down to the tiles' M5 straps
+through stacked vias on M6 and M7. Each two-port macro counts 1.5 mW, about
+6.4 W/mm2 over its 234 um2, so the straps over the macro column are denser than
+elsewhere. Sign-off feeds the mesh under the bumps, each bump as a group of
+points over its pad, on a bump pitch of about 40 um with a bump row over the
+macro column.
+
+Scan and test
+-------------
+
+Full scan, with chains of at most 600 flip-flops. Each tile is stitched alone
+with four chains. The top's ``clk`` flip-flops and its ``hclk`` flip-flops have
+chains of their own (eight and one), so no chain changes clock, and none ends on
+a synchronizer's first stage. Every chain runs straight to its own ``scan_in``
+and ``scan_out`` pins, and ``scan_en`` gets a buffer tree at both levels. Scan
+shift runs both clocks at 10 ns with ``scan_en`` at 1.
+
+Budgets
+-------
+
+All paths are timed at SS (0.63 V, 100 C) with 5% derates, 10% on the macros
+(typical view only), 35 ps of setup uncertainty on ``clk`` and 60 ps on
+``hclk``.
+
+========================================= ==========================================
+path                                      budget
+========================================= ==========================================
+fold loop: S3, rounding select, back      1176 ps, with 5% slack aimed at placement
+across the tile, top fold mux, up to two
+pitches, OPR mux
+buffer read: macro clock to data (218 ps  1176 ps plus the macro's early clock
+typical, derated 10%), up to four
+pitches, fold mux, OPR
+east port: S3, rounding and result        1176 - 590 ps
+select, port buffer
+issue: port to issue register             1176 - 530 ps
+flags: eight elements and eight lanes     1176 - 590 ps, the longest east path in
+ORed in the east strip to ``wb_flags``    wire
+========================================= ==========================================
+
+Size
+----
+
+========= ========= ===============================================================
+level     estimate  main parts
+========= ========= ===============================================================
+tile      23,000    adder, convert unit at ``CVT_WIDTH``, compare and min-max,
+                    operand and stage registers, rounding and result select
+top       13,000    issue registers, operation-field queue, fold muxes, sequencer
+                    and shadow pipeline, credits, AHB and crossings, port buffers
+all       197,000   eight tiles and the top, placed, with 17 macros
+========= ========= ===============================================================
