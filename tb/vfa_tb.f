@@ -1,0 +1,2 @@
+tb/vfa_tb_pkg.sv
+tb/vfa_tb.sv
