@@ -394,8 +394,9 @@ Resets
 
 ``rst_n`` alone
   Clears the queue, the credit count (back to 64), every operation in flight (no
-  result of it appears), FLAGS and the FLAGS responder's pending answer. CTRL
-  and its ``clk``-side copy are kept. While it is asserted the issue port accepts
+  result of it appears) and FLAGS. CTRL, its ``clk``-side copy and the FLAGS
+  responder, which only ``ahb_hresetn`` resets, are kept; an answer that the
+  responder gave before the reset stands. While it is asserted the issue port accepts
   nothing, ``crd_return`` and ``wb_valid`` are 0, FLAGS accesses end in ERROR, and
   CTRL and STATUS accesses complete as usual. An operation sampled at the first
   edge after it ends is accepted.
