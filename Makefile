@@ -1,0 +1,166 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+B := build
+
+include flow/common/platform.mk
+include tools/tools.mk
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL := $(call design_files,designs/vfa_tile.json)
+TOP_RTL = $(call design_files,design.json)
+
+# A stage reruns when the content of its inputs changes, not their dates: each
+# stamp holds a sum of its inputs and is rewritten only when that sum moves.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all tile tile-synth tile-floorplan tile-place tile-views tile-early tile-check tile-equiv top-synth top-early top-check clean FORCE
+.DEFAULT_GOAL := all
+
+SYNTH_TILE := $(B)/synth/vfa_tile
+SYNTH_TOP := $(B)/synth/vfa_top
+TILE := $(B)/tile
+
+# synthesis, the top with the tile as a hardened block: its timing view
+# stands for the tile's own sources
+TOP_SYNTH_RTL = $(filter-out $(filter-out rtl/vfa_pkg.sv rtl/vfa_clock_gate.sv,$(TILE_RTL)),$(TOP_RTL))
+
+$(SYNTH_TILE)/inputs.sum: FORCE
+	$(call stamp,$(TILE_RTL) constraints/vfa_tile.func.sdc flow/common/platform.mk flow/common/vt_mix.py $(TOOL_FILES),$(VT_LIST) $(DONT_USE))
+
+$(SYNTH_TILE)/vfa_tile.v: $(SYNTH_TILE)/inputs.sum
+	$(call run_synth,vfa_tile,$(SYNTH_TILE),constraints/vfa_tile.func.sdc,$(TILE_RTL),,rst_n)
+	python3 flow/common/vt_mix.py $@ > $(SYNTH_TILE)/vt_mix.txt
+
+tile-synth: $(SYNTH_TILE)/vfa_tile.v
+
+$(SYNTH_TOP)/inputs.sum: $(TILE)/vfa_tile.ss.lib FORCE
+	$(call stamp,$(TOP_SYNTH_RTL) $(TILE)/vfa_tile.ss.lib constraints/vfa_top.func.sdc flow/common/platform.mk flow/common/vt_mix.py $(TOOL_FILES),$(VT_LIST) $(DONT_USE))
+
+$(SYNTH_TOP)/vfa_top.v: $(SYNTH_TOP)/inputs.sum
+	$(call run_synth,vfa_top,$(SYNTH_TOP),constraints/vfa_top.func.sdc,$(TOP_SYNTH_RTL),$(TILE)/vfa_tile.ss.lib,rst_n ahb_hresetn)
+	python3 flow/common/vt_mix.py $@ > $(SYNTH_TOP)/vt_mix.txt
+
+top-synth: $(SYNTH_TOP)/vfa_top.v
+
+# tile layout
+TILE_COMMON := flow/tile/settings.tcl flow/common/setup.tcl $(TOOL_FILES)
+
+TILE_ENV := DESIGN=vfa_tile TILE_DIR=$(TILE) SDC_FUNC=constraints/vfa_tile.func.sdc LIBS_SS='$(LIBS_SS)'
+
+$(TILE)/floorplan.sum: $(SYNTH_TILE)/vfa_tile.v FORCE
+	$(call stamp,$< $(TILE_COMMON) constraints/vfa_tile.func.sdc flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl,$(VT_LIST))
+
+$(TILE)/1_floorplan.odb: $(TILE)/floorplan.sum
+	$(call run_pnr,$(TILE_ENV) NETLIST=$(SYNTH_TILE)/vfa_tile.v,flow/tile/floorplan.tcl,$(TILE)/logs/1_floorplan.log,$(PNR_CHECKS_FLOORPLAN))
+
+tile-floorplan: $(TILE)/1_floorplan.odb
+
+$(TILE)/place.sum: $(TILE)/1_floorplan.odb FORCE
+	$(call stamp,$< $(TILE_COMMON) constraints/vfa_tile.func.sdc flow/tile/place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl,$(VT_LIST))
+
+$(TILE)/2_place.odb: $(TILE)/place.sum
+	$(call run_pnr,$(TILE_ENV) STAGE_IN=$(TILE)/1_floorplan.odb,flow/tile/place.tcl,$(TILE)/logs/2_place.log,$(PNR_CHECKS_PLACE))
+
+tile-place: $(TILE)/2_place.odb
+
+# abstract and timing views for the top, from the latest tile stage, each
+# corner in a session of its own so that no corner's delays leak into another
+TILE_VIEW_SOURCE ?= $(TILE)/2_place.odb
+TILE_VIEWS := $(TILE)/vfa_tile.lef $(TILE)/vfa_tile.ss.lib $(TILE)/vfa_tile.tt.lib $(TILE)/vfa_tile.ff.lib
+
+$(TILE)/views.sum: $(TILE_VIEW_SOURCE) FORCE
+	$(call stamp,$< flow/tile/views.tcl flow/common/setup.tcl $(TOOL_FILES),$(VT_LIST))
+
+$(TILE)/vfa_tile.lef $(TILE)/vfa_tile.ss.lib &: $(TILE)/views.sum
+	$(call run_pnr,$(TILE_ENV) SDC_FUNC= STAGE_IN=$(TILE_VIEW_SOURCE) VIEW_CORNER=ss VIEW_LEF=$(TILE)/vfa_tile.lef VIEW_LIB=$(TILE)/vfa_tile.ss.lib,flow/tile/views.tcl,$(TILE)/logs/views.ss.log,$(PNR_CHECKS_VIEWS))
+
+$(TILE)/vfa_tile.tt.lib: $(TILE)/views.sum
+	$(call run_pnr,$(TILE_ENV) SDC_FUNC= CORNER_LIBS='$(LIBS_TT)' STAGE_IN=$(TILE_VIEW_SOURCE) VIEW_CORNER=tt VIEW_LIB=$@,flow/tile/views.tcl,$(TILE)/logs/views.tt.log,$(PNR_CHECKS_VIEWS))
+
+$(TILE)/vfa_tile.ff.lib: $(TILE)/views.sum
+	$(call run_pnr,$(TILE_ENV) SDC_FUNC= CORNER_LIBS='$(LIBS_FF)' STAGE_IN=$(TILE_VIEW_SOURCE) VIEW_CORNER=ff VIEW_LIB=$@,flow/tile/views.tcl,$(TILE)/logs/views.ff.log,$(PNR_CHECKS_VIEWS))
+
+tile-views: $(TILE_VIEWS)
+
+# early sign-off and floorplan check of the placed tile
+TILE_EARLY_INPUTS := signoff/vfa_tile.toml signoff/vfa_tile.limits.toml designs/vfa_tile.json constraints/vfa_tile.func.sdc constraints/vfa_tile.shift.sdc
+
+$(B)/signoff/tile.early.sum: $(TILE)/2_place.odb FORCE
+	$(call stamp,$(TILE)/2_place.def $(TILE_EARLY_INPUTS),)
+
+$(B)/signoff/tile.early/report.json: $(B)/signoff/tile.early.sum
+	signoff run signoff/vfa_tile.toml --early $(TILE)/2_place.def --out $(B)/signoff/tile.early
+
+tile-early: $(B)/signoff/tile.early/report.json
+
+# the placed netlist, scan included, against the RTL
+TILE_EQUIV := $(realpath $(B))/tile/equiv
+
+$(TILE)/equiv.sum: $(TILE)/2_place.odb $(SYNTH_TILE)/vfa_tile.v FORCE
+	$(call stamp,$(TILE)/2_place.v $(TILE_RTL) $(TOOL_FILES),$(LIBS_SS))
+
+$(TILE)/equiv.pass: $(TILE)/equiv.sum
+	$(call run_equiv,$(TILE_EQUIV),vfa_tile,$(abspath $(TILE_RTL)),$(TILE)/2_place.v,$(SYNTH_TILE)/stages,clk,scan_en:0,scan_out)
+	cp $(TILE_EQUIV)/report.json $@
+
+tile-equiv: $(TILE)/equiv.pass
+
+tile: tile-check tile-early tile-views tile-equiv
+
+tile-check: $(TILE)/2_place.odb
+	python3 flow/check_floorplan.py --def $(TILE)/2_place.def --settings flow/tile/settings.tcl \
+	  --limits signoff/vfa_tile.limits.toml --prefix tile --lef $(TECH_LEF) $(CELL_LEFS)
+
+# the top's layout stages, which name their own targets in TOP_TARGETS, and
+# the project's own checks
+-include flow/tile/backend.mk
+-include flow/top/top.mk
+include tests/checks.mk
+
+all: tile top-synth top-early $(TOP_TARGETS)
+
+# the top's placed layout against its floorplan and scan settings
+top-check: $(TOP_PNR)/2_place.odb
+	python3 flow/check_floorplan.py --def $(TOP_PNR)/2_place.def --settings flow/top/settings.tcl \
+	  --limits signoff/vfa_top.limits.toml --prefix top --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE)/vfa_tile.lef
+
+# early sign-off of the top, on its synthesized netlist until its layout stage
+# names a placed DEF here
+TOP_EARLY_INPUT ?= $(SYNTH_TOP)/vfa_top.v
+
+TOP_EARLY_INPUTS := signoff/vfa_top.toml signoff/vfa_top.limits.toml design.json constraints/vfa_top.func.sdc constraints/vfa_top.shift.sdc
+
+$(B)/signoff/top.early.sum: $(TOP_EARLY_INPUT) $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP_EARLY_INPUT) $(TILE_VIEWS) $(TOP_EARLY_INPUTS),)
+
+$(B)/signoff/top.early/report.json: $(B)/signoff/top.early.sum
+	signoff run signoff/vfa_top.toml --early $(TOP_EARLY_INPUT) --out $(B)/signoff/top.early
+
+top-early: $(B)/signoff/top.early/report.json
+
+# the floorplan check must fail on a settings file that routes the tile above M5
+check-selftest: $(TILE)/2_place.odb
+	@mkdir -p $(B)/ci
+	sed 's/^set tile_route_top M5$$/set tile_route_top M6/' flow/tile/settings.tcl > $(B)/ci/settings_bad.tcl
+	@if python3 flow/check_floorplan.py --def $(TILE)/2_place.def --settings $(B)/ci/settings_bad.tcl \
+	  --limits signoff/vfa_tile.limits.toml --prefix tile --lef $(TECH_LEF) $(CELL_LEFS) > $(B)/ci/check_bad.log 2>&1; then \
+	  echo "check-selftest: the floorplan check passes a tile routed to M6"; exit 1; \
+	fi
+	@echo "check-selftest: the floorplan check fails on a tile routed to M6, as it must"
+
+# continuous integration, as .ci/run calls it
+ci:
+	bash tests/run_ci.sh
+
+.PHONY: check-selftest ci
+
+clean:
+	rm -rf $(SYNTH_TILE) $(SYNTH_TOP) $(B)/signoff/tile.early* $(B)/signoff/top.early*
+	rm -rf $(TILE)/logs $(TILE)/reports $(TILE)/equiv $(TILE)/*.sum $(TILE)/equiv.pass $(TILE)/[0-9]_*.* $(TILE)/vfa_tile.lef $(TILE)/vfa_tile.*.lib
+
+FORCE:

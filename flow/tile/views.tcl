@@ -1,0 +1,11 @@
+source flow/common/setup.tcl
+
+# The views carry the tile's own timing only: the clock, with no outside
+# driver, load, port delay, derate or uncertainty, which the top adds itself.
+create_clock -name clk -period 1176 [get_ports clk]
+estimate_parasitics -placement
+
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+write_timing_model -library_name vfa_tile_$::env(VIEW_CORNER) -cell_name vfa_tile $::env(VIEW_LIB)

@@ -1,0 +1,48 @@
+source flow/top/settings.tcl
+source flow/common/setup.tcl
+set results $::env(TOP_DIR)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal $top_route_bottom-$top_route_top -clock $top_clock_bottom-$top_route_top
+
+# one tie cell for each load, beside it, so that no tie net runs across the die
+set tie_ports [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      dict set tie_ports [get_full_name [get_lib_cells */[$master getName]]]/[$mterm getName] 1
+    }
+  }
+}
+foreach port [dict keys $tie_ports] {
+  repair_tie_fanout -separation 0.5 $port
+}
+
+# the top's own cells
+global_placement -timing_driven -density $top_density
+source flow/top/scan_stitch.tcl
+
+# port buffers, which land in the edge strips, electrical and setup repair
+estimate_parasitics -placement
+buffer_ports -outputs
+repair_design
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $results/reports/2_place.$net.grid.rpt
+}
+
+# timing at the slow corner
+estimate_parasitics -placement
+set stage 2_place
+set report_dir $results/reports
+source flow/common/report.tcl
+
+write_db $results/2_place.odb
+write_def $results/2_place.def

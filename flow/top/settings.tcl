@@ -1,0 +1,43 @@
+# outline in um, with the die's width following from the height of the tile
+# column
+set top_aspect 1.70
+set top_margin_x_min 1.08
+set top_margin_y 1.08
+set top_south_strip 4.32
+set top_north_strip_min 15.0
+set top_tile_channel_max 10.0
+set top_buffer_p_channel 6.48
+set top_pair_channel 10.0
+set top_logic_column_min 20.0
+set top_east_strip_min 5.4
+set top_block_halo 1.08
+# tiles upright, operand buffers mirrored so that their pins face east
+set top_macro_orient {R0 MY}
+
+# pins
+set top_pin_layers {M6 M7}
+
+# routing and supply
+set top_route_bottom M2
+set top_route_top M7
+set top_clock_bottom M4
+set top_strap_layer M9
+set top_tap_distance 25
+
+# placement
+set top_density 0.6
+
+# scan chains of the top's own clock domains (clock, first scan bit, chain
+# count), after the tiles' bits 0 to 31
+set top_scan_domains {clk 32 8 hclk 40 1}
+set top_scan_chain_max 600
+
+# clock tree; times in ps
+set top_core_clock clk
+set top_clock_max_skew 30
+set top_buffer_master fakeregfile_64x64
+set top_buffer_clock_pins {rclk wclk}
+set top_buffer_tap_cell BUFx4f_ASAP7_75t_R
+set top_buffer_lead_min 60
+set top_buffer_lead_aim 90
+set top_hold_margin 5

@@ -1,0 +1,73 @@
+include = "signoff/vfa_tile.limits.toml"
+design = "designs/vfa_tile.json"
+
+[files]
+synth = "build/synth/vfa_tile/vfa_tile.v"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vfa_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vfa_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets of the tile, as derived in its functional constraints
+[[timing.port]]
+name = ["op_a*", "op_b*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["op_pred*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["op_*"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["fold_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.841]
+
+[[timing.port]]
+name = ["fold_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = ["res_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["res_flags*"]
+modes = ["func"]
+output_ns = [0.0, 0.715]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.630]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

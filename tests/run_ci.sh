@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# runs every CI step, goes on past a failure, and fails at the end if any step failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+
+# reference model and its vectors
+step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+step vectors bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases && diff -r build/ci/cases tests/cases'
+
+# specification lock, design description, testbench and mutants
+step signoff_top signoff run signoff/vfa_top.toml --only lock,design,bench,mutants --out build/signoff/ci.top
+step signoff_tile signoff run signoff/vfa_tile.toml --only lock,design,bench,mutants --out build/signoff/ci.tile
+
+# tile flow through global placement, its equivalence with the RTL, and its floorplan and scan targets
+step tile_place make tile-place
+step tile_equiv make tile-equiv
+step tile_check make tile-check
+step check_selftest make check-selftest
+
+# constraints and taps before routing
+step tile_early make tile-early
+step top_early make top-early
+
+# four-state reset check and its self-test
+step xcheck make xcheck xcheck-selftest
+
+echo
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
