@@ -14,6 +14,11 @@ sdc = ["constraints/vfa_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/vfa_tile.shift.sdc"]
 
+# the operand buffer's macro, simulated by the tile's bench through the top
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
