@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at SS with 5%
+derates and the specification's uncertainty, in ps. Hold is at the corner
+named. Area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R001
+     - 82ba5ce
+     - tile, top
+     - synthesis
+     - -13 (tile, before repair)
+     - -41
+     - \-
+     - \-
+     - \-
+     - 1741 (tile), 5139 (top)
+     - r001_synthesis.rst
+   * - R002
+     - 82ba5ce
+     - tile
+     - global placement
+     - +83.6
+     - 0
+     - +19.8 (SS, ideal clock)
+     - \-
+     - \-
+     - 1950
+     - r002_tile_place.rst
+   * - R004
+     - 8971ece
+     - top
+     - RTL: bench through sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r004_bench.rst
+   * - R005
+     - 8971ece
+     - top
+     - RTL: coverage and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r005_mutants.rst
