@@ -71,7 +71,8 @@
       "+test=credit",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=flags_access"
+      "+test=flags_access",
+      "+test=ctrl_write"
     ]
   },
   "spec": "doc/interface.rst",

@@ -426,6 +426,8 @@ reduction behind element-wise work        the reduction's read waits for no earl
                                           they empty behind the earlier operations
 element-wise work behind a reduction      its read waits until the reduction's last
                                           pass has entered the operand registers
+two CTRL writes in quick succession       the ``clk``-side copy takes each value in
+                                          turn, in write order
 CTRL write with operations in flight      operations read before the ``clk``-side
                                           copy changes use the old value, later ones
                                           the new value

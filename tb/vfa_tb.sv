@@ -150,6 +150,7 @@ module vfa_tb;
     int line;
     int sample_edge;
     int read_edge;
+    bit ctrl_probe;
   } op_t;
 
   string source_names[$];
@@ -160,6 +161,10 @@ module vfa_tb;
   int credits;
   int next_read_edge;
   int results_seen;
+
+  // rounding mode that each mode probe showed, and its read edge
+  int probe_modes[$];
+  int probe_reads[$];
 
   function automatic string where(int index);
     return $sformatf("%s line %0d tag %02h", source_names[issued[index].source], issued[index].line,
@@ -263,6 +268,18 @@ module vfa_tb;
     return text;
   endfunction
 
+  function automatic void take_probe(int index);
+    int mode = -1;
+    for (int m = 0; m < 4; m++) if (wb_data === mode_probe_data(2'(m))) mode = m;
+    if (mode < 0) begin
+      fail($sformatf("%s: wb_data is the probe's result in no rounding mode, against RNE%s", where(index),
+                     lane_differences(mode_probe_data(2'd0), wb_data)));
+      return;
+    end
+    probe_modes.push_back(mode);
+    probe_reads.push_back(issued[index].read_edge);
+  endfunction
+
   function automatic void take_result();
     int index;
     int latency;
@@ -277,7 +294,8 @@ module vfa_tb;
     results_seen++;
     last_progress_edge = clk_edge;
     if (wb_tag !== v.tag) fail($sformatf("%s: wb_tag %02h", where(index), wb_tag));
-    if (wb_data !== v.exp_data) fail($sformatf("%s: wb_data%s", where(index), lane_differences(v.exp_data, wb_data)));
+    if (issued[index].ctrl_probe) take_probe(index);
+    else if (wb_data !== v.exp_data) fail($sformatf("%s: wb_data%s", where(index), lane_differences(v.exp_data, wb_data)));
     if (wb_be !== v.exp_be) fail($sformatf("%s: wb_be exp %016h got %016h", where(index), v.exp_be, wb_be));
     if (wb_flags !== v.exp_flags) fail($sformatf("%s: wb_flags exp %h got %h", where(index), v.exp_flags, wb_flags));
     if (issued[index].read_edge < 0) begin
@@ -783,6 +801,7 @@ module vfa_tb;
       op.line = vector_lines[k];
       op.sample_edge = -1;
       op.read_edge = -1;
+      op.ctrl_probe = 1'b0;
       check_vector(op);
       plan.push_back(op);
     end
@@ -801,6 +820,7 @@ module vfa_tb;
     op.line = 0;
     op.sample_edge = -1;
     op.read_edge = -1;
+    op.ctrl_probe = 1'b0;
     return op;
   endfunction
 
@@ -1397,6 +1417,93 @@ module vfa_tb;
     check_sweep("clear", outcome, 1'b0);
   endtask
 
+  // two CTRL writes with the given number of STATUS reads between them, while a mode probe
+  // is issued in every cycle
+  localparam int PROBES = 120;
+
+  task automatic ctrl_pair(logic [1:0] first, logic [1:0] second, int between);
+    logic [31:0] status;
+    bit error;
+    int polls = 0;
+    int settled_edge = -1;
+    int order[3] = '{0, int'(first), int'(second)};
+    int uses[3] = '{0, 0, 0};
+    int stage = 0;
+    logic [7:0] tag = 8'h00;
+    int sent = 0;
+    string text = "";
+
+    phase = $sformatf("ctrl_write %0d then %0d, %0d apart", first, second, between);
+    write_ctrl(8'h00);
+    wait_drained("ctrl_write start");
+    probe_modes.delete();
+    probe_reads.delete();
+    fork
+      begin
+        repeat (PROBES) begin
+          next_cycle();
+          if (credits > 0) begin
+            issue(directed(mode_probe(tag)));
+            issued[issued.size() - 1].ctrl_probe = 1'b1;
+            tag++;
+            sent++;
+          end
+          else begin
+            drive_idle();
+          end
+        end
+        next_cycle();
+        drive_idle();
+      end
+      begin
+        repeat (12) @(posedge clk);
+        ahb_lock();
+        transfers.delete();
+        queue_transfer(1'b1, {REG_CTRL, 2'b00}, {30'b0, first});
+        for (int k = 0; k < between; k++) queue_transfer(1'b0, {REG_STATUS, 2'b00}, '0);
+        queue_transfer(1'b1, {REG_CTRL, 2'b00}, {30'b0, second});
+        queue_transfer(1'b0, {REG_STATUS, 2'b00}, '0);
+        ahb_go();
+        foreach (transfers[k])
+          if (!transfers[k].write && transfers[k].rdata[1] !== 1'b1)
+            fail($sformatf("STATUS.CTRL_PENDING clear in transfer %0d of the CTRL writes", k));
+        ahb_busy = 1'b0;
+        do begin
+          ahb_read({REG_STATUS, 2'b00}, status, error);
+          polls++;
+        end while (status[1] !== 1'b0 && polls < 60);
+        if (status[1] !== 1'b0) fail("STATUS.CTRL_PENDING stuck at 1");
+        settled_edge = clk_edge;
+      end
+    join
+    wait_drained("ctrl_write");
+
+    // every written value is used, in write order, and the last one once CTRL_PENDING reads 0
+    foreach (probe_modes[k]) begin
+      while (stage < 3 && probe_modes[k] != order[stage]) stage++;
+      if (stage == 3) begin
+        fail($sformatf("probe %0d used mode %0d out of write order", k, probe_modes[k]));
+        break;
+      end
+      uses[stage]++;
+      if (settled_edge >= 0 && probe_reads[k] > settled_edge && probe_modes[k] != order[2])
+        fail($sformatf("probe %0d read after STATUS.CTRL_PENDING cleared used mode %0d", k, probe_modes[k]));
+    end
+    for (int s = 0; s < 3; s++) text = {text, $sformatf(" %0d x%0d", order[s], uses[s])};
+    $display("%s: modes used%s", phase, text);
+    if (probe_modes.size() != sent) fail($sformatf("%0d of %0d probes showed a mode", probe_modes.size(), sent));
+    for (int s = 0; s < 3; s++)
+      if (uses[s] == 0) fail($sformatf("no probe used mode %0d", order[s]));
+    if (settled_edge < 0 || probe_reads.size() == 0 || probe_reads[probe_reads.size() - 1] <= settled_edge)
+      fail("no probe was read after STATUS.CTRL_PENDING cleared");
+  endtask
+
+  task automatic test_ctrl_write();
+    ctrl_pair(2'd1, 2'd3, 0);
+    ctrl_pair(2'd2, 2'd1, 1);
+    ctrl_pair(2'd3, 2'd2, 2);
+  endtask
+
   // main
   initial begin
     error_count = 0;
@@ -1460,6 +1567,7 @@ module vfa_tb;
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "flags_access": test_flags_access();
+      "ctrl_write": test_ctrl_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -406,6 +406,19 @@ package vfa_tb_pkg;
                        splat(FMT_FP32, FP32_THREE_QUARTER_ULP), splat(FMT_FP32, result), '1, 4'h8);
   endfunction
 
+  // +-(1.0 + 0.75 ulp) in alternate FP32 elements under the CTRL mode, which gives each of the
+  // four modes its own result
+  function automatic logic [511:0] mode_probe_data(logic [1:0] mode);
+    logic [31:0] positive = (mode == 2'd0 || mode == 2'd3) ? 32'h3f80_0001 : 32'h3f80_0000;
+    logic [31:0] negative = (mode == 2'd0 || mode == 2'd2) ? 32'hbf80_0001 : 32'hbf80_0000;
+    return {8{negative, positive}};
+  endfunction
+
+  function automatic vector_t mode_probe(logic [7:0] tag);
+    return make_vector(OP_ADD, FMT_FP32, 4'd7, 1'b1, 8'h00, tag, '1, {8{32'hbf80_0000, 32'h3f80_0000}},
+                       {8{32'hb3c0_0000, 32'h33c0_0000}}, mode_probe_data(2'd0), '1, 4'h8);
+  endfunction
+
   function automatic vector_t invalid_add(logic [7:0] tag, logic [7:0] ctrl);
     /* verilator no_inline_task */
     return make_vector(OP_ADD, FMT_FP32, 4'd0, 1'b1, ctrl, tag, '1, splat(FMT_FP32, float_infinity(FMT_FP32)),

@@ -459,7 +459,98 @@ def special():
                 values = [rng.choice(specials) for _ in range(count)]
                 operations.append(Operation(op, fmt, 0, rng.randrange(4), 1, 0, ALL_PRED, pack(values, width), 0))
 
+    operations += leading_zero_converts()
+    operations += narrowing_predicates()
     return group_by_ctrl(operations)
+
+
+# converts that normalize by a leading-zero count
+
+def integer_sweep(fmt):
+    """Integers whose magnitude and ones' complement take every leading-zero count."""
+    width = m.format_width(fmt)
+    values = [0, -(1 << (width - 1))]
+    for k in range(width - 1):
+        values += [1 << k, (2 << k) - 1, -(1 << k), -(1 << k) - 1, -((2 << k) - 1)]
+    return values
+
+
+def subnormal_sweep(fmt):
+    """Subnormal encodings with the leading one at every mantissa bit, both signs."""
+    form = m.FLOAT_FORMATS[fmt]
+    values = []
+    for bit in range(form.mantissa_bits):
+        for mantissa in (1 << bit, (2 << bit) - 1):
+            values += [mantissa, form.sign_bit | mantissa]
+    return values
+
+
+def integral_float_sweep(fmt, dst_fmt):
+    """Floats whose integer values have their leading one at every bit of the destination."""
+    form = m.FLOAT_FORMATS[fmt]
+    largest_fraction = 2 - Fraction(1, 1 << form.mantissa_bits)
+    values = []
+    for k in range(m.format_width(dst_fmt) - 1):
+        for magnitude in (Fraction(1 << k), (1 << k) * largest_fraction, Fraction(1 << k) + Fraction(1, 2)):
+            if representable(fmt, magnitude):
+                values += [encode(fmt, magnitude), encode(fmt, -magnitude)]
+    return values
+
+
+def splat_ops(fmt, dst_fmt, values, rng):
+    """One convert per value, with the value in every element of every lane."""
+    width = container_width(m.CVT, fmt, dst_fmt)
+    source_width = m.format_width(fmt)
+    count = 512 // width
+    operations = []
+    for index, value in enumerate(values):
+        elements = []
+        for _ in range(count):
+            element = value & ((1 << source_width) - 1)
+            if width > source_width:
+                element |= rng.getrandbits(width - source_width) << source_width
+            elements.append(element)
+        operations.append(Operation(m.CVT, fmt, dst_fmt, index % 4, 1, 0, ALL_PRED, pack(elements, width), 0))
+    return operations
+
+
+def leading_zero_converts():
+    rng = random.Random(1007)
+    operations = []
+    for fmt, dst_fmt in m.CONVERT_PAIRS:
+        if fmt in m.INTEGER_FORMATS:
+            sources = integer_sweep(fmt)
+        elif dst_fmt in m.INTEGER_FORMATS:
+            sources = integral_float_sweep(fmt, dst_fmt)
+        elif m.format_width(dst_fmt) > m.format_width(fmt):
+            sources = subnormal_sweep(fmt)
+        else:
+            continue
+        operations += splat_ops(fmt, dst_fmt, sources, rng)
+    return operations
+
+
+# narrowing converts with predicate bits off the container's lowest byte
+
+def narrowing_predicates():
+    rng = random.Random(1008)
+    operations = []
+    for fmt, dst_fmt in m.CONVERT_PAIRS:
+        if fmt in m.INTEGER_FORMATS or dst_fmt in m.INTEGER_FORMATS:
+            continue
+        if m.format_width(dst_fmt) >= m.format_width(fmt):
+            continue
+        container_bytes = m.format_width(fmt) // 8
+        count = 64 // container_bytes
+        lowest = sum(1 << (j * container_bytes) for j in range(count))
+        upper_half = lowest << (container_bytes // 2)
+        alternate = sum(1 << (j * container_bytes) for j in range(0, count, 2))
+        predicates = (ALL_PRED & ~lowest, upper_half, alternate | (upper_half & ~(alternate << (container_bytes // 2))))
+        for pred in predicates:
+            for zeroing in (1, 0):
+                a, b = random_vector(rng, m.CVT, fmt, dst_fmt, 0.2)
+                operations.append(Operation(m.CVT, fmt, dst_fmt, rng.randrange(4), zeroing, 0, pred, a, b))
+    return operations
 
 
 # reductions
