@@ -40,9 +40,9 @@ step tile_equiv make tile-equiv
 step tile_check make tile-check
 step check_selftest make check-selftest
 
-# constraints and taps before routing
+# constraints and taps before routing; the top is held to the placed tile's views, so CI routes nothing
 step tile_early make tile-early
-step top_early make top-early
+step top_early make top-early TILE_VIEW_SOURCE=build/tile/2_place.odb
 
 # four-state reset check and its self-test
 step xcheck make xcheck xcheck-selftest
