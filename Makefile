@@ -70,7 +70,7 @@ tile-place: $(TILE)/2_place.odb
 
 # abstract and timing views for the top, from the latest tile stage, each
 # corner in a session of its own so that no corner's delays leak into another
-TILE_VIEW_SOURCE ?= $(TILE)/2_place.odb
+TILE_VIEW_SOURCE ?= $(TILE)/5_final.odb
 TILE_VIEWS := $(TILE)/vfa_tile.lef $(TILE)/vfa_tile.ss.lib $(TILE)/vfa_tile.tt.lib $(TILE)/vfa_tile.ff.lib
 
 $(TILE)/views.sum: $(TILE_VIEW_SOURCE) FORCE
@@ -121,6 +121,7 @@ tile-check: $(TILE)/2_place.odb
 -include flow/tile/backend.mk
 -include flow/top/top.mk
 include tests/checks.mk
+include tests/flat.mk
 
 all: tile top-synth top-early $(TOP_TARGETS)
 
