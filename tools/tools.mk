@@ -59,27 +59,36 @@ PNR_ALLOW := STA-3792 STA-3793
 
 PNR_CHECKS_FLOORPLAN := power_grid
 PNR_CHECKS_PLACE := placement power_grid clocked timed
-PNR_CHECKS_CTS := placement power_grid clocked timed
-PNR_CHECKS_ROUTE := placement power_grid clocked timed routed route_violations
-PNR_CHECKS_FINAL := placement power_grid clocked timed routed route_violations
 PNR_CHECKS_VIEWS := power_grid
 
 export PNR_SETUP_HOOK := tools/hooks/pnr_setup.tcl
 
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/drop_ports.py $(wildcard tools/hooks/*.tcl)
 
-# checks that decide the tile's clock tree, routing and final steps
+# checks that decide the tile's clock tree, routing and final steps; ASAP7's
+# LEF has no antenna rules, so the antenna check would stop on that alone
 PNR_CHECKS_CTS := placement power_grid clocked timed
 PNR_CHECKS_ROUTE := placement power_grid routed route_violations clocked timed
-PNR_CHECKS_FINAL := placement power_grid routed route_violations antennas clocked timed
+PNR_CHECKS_FINAL := placement power_grid routed route_violations clocked timed
 
 # With the slow and fast corners in one session, the fast Liberty's extra
 # unconditional XOR2 and XNOR2 arcs have no match in the slow cells to which
-# the design is linked (STA-1122). Their conditional arcs are in both, so
-# these messages do not stop the tile's steps from the clock tree on.
-PNR_ALLOW_TWO_CORNERS := STA-1122
+# the design is linked (STA-1122). Their conditional arcs are in both. The
+# end-of-step checks, which name no corner, take the slow one (STA-1556);
+# they check structure, not slack. Neither stops the tile's steps from the
+# clock tree on.
+PNR_ALLOW_TWO_CORNERS := STA-1122 STA-1556
 
 # the tree builder's own limits: 25 ps of skew, since sign-off wants every
 # register on a port path within 30 ps of the mean arrival, and 60 ps of slew
 # at the register clock pins
 PNR_CTS_ARGS := -max_skew 25 -max_sink_slew 60
+
+# The technology LEF gives M5 and Pad density limits that no routing step
+# holds (DRT-9890). Metal density is left to the DRC deck, so the message
+# does not stop the tile's routing and final steps.
+PNR_ALLOW_ROUTE := DRT-9890
+
+# Repair on routed wires counts antenna violations before and after each
+# round, and the platform's LEF has no antenna rules to count by (ANT-9700).
+PNR_ALLOW_ANTENNA := ANT-9700
