@@ -2,7 +2,8 @@ source flow/tile/settings.tcl
 source flow/common/setup.tcl
 set_routing_layers -signal $tile_route_bottom-$tile_route_top -clock $tile_clock_bottom-$tile_route_top
 
-# the platform's clock wire value is for M1-M3; the tree runs on M4 and M5
+# The platform prices clock wires at 51 ohm/um. The tree runs on M4 and M5,
+# so it is estimated at M5's 19 ohm/um.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

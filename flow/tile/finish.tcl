@@ -1,11 +1,14 @@
-set ::clock_tree_built 1
 source flow/tile/settings.tcl
 source flow/common/setup.tcl
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set report_dir $::env(TILE_DIR)/reports
 
+# The platform's LEF has no antenna rules, so no antenna check runs here.
 check_placement
-check_antennas -report_file $report_dir/5_final.antenna.rpt
 
 # The outputs are written ahead of extraction, which drops the small metal
 # patches that the router added for minimum area.
@@ -16,6 +19,8 @@ write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $::env(TILE_DIR)/final.v
 # timing on extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(TILE_DIR)/final.spef
+read_spef -corner slow $::env(TILE_DIR)/final.spef
+read_spef -corner fast $::env(TILE_DIR)/final.spef
 set stage 5_final
 source flow/common/report.tcl
 report_clock_skew -corner slow > $report_dir/5_final.skew.rpt

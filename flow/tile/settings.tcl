@@ -1,7 +1,7 @@
 # floorplan, in rows of 0.27 um and sites of 0.054 um; the die is four times
 # as wide as tall and the side margins follow from that
 set tile_rows 109
-set tile_sites 2220
+set tile_sites 2200
 set tile_margin_y 0.54
 set tile_margin_x_min 0.8
 set tile_aspect 4.0
