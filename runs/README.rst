@@ -63,3 +63,25 @@ named. Area is standard-cell area in um2.
      - \-
      - \-
      - r005_mutants.rst
+   * - R006
+     - 1e38bd2, with 2220 sites and flat layer adjustments
+     - tile
+     - sign-off, run 1
+     - +35.7
+     - 0
+     - +9.5 (FF)
+     - 289 edges (67 after repair)
+     - 0
+     - \-
+     - r006_tile_route.rst
+   * - R007
+     - 1e38bd2
+     - tile
+     - sign-off, run 3
+     - +37.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 2035
+     - r006_tile_route.rst
