@@ -137,9 +137,10 @@ operation control (``op_valid`` to           23
 ``scan_in``, ``scan_out``
 ============================================ =====
 
-On a 35 um edge, M4 (pitch 48 nm) gives 364 slots and M2 (seven tracks a
-270 nm row) 453 slots at every second track, so the pins fit with room for
-the tracks that reach the register columns behind them.
+On the 30.51 um edge, M2 (seven tracks a 270 nm row) and M4 (pitch 48 nm)
+give 606 slots at every second track, so the 318 pins fit with room for the
+tracks that reach the register columns behind them. The floorplan check counts
+the slots on the placed tile.
 
 Top
 ~~~
@@ -211,12 +212,36 @@ ORed in the east strip to ``wb_flags``    wire
 Size
 ----
 
-========= ========= ===============================================================
-level     estimate  main parts
-========= ========= ===============================================================
-tile      23,000    adder, convert unit at ``CVT_WIDTH``, compare and min-max,
-                    operand and stage registers, rounding and result select
-top       13,000    issue registers, operation-field queue, fold muxes, sequencer
-                    and shadow pipeline, credits, AHB and crossings, port buffers
-all       197,000   eight tiles and the top, placed, with 17 macros
-========= ========= ===============================================================
+The tile's outline follows from its synthesized area. Synthesis gives 1,741 um2
+of cells; scan flops, taps, port buffers and placement repair bring it to
+1,950 um2, and the clock tree and repair after it add about 4% more. A die of
+122.04 x 30.51 um (4:1, 2200 sites of 54 nm by 109 rows of 270 nm, side
+margins of 1.62 um and 0.54 um at top and bottom) holds it at 58% of the core
+once routed. The top's die follows from the tile: eight tile pitches of
+38.88 um (30.51 um and an 8.37 um channel) plus the north and south strips give
+328.3 um, and 1.70 times that width leaves 192.7 um for the macro column, the
+logic column and the tile column.
+
+========= ========= ============= ============== ===============================
+level     estimate  synthesized   placed (R007)  main parts
+========= ========= ============= ============== ===============================
+tile      23,000    13,755        15,585         adder, convert unit at
+                                                 ``CVT_WIDTH``, compare and
+                                                 min-max, operand and stage
+                                                 registers, result select
+top       13,000    6,672         20,995         issue registers, operation-
+                                                 field queue, fold muxes,
+                                                 sequencer and shadow pipeline,
+                                                 credits, AHB and crossings,
+                                                 port buffers
+all       197,000   116,712       145,675        eight tiles and the top, with
+                                                 17 macros
+========= ========= ============= ============== ===============================
+
+``CVT_WIDTH`` was to be set after the first synthesis to bring the total
+nearest 197,000 placed cells. Its largest accepted value, 64, already gives the
+largest tile, so it stays at 64, and the design is about 26% under the
+estimate. No logic is added to reach a size. The convert unit is built only at
+64: the half-rate mode that smaller widths need (a 64-bit convert holding the
+read for one more cycle) is not implemented, and the RTL stops elaboration for
+any other value.
