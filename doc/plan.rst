@@ -245,3 +245,13 @@ estimate. No logic is added to reach a size. The convert unit is built only at
 64: the half-rate mode that smaller widths need (a 64-bit convert holding the
 read for one more cycle) is not implemented, and the RTL stops elaboration for
 any other value.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ac7489a, the last commit that changes ``rtl/``. By
+then the testbench passed all its runs with coverage over 90% of lines and
+branches, the mutant bars were met, both levels were routed, and no sign-off
+report asked for an RTL change. After the freeze an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, named in its
+commit message.

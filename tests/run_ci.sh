@@ -31,7 +31,7 @@ step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step vectors bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases && diff -r build/ci/cases tests/cases'
 
 # specification lock, design description, testbench and mutants
-step signoff_top signoff run signoff/vfa_top.toml --only lock,design,bench,mutants --out build/signoff/ci.top
+step signoff_top signoff run signoff/vfa_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.top
 step signoff_tile signoff run signoff/vfa_tile.toml --only lock,design,bench,mutants --out build/signoff/ci.tile
 
 # tile flow through global placement, its equivalence with the RTL, and its floorplan and scan targets
