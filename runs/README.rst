@@ -85,3 +85,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2035
      - r006_tile_route.rst
+   * - R008
+     - 88d90ec
+     - tile
+     - sign-off: SIGNOFF PASS
+     - +37.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 2022
+     - r008_tile_signoff.rst

@@ -1,0 +1,21 @@
+name,figure,value
+vfa_tile,bench_adds_per_cycle,1
+vfa_tile,bench_latency_elementwise,5
+vfa_tile,bench_latency_horizontal_bf16,21
+vfa_tile,bench_latency_horizontal_fp16,21
+vfa_tile,bench_latency_horizontal_fp32,17
+vfa_tile,bench_latency_horizontal_fp64,13
+vfa_tile,bench_latency_horizontal_fp8,25
+vfa_tile,cell_area_um2,2022.22
+vfa_tile,core_area_um2,3496.28
+vfa_tile,die_area_um2,3723.44
+vfa_tile,excepted_endpoints,0
+vfa_tile,exceptions,2
+vfa_tile,hold_slack_ns,0.008988
+vfa_tile,period_ns,1.176
+vfa_tile,power_mw,4.84639
+vfa_tile,setup_slack_ns,0.037891
+vfa_tile,synth_cells,13755
+vfa_tile,tile_aspect,4
+vfa_tile,timed_endpoints,6678
+vfa_tile,wire_length_um,107457
