@@ -30,7 +30,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# 40 VDD and 35 VSS bumps on a 40 um pitch with 16 um pads,
+# 40 VDD and 45 VSS bumps on a 40 um pitch with 16 um pads,
 # written by flow/top/bumps.py from the M9 straps of the final DEF
 [power]
 sources.VDD = [
@@ -111,6 +111,16 @@ sources.VSS = [
   ["M9", 11.080, 198.827], ["M9", 11.080, 204.160], ["M9", 11.080, 209.493], ["M9", 3.080, 198.827], ["M9", 3.080, 204.160], ["M9", 3.080, 209.493],
   ["M9", 11.080, 238.827], ["M9", 11.080, 244.160], ["M9", 11.080, 249.493], ["M9", 3.080, 238.827], ["M9", 3.080, 244.160], ["M9", 3.080, 249.493],
   ["M9", 11.080, 278.827], ["M9", 11.080, 284.160], ["M9", 11.080, 289.493], ["M9", 3.080, 278.827], ["M9", 3.080, 284.160], ["M9", 3.080, 289.493],
+  ["M9", 11.080, 2.667], ["M9", 11.080, 8.000], ["M9", 11.080, 13.333], ["M9", 3.080, 2.667], ["M9", 3.080, 8.000], ["M9", 3.080, 13.333],
+  ["M9", 43.080, 2.667], ["M9", 43.080, 8.000], ["M9", 43.080, 13.333], ["M9", 35.080, 2.667], ["M9", 35.080, 8.000], ["M9", 35.080, 13.333],
+  ["M9", 83.080, 2.667], ["M9", 83.080, 8.000], ["M9", 83.080, 13.333], ["M9", 75.080, 2.667], ["M9", 75.080, 8.000], ["M9", 75.080, 13.333],
+  ["M9", 123.080, 2.667], ["M9", 123.080, 8.000], ["M9", 123.080, 13.333], ["M9", 115.080, 2.667], ["M9", 115.080, 8.000], ["M9", 115.080, 13.333],
+  ["M9", 163.080, 2.667], ["M9", 163.080, 8.000], ["M9", 163.080, 13.333], ["M9", 155.080, 2.667], ["M9", 155.080, 8.000], ["M9", 155.080, 13.333],
+  ["M9", 11.080, 314.987], ["M9", 11.080, 320.320], ["M9", 11.080, 325.653], ["M9", 3.080, 314.987], ["M9", 3.080, 320.320], ["M9", 3.080, 325.653],
+  ["M9", 43.080, 314.987], ["M9", 43.080, 320.320], ["M9", 43.080, 325.653], ["M9", 35.080, 314.987], ["M9", 35.080, 320.320], ["M9", 35.080, 325.653],
+  ["M9", 83.080, 314.987], ["M9", 83.080, 320.320], ["M9", 83.080, 325.653], ["M9", 75.080, 314.987], ["M9", 75.080, 320.320], ["M9", 75.080, 325.653],
+  ["M9", 123.080, 314.987], ["M9", 123.080, 320.320], ["M9", 123.080, 325.653], ["M9", 115.080, 314.987], ["M9", 115.080, 320.320], ["M9", 115.080, 325.653],
+  ["M9", 163.080, 314.987], ["M9", 163.080, 320.320], ["M9", 163.080, 325.653], ["M9", 155.080, 314.987], ["M9", 155.080, 320.320], ["M9", 155.080, 325.653],
 ]
 
 # registers are at most six bits wide, so the upper read data is tied low

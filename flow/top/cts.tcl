@@ -1,11 +1,12 @@
 source flow/top/settings.tcl
 source flow/top/load.tcl
+source flow/top/clock_figures.tcl
 set results $::env(TOP_DIR)
 set block [ord::get_db_block]
 
 # The operand buffer macros come off the clock before the tree is built, so
-# that the tree builder does not give them a macro tree of their own. They are
-# tapped early from the register tree below.
+# that the tree builder does not give them a macro tree of their own. They
+# get a branch of their own below.
 set buffer_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $top_buffer_master} {
@@ -23,91 +24,144 @@ foreach inst $buffer_macros {
 }
 
 # clk down the logic column to the tiles and the top's registers, hclk in
-# the north strip
-clock_tree_synthesis -max_skew $top_clock_max_skew
+# the north strip. The tree is balanced without looking at the data paths,
+# since the builder would otherwise spend skew on the tiles' outputs.
+clock_tree_synthesis -max_skew $top_clock_max_skew -no_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clock arrival of a pin at the fast corner, early side
-proc early_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_min_rise]
+# The macros hang on a branch of their own, taken off the clock port ahead
+# of the register tree. A root buffer east of the predicate slice, at the
+# port's height, feeds one branch for every two lanes, repeated along the
+# pair channels, and every macro gets a tap buffer beside its clock pins,
+# which load 25 fF each.
+proc clock_buffer {block master name driver_net x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
 }
 
-# clock pin of the register that writes a macro and is clocked first
-proc earliest_writer {macro} {
-  set reference {}
-  set reference_arrival 1e9
-  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
-  foreach cell [all_fanin -to $inputs -startpoints_only -only_cells -flat] {
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set arrival [early_arrival $clock_pin]
-    if {$arrival < $reference_arrival} {
-      set reference_arrival $arrival
-      set reference [get_full_name $clock_pin]
-    }
+# repeaters on a straight run, so that no clock wire of the branch is longer
+# than top_buffer_repeat
+proc clock_run {block master name net x0 y0 x1 y1 spacing} {
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  set steps [expr {int(ceil($length / $spacing))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+    set net [clock_buffer $block $master ${name}_repeat_$step $net $x $y]
   }
-  if {$reference eq ""} {
-    error "$macro has no register writing it"
-  }
-  return [list $reference $reference_arrival]
+  return $net
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Each macro is tapped from the tree net that reaches it top_buffer_lead_aim
-# ahead of the earliest register that writes it, through a buffer of its own
-# beside its clock pins. The net is found by walking up the tree from that
-# register's clock pin. Only buffer outputs and the port qualify, so that no
-# macro lands behind a clock gate or an inverter.
-set tap_master [[ord::get_db] findMaster $top_buffer_tap_cell]
-set tapped {}
+set branches [dict create]
 foreach inst $buffer_macros {
-  set name [$inst getName]
-  lassign [earliest_writer $name] reference reference_arrival
-
-  set target [expr {$reference_arrival - $top_buffer_lead_aim}]
-  set net [[$block findITerm $reference] getNet]
-  set inverted 0
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set driver_inst [$driver getInst]
-    set master [[$driver_inst getMaster] getName]
-    if {!$inverted && [string match BUF* $master] && [early_arrival [$driver getName]] <= $target} {
-      break
-    }
-    if {[string match INV* $master]} {
-      set inverted [expr {!$inverted}]
-    }
-    set input [$driver_inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
-    set net [$input getNet]
+  if {[regexp {buf_p} [$inst getName]]} {
+    set predicate $inst
+  } elseif {[regexp {buf_[ab]_(\d+)} [$inst getName] -> lane]} {
+    dict lappend branches [expr {$lane / $top_buffer_branch_lanes}] $inst
   }
-
-  lassign [[$inst findITerm [lindex $top_buffer_clock_pins 0]] getAvgXY] found x y
-  set tap [odb::dbInst_create $block $tap_master "${name}_clock_tap"]
-  set macro_net [odb::dbNet_create $block "${name}_clock"]
-  $macro_net setSigType CLOCK
-  [$tap findITerm A] connect $net
-  [$tap findITerm Y] connect $macro_net
-  foreach pin $top_buffer_clock_pins {
-    [$inst findITerm $pin] connect $macro_net
-  }
-  $tap setLocation [expr {$x + [ord::microns_to_dbu $top_block_halo]}] $y
-  $tap setPlacementStatus PLACED
-  lappend tapped $name
 }
+
+set halo [ord::microns_to_dbu $top_block_halo]
+set spacing [ord::microns_to_dbu $top_buffer_repeat]
+set port_box [[$block findBTerm $top_core_clock] getBBox]
+lassign [[$predicate findITerm [lindex $top_buffer_clock_pins 0]] getAvgXY] found root_x root_y
+set root_x [expr {$root_x + $halo}]
+set root_y [$port_box yMin]
+set root_net [clock_buffer $block $top_buffer_root_cell macro_clock_root [$block findNet $top_core_clock] $root_x $root_y]
+
+proc tap_macro {block master inst pins net} {
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+  set x [expr {$x + [ord::microns_to_dbu $::top_block_halo]}]
+  set tap_net [clock_buffer $block $master [$inst getName]_clock_tap $net $x $y]
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $tap_net
+  }
+}
+tap_macro $block $top_buffer_tap_cell $predicate $top_buffer_clock_pins $root_net
+
+dict for {branch macros} $branches {
+  set xs {}
+  set ys {}
+  foreach inst $macros {
+    lassign [[$inst findITerm [lindex $top_buffer_clock_pins 0]] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set net [clock_run $block $top_buffer_branch_cell macro_clock_branch_$branch $root_net $root_x $root_y $x $y $spacing]
+  set net [clock_buffer $block $top_buffer_branch_cell macro_clock_branch_$branch $net $x $y]
+  foreach inst $macros {
+    tap_macro $block $top_buffer_tap_cell $inst $top_buffer_clock_pins $net
+  }
+}
+set tapped [lmap inst $buffer_macros {$inst getName}]
+estimate_parasitics -placement
+
+# The register tree then waits at its root, one buffer at a time, until the
+# macros lead the registers that write them by top_buffer_lead_aim at the
+# fast corner. Port budgets count from the mean arrival, so they do not move.
+set root_loads {}
+foreach iterm [[$block findNet $top_core_clock] getITerms] {
+  if {[$iterm getInst] ne [$block findInst macro_clock_root]} {
+    lappend root_loads [$iterm getName]
+  }
+}
+set delays 0
+while {[least_lead $tapped] < $top_buffer_lead_aim} {
+  if {$delays == $top_clock_delay_max} {
+    error "the macro clocks still lead by less than $top_buffer_lead_aim ps after $delays delay buffers"
+  }
+  insert_buffer -buffer_cell $top_clock_delay_cell -load_pins [get_pins $root_loads] \
+    -location [list [ord::dbu_to_microns [expr {$root_x + 2 * $halo}]] [ord::dbu_to_microns $root_y]] \
+    -buffer_name register_clock_delay -net_name register_clock_delay]
+  incr delays
+  estimate_parasitics -placement
+}
+puts "register tree delayed by $delays buffers"
+
+# The tiles launch the east ports, whose paths are the tightest of the top,
+# so the top's registers are clocked top_register_lag after the tiles'
+# registers (pin and model tree) at the slow corner, as skew on purpose. The
+# register branches beside the tiles' leaf buffers wait one buffer at a time
+# until they reach it.
+set tile_leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $top_tile_master} {
+    lappend tile_leaves [driver_inst [[$inst findITerm $top_tile_clock_pin] getNet]]
+  }
+}
+set branch_loads [dict create]
+foreach leaf [lsort -unique $tile_leaves] {
+  set net [[$leaf findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $tile_leaves} {
+      dict lappend branch_loads [$net getName] [$iterm getName]
+    }
+  }
+}
+set internal [tile_internal_latency]
+set waits 0
+while {[mean_register_arrival] < [latest_tile_arrival] + $internal + $top_register_lag} {
+  if {$waits == $top_clock_delay_max} {
+    error "the top's registers still come ahead of the tiles' after $waits delay buffers"
+  }
+  dict for {net loads} $branch_loads {
+    insert_buffer -buffer_cell $top_clock_delay_cell -load_pins [get_pins $loads] \
+      -buffer_name register_branch_delay -net_name register_branch_delay
+  }
+  incr waits
+  estimate_parasitics -placement
+}
+puts [format "register branches delayed by %d buffers: registers %.1f ps, tiles %.1f ps with %.1f ps inside, slow corner" \
+  $waits [mean_register_arrival] [expr {[latest_tile_arrival] + $internal}] $internal]
 detailed_placement
 global_connect
 
@@ -117,43 +171,23 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Input ports have a hold requirement of 0 ps at the mean clock arrival, so
+# every issue register clocked after the mean needs delay on its input. The
+# buffer cap is raised to let hold repair reach all 1,088 operand inputs.
 repair_design
-repair_timing -setup -hold -hold_margin $top_hold_margin
+repair_timing -setup -setup_margin $top_setup_margin
+repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# tile clock pins and macro leads at the fast corner
-set clocks [open $results/reports/3_cts.clock w]
-set tile_arrivals {}
-foreach pin [get_pins u_tile_*/clk] {
-  set arrival [early_arrival $pin]
-  lappend tile_arrivals $arrival
-  puts $clocks [format "tile %-16s %7.1f ps" [get_full_name $pin] $arrival]
-}
-puts $clocks [format "tile clock pins spread %.1f ps" \
-  [expr {[tcl::mathfunc::max {*}$tile_arrivals] - [tcl::mathfunc::min {*}$tile_arrivals]}]]
-set least_lead 1e9
-foreach name $tapped {
-  lassign [earliest_writer $name] reference reference_arrival
-  set arrival [early_arrival $name/[lindex $top_buffer_clock_pins 0]]
-  set lead [expr {$reference_arrival - $arrival}]
-  set least_lead [expr {min($least_lead, $lead)}]
-  puts $clocks [format "macro %-24s %7.1f ps, %5.1f ps ahead of %s" $name $arrival $lead $reference]
-}
-puts $clocks [format "least macro lead %.1f ps" $least_lead]
-close $clocks
-if {$least_lead < $top_buffer_lead_min} {
-  error "a macro clock leads its registers by only $least_lead ps"
+if {[clock_figures $results/reports/3_cts.clock] < $top_buffer_lead_min} {
+  error "a macro clock leads the registers that write it by less than $top_buffer_lead_min ps"
 }
 
 set stage 3_cts
 set report_dir $results/reports
-foreach corner {ss ff} {
-  report_clock_skew -corner $corner >> $report_dir/$stage.skew.rpt
-  report_clock_latency -corner $corner >> $report_dir/$stage.skew.rpt
-}
-source flow/common/report.tcl
+source flow/top/report.tcl
 
 write_db $results/3_cts.odb
 write_def $results/3_cts.def

@@ -26,9 +26,20 @@ foreach port [dict keys $tie_ports] {
 global_placement -timing_driven -density $top_density
 source flow/top/scan_stitch.tcl
 
-# port buffers, which land in the edge strips, electrical and setup repair
+# port buffers on every input and output, which land in the edge strips,
+# electrical and setup repair
 estimate_parasitics -placement
-buffer_ports -outputs
+buffer_ports -inputs -outputs
+
+# The nets between the ports and their buffers keep them through every later
+# repair, which would otherwise take some out on late paths. The clocks are
+# left to the tree.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design
 repair_timing -setup
 detailed_placement

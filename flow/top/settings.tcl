@@ -17,7 +17,8 @@ set top_macro_orient {R0 MY}
 # pins
 set top_pin_layers {M6 M7}
 
-# routing and supply
+# routing, fill and supply
+set top_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set top_route_bottom M2
 set top_route_top M7
 set top_clock_bottom M4
@@ -27,6 +28,9 @@ set top_tap_distance 25
 # placement
 set top_density 0.6
 
+# cells whose fast-corner view does not match the slow one
+set top_link_mismatch_cells {XNOR2x*_ASAP7_75t_R XOR2x*_ASAP7_75t_R}
+
 # scan chains of the top's own clock domains (clock, first scan bit, chain
 # count), after the tiles' bits 0 to 31
 set top_scan_domains {clk 32 8 hclk 40 1}
@@ -34,10 +38,22 @@ set top_scan_chain_max 600
 
 # clock tree; times in ps
 set top_core_clock clk
+set top_tile_master vfa_tile
+set top_tile_clock_pin clk
+set top_register_lag 60
 set top_clock_max_skew 30
 set top_buffer_master fakeregfile_64x64
 set top_buffer_clock_pins {rclk wclk}
-set top_buffer_tap_cell BUFx4f_ASAP7_75t_R
 set top_buffer_lead_min 60
-set top_buffer_lead_aim 90
+set top_buffer_lead_aim 70
+set top_clock_delay_cell BUFx4f_ASAP7_75t_R
+set top_clock_delay_max 16
+set top_buffer_root_cell BUFx16f_ASAP7_75t_R
+set top_buffer_branch_cell BUFx12f_ASAP7_75t_R
+set top_buffer_branch_lanes 2
+set top_buffer_tap_cell BUFx6f_ASAP7_75t_R
+set top_buffer_repeat 40
+set top_setup_margin 15
+set top_routed_setup_margin 5
 set top_hold_margin 5
+set top_hold_buffer_percent 60

@@ -15,7 +15,7 @@ TOP_ENV := DESIGN=vfa_top TOP_DIR=$(TOP_PNR) SDC_FUNC=$(TOP_SDC) \
   LIBS_SS='$(LIBS_SS) $(MACRO_LIBS) $(TILE_LIB)' \
   CELL_LEFS='$(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)'
 
-.PHONY: top-floorplan top-place top-cts top-route top-finish top-picture top-clean
+.PHONY: top-floorplan top-place top-cts top-route top-finish top-signoff top-picture top-clean
 
 $(TOP_PNR)/floorplan.sum: $(TOP_NETLIST) $(TOP_BLOCKS) FORCE
 	$(call stamp,$(TOP_NETLIST) $(TOP_BLOCKS) $(TOP_SDC) $(TOP_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl,$(VT_LIST))
@@ -36,17 +36,75 @@ $(TOP_PNR)/2_place.odb: $(TOP_PNR)/place.sum
 
 top-place: $(TOP_PNR)/2_place.odb
 
-# clock trees and repair, from here on at the slow and the fast corner
-TOP_ENV_CORNERS := $(TOP_ENV) LIBS_FF='$(LIBS_FF) $(MACRO_LIBS) $(TILE_LIB_FF)'
+# clock trees and repair, from here on at the slow and the fast corner. The
+# operand buffer macro has one typical view, which each corner reads under a
+# library name of its own.
+MACRO_LIB_FF := $(TOP_PNR)/fakeregfile_64x64.ff.lib
+TOP_ENV_CORNERS := $(TOP_ENV) LIBS_FF='$(LIBS_FF) $(MACRO_LIB_FF) $(TILE_LIB_FF)'
 
-$(TOP_PNR)/cts.sum: $(TOP_PNR)/2_place.odb FORCE
-	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/top/cts.tcl flow/common/report.tcl,$(VT_LIST))
+$(MACRO_LIB_FF): $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	sed '1s/^library(fakeregfile_64x64)/library(fakeregfile_64x64_ff)/' $< > $@
+	@grep -q '^library(fakeregfile_64x64_ff)' $@ || { echo "no library line in $<"; exit 1; }
+
+$(TOP_PNR)/cts.sum: $(TOP_PNR)/2_place.odb $(MACRO_LIB_FF) FORCE
+	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/top/cts.tcl flow/top/clock_figures.tcl flow/top/report.tcl,$(VT_LIST))
 
 $(TOP_PNR)/3_cts.odb: PNR_THREADS := $(TOP_PNR_THREADS)
+$(TOP_PNR)/3_cts.odb: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS)
 $(TOP_PNR)/3_cts.odb: $(TOP_PNR)/cts.sum
 	$(call run_pnr,$(TOP_ENV_CORNERS) STAGE_IN=$(TOP_PNR)/2_place.odb,flow/top/cts.tcl,$(TOP_PNR)/logs/3_cts.log,$(PNR_CHECKS_CTS))
 
 top-cts: $(TOP_PNR)/3_cts.odb
+
+# global route, repair and detailed route
+$(TOP_PNR)/route.sum: $(TOP_PNR)/3_cts.odb FORCE
+	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/top/route.tcl flow/top/clock_figures.tcl flow/top/report.tcl,$(VT_LIST))
+
+$(TOP_PNR)/4_route.odb: PNR_THREADS := $(TOP_PNR_THREADS)
+$(TOP_PNR)/4_route.odb: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS) $(PNR_ALLOW_ROUTE) $(PNR_ALLOW_ANTENNA)
+$(TOP_PNR)/4_route.odb: $(TOP_PNR)/route.sum
+	$(call run_pnr,$(TOP_ENV_CORNERS) STAGE_IN=$(TOP_PNR)/3_cts.odb,flow/top/route.tcl,$(TOP_PNR)/logs/4_route.log,$(PNR_CHECKS_ROUTE))
+
+top-route: $(TOP_PNR)/4_route.odb
+
+# fill, and the final layout and netlist where sign-off reads them
+TOP_FINAL := $(B)/top
+
+$(TOP_PNR)/final.sum: $(TOP_PNR)/4_route.odb FORCE
+	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/top/finish.tcl flow/top/clock_figures.tcl flow/top/report.tcl,$(VT_LIST))
+
+$(TOP_PNR)/5_final.odb $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v &: PNR_THREADS := $(TOP_PNR_THREADS)
+$(TOP_PNR)/5_final.odb $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v &: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS) $(PNR_ALLOW_ROUTE)
+$(TOP_PNR)/5_final.odb $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v &: $(TOP_PNR)/final.sum
+	$(call run_pnr,$(TOP_ENV_CORNERS) STAGE_IN=$(TOP_PNR)/4_route.odb FINAL_DEF=$(TOP_FINAL)/final.def FINAL_NETLIST=$(TOP_FINAL)/final.v,flow/top/finish.tcl,$(TOP_PNR)/logs/5_final.log,$(PNR_CHECKS_FINAL))
+
+# GDS, streamed by KLayout with the platform's layer map, the cells and the
+# tile merged from their own GDS, and the operand buffer macros left as black
+# boxes, since the kit has no layout for them. The technology file's LEF
+# paths count from the DEF's folder.
+TOP_GDS_CELLS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_GDS ?= $(TILE)/final.gds
+
+$(TOP_PNR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF) --reference-dir $(TOP_FINAL)
+
+$(TOP_FINAL)/final.gds: $(TOP_FINAL)/final.def $(TOP_PNR)/klayout.lyt $(TOP_GDS_CELLS) $(TILE_GDS) flow/top/gds.py
+	klayout -zz -rd design_name=vfa_top -rd in_def=$(TOP_FINAL)/final.def \
+	  -rd in_files='$(TOP_GDS_CELLS) $(TILE_GDS)' -rd black_boxes=fakeregfile_64x64 \
+	  -rd tech_file=$(TOP_PNR)/klayout.lyt -rd out_file=$@ \
+	  -r flow/top/gds.py > $(TOP_PNR)/logs/5_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_PNR)/logs/5_gds.log; exit 1; }
+
+top-finish: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
+
+TOP_TARGETS := $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
+
+# the whole sign-off run of the routed top, after the tile's own
+top-signoff: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
+	signoff run signoff/vfa_top.toml --out $(B)/signoff/vfa_top
 
 # layout pictures
 $(TOP_PNR)/%.png: $(TOP_PNR)/%.odb flow/top/picture.tcl
@@ -60,4 +118,5 @@ $(TOP_PNR)/%.png: $(TOP_PNR)/%.odb flow/top/picture.tcl
 top-picture: $(TOP_PNR)/1_floorplan.png $(TOP_PNR)/2_place.png
 
 top-clean:
-	rm -rf $(TOP_PNR)/*.sum $(TOP_PNR)/1_floorplan.* $(TOP_PNR)/2_place.* $(TOP_PNR)/logs $(TOP_PNR)/reports
+	rm -rf $(TOP_PNR)/*.sum $(TOP_PNR)/[1-5]_*.* $(TOP_PNR)/logs $(TOP_PNR)/reports $(TOP_PNR)/klayout.lyt
+	rm -f $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final.gds

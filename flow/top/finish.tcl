@@ -1,0 +1,27 @@
+source flow/top/settings.tcl
+set ::clock_tree_built 1
+source flow/top/load.tcl
+source flow/top/clock_figures.tcl
+set results $::env(TOP_DIR)
+set_propagated_clock [all_clocks]
+
+# Every row is filled. Fill cells without metal go in after routing, and
+# decaps stay out, since their M1 could break spacing to the routed wires.
+filler_placement $top_fill_cells
+global_connect
+check_placement -verbose
+
+# The outputs are written ahead of extraction, which drops the router's small
+# metal patches.
+write_db $results/5_final.odb
+write_def $::env(FINAL_DEF)
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FINAL_NETLIST)
+
+# timing on extracted wires, each corner
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[clock_figures $results/reports/5_final.clock] < $top_buffer_lead_min} {
+  error "a macro clock leads the registers that write it by less than $top_buffer_lead_min ps"
+}
+set stage 5_final
+set report_dir $results/reports
+source flow/top/report.tcl
