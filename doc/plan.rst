@@ -89,11 +89,16 @@ Clocking
 ``clk`` enters at mid-height on the west edge of the top. A balanced tree runs
 down the logic column to each tile's clock pin at the middle of its west edge,
 so that the eight tiles see equal insertion, within 100 ps of each other when
-timed flat and aimed at 30 ps. The tiles' own trees are inside their views, and
-the top's flops are balanced to the tiles' internal latency. The macros' clock
-pins are tapped at least 60 ps ahead of the registers around them at the FF
-corner, which covers the macro's 50 ps hold need at its write pins without delay
-chains. ``hclk`` has its own small tree in the north strip. ``clk`` and ``hclk``
+timed flat and aimed at 30 ps. The tiles' own trees are inside their views. The
+top's flops are clocked about 60 ps after the tiles' internal registers at SS
+rather than balanced to them, because ``wb_flags`` leaves tile 7's last stage,
+crosses half the column to the flag OR and is budgeted against the mean arrival
+of the top's port registers: balanced, it missed by 49 ps. Paths from the top
+into the tiles keep at least 20 ps of setup slack with this offset. The macros'
+clock pins leave the register tree and get a branch of their own from the clock
+port, with a tap buffer for each macro, so that they lead the registers around
+them by at least 60 ps at the FF corner (93 to 145 ps as built). This covers
+the macro's 50 ps hold need at its write pins without delay chains. ``hclk`` has its own small tree in the north strip. ``clk`` and ``hclk``
 are asynchronous, and every crossing goes through ``vfa_sync`` in a request and
 acknowledge handshake with held data.
 
