@@ -126,9 +126,11 @@ include tests/flat.mk
 all: tile top-synth top-early $(TOP_TARGETS)
 
 # the top's placed layout against its floorplan and scan settings
+TOP_CHECK = python3 flow/check_floorplan.py --limits signoff/vfa_top.limits.toml --prefix top \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE)/vfa_tile.lef
+
 top-check: $(TOP_PNR)/2_place.odb
-	python3 flow/check_floorplan.py --def $(TOP_PNR)/2_place.def --settings flow/top/settings.tcl \
-	  --limits signoff/vfa_top.limits.toml --prefix top --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE)/vfa_tile.lef
+	$(TOP_CHECK) --def $(TOP_PNR)/2_place.def --settings flow/top/settings.tcl
 
 # early sign-off of the top, on its synthesized netlist until its layout stage
 # names a placed DEF here
@@ -154,11 +156,30 @@ check-selftest: $(TILE)/2_place.odb
 	fi
 	@echo "check-selftest: the floorplan check fails on a tile routed to M6, as it must"
 
+# the top's floorplan check must fail on a channel limit of 5 um between the
+# tiles and on an operand buffer macro turned R0
+top-check-selftest: $(TOP_PNR)/2_place.odb
+	@mkdir -p $(B)/ci
+	sed 's/^set top_tile_channel_max .*/set top_tile_channel_max 5.0/' flow/top/settings.tcl > $(B)/ci/top_settings_channel.tcl
+	@if $(TOP_CHECK) --def $(TOP_PNR)/2_place.def --settings $(B)/ci/top_settings_channel.tcl > $(B)/ci/top_check_channel.log 2>&1; then \
+	  echo "top-check-selftest: the floorplan check passes tile channels of 5 um at most"; exit 1; \
+	fi
+	@grep -q '^FAIL  tile channels' $(B)/ci/top_check_channel.log \
+	  || { echo "top-check-selftest: with a 5 um channel limit the check fails, but not on the tile channels"; exit 1; }
+	sed '0,/fakeregfile_64x64 + FIXED \(.*\) FN ;/s//fakeregfile_64x64 + FIXED \1 N ;/' $(TOP_PNR)/2_place.def > $(B)/ci/top_macro_r0.def
+	@if cmp -s $(TOP_PNR)/2_place.def $(B)/ci/top_macro_r0.def; then echo "top-check-selftest: no mirrored macro to turn"; exit 1; fi
+	@if $(TOP_CHECK) --def $(B)/ci/top_macro_r0.def --settings flow/top/settings.tcl > $(B)/ci/top_check_r0.log 2>&1; then \
+	  echo "top-check-selftest: the floorplan check passes an operand buffer macro in R0"; exit 1; \
+	fi
+	@grep -q '^FAIL  macro orientation' $(B)/ci/top_check_r0.log \
+	  || { echo "top-check-selftest: with a macro in R0 the check fails, but not on the macro orientation"; exit 1; }
+	@echo "top-check-selftest: the floorplan check fails on 5 um tile channels and on a macro in R0, as it must"
+
 # continuous integration, as .ci/run calls it
 ci:
 	bash tests/run_ci.sh
 
-.PHONY: check-selftest ci
+.PHONY: check-selftest top-check-selftest ci
 
 clean:
 	rm -rf $(SYNTH_TILE) $(SYNTH_TOP) $(B)/signoff/tile.early* $(B)/signoff/top.early*

@@ -175,6 +175,34 @@ def trace_chains(design, masters, classes, inputs, outputs):
     return chains
 
 
+def clock_domains(design, masters, clocks):
+    """The clock ports that reach each flop's clock pin, through buffers,
+    inverters and clock gates."""
+    pin_net = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            pin_net[(inst, pin.replace("\\", ""))] = net
+    reached = {}
+    for clock in clocks:
+        todo = [pin_net.get(("PIN", clock))]
+        seen = set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in design["nets"][net]:
+                pin = pin.replace("\\", "")
+                master = masters.get(inst, "")
+                if pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                    todo.append(pin_net.get((inst, "Y")))
+                elif pin == "CLK" and master.startswith("ICG"):
+                    todo.append(pin_net.get((inst, "GCLK")))
+                elif pin == "CLK" and re.match(r"(DFF|SDF)", master):
+                    reached.setdefault(inst.replace("\\", ""), set()).add(clock)
+    return reached
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -183,6 +211,9 @@ class Report:
         print(f"{'PASS' if ok else 'FAIL'}  {what}: {detail}")
         if not ok:
             self.failures += 1
+
+    def not_applicable(self, what, detail):
+        print(f"N/A   {what}: {detail}")
 
 
 def main():
@@ -273,22 +304,38 @@ def main():
     # utilization of cells, taps and blocks over the core, placed and as
     # projected to the routed layout
     placed_util = 100.0 * cell_area / core_area
-    target = float(setting("util_final"))
-    growth = float(setting("growth_after_place"))
-    tolerance = 2.0
-    projected = placed_util * (1 + growth / 100)
-    report.check(placed_util <= target and abs(projected - target) <= tolerance, "utilization",
-                 f"placed {placed_util:.1f}%, with {growth:.0f}% growth to routing {projected:.1f}%, target {target:.0f} +- {tolerance:.0f}%")
+    if f"{args.prefix}_util_final" not in settings:
+        if f"{args.prefix}_growth_after_place" in settings:
+            sys.exit(f"check_floorplan: {args.settings} gives {args.prefix}_growth_after_place but no {args.prefix}_util_final")
+        report.not_applicable("utilization", f"placed {placed_util:.1f}%, no target, since the specification sets none "
+                              f"for this level and {args.settings} gives no {args.prefix}_util_final")
+    else:
+        target = float(setting("util_final"))
+        growth = float(setting("growth_after_place"))
+        tolerance = 2.0
+        projected = placed_util * (1 + growth / 100)
+        report.check(placed_util <= target and abs(projected - target) <= tolerance, "utilization",
+                     f"placed {placed_util:.1f}%, with {growth:.0f}% growth to routing {projected:.1f}%, target {target:.0f} +- {tolerance:.0f}%")
 
     # macros and hardened blocks
     orient = settings.get(f"{args.prefix}_macro_orient")
+    tile_master = settings.get(f"{args.prefix}_tile_master", "vfa_tile")
     if orient is None:
         report.check(not blocks, "macros", f"{len(blocks)} where the settings place none")
     else:
-        wrong = [f"{name} {place[2]} {place[3]}" for name, _, place, _ in blocks if place[2] not in orient or place[3] != "FIXED"]
+        # with a tile master named, the first orientation is the tiles' and
+        # the second that of every other macro, as the floorplan reads them
+        if f"{args.prefix}_tile_master" in settings and len(orient) == 2:
+            wanted = {name: orient[0] if master == tile_master else orient[1] for name, master, _, _ in blocks}
+            allowed = f"{tile_master} {orient[0]}, other macros {orient[1]}"
+        else:
+            wanted = {name: None for name, _, _, _ in blocks}
+            allowed = f"allowed {' '.join(orient)}"
+        wrong = [f"{name} {place[2]} {place[3]}" for name, _, place, _ in blocks
+                 if place[2] not in orient or (wanted[name] and place[2] != wanted[name]) or place[3] != "FIXED"]
         kinds = sorted({f"{master} {place[2]}" for _, master, place, _ in blocks})
         report.check(blocks and not wrong, "macro orientation",
-                     f"{len(blocks)} fixed ({', '.join(kinds)}), allowed {' '.join(orient)}" + (f"; {wrong[0]} and {len(wrong) - 1} more" if wrong else ""))
+                     f"{len(blocks)} fixed ({', '.join(kinds)}), wanted {allowed}" + (f"; {wrong[0]} and {len(wrong) - 1} more" if wrong else ""))
         halo = float(setting("block_halo"))
         crowded = []
         for name, _, _, box in blocks:
@@ -303,7 +350,7 @@ def main():
                      + (f"; {(crowded + overlaps)[0]}" if crowded or overlaps else ""))
         channel_max = settings.get(f"{args.prefix}_tile_channel_max")
         if channel_max is not None:
-            column = sorted((box for _, master, _, box in blocks if master == "vfa_tile"), key=lambda b: b[1])
+            column = sorted((box for _, master, _, box in blocks if master == tile_master), key=lambda b: b[1])
             gaps = [upper[1] - lower[3] for lower, upper in zip(column, column[1:])]
             report.check(len(column) > 1 and max(gaps) <= float(channel_max) + 1e-6, "tile channels",
                          f"{len(column)} tiles, channels {', '.join(f'{g:.2f}' for g in gaps)} um, at most {channel_max}")
@@ -397,6 +444,34 @@ def main():
     report.check(not broken and covered == {name.replace("\\", "") for name in scan_flops} and max(lengths) <= chain_max, "scan chains",
                  f"{len(inputs)} chains of {', '.join(map(str, lengths))} flops, at most {chain_max}, "
                  f"{len(covered)} of {len(scan_flops)} scan flops on them" + (f"; {', '.join(broken)} not reaching their own output" if broken else ""))
+
+    # each chain in its own clock domain, where the level has several
+    if f"{args.prefix}_scan_domains" in settings:
+        chain_clock = {f"scan_in[{first + i}]": clock
+                       for clock, first, count in zip(domains[0::3], map(int, domains[1::3]), map(int, domains[2::3])) for i in range(count)}
+        reached = clock_domains(design, masters, sorted(set(domains[0::3])))
+        mixed = []
+        for port in inputs:
+            for name in chains[port][0]:
+                clocks = reached.get(name.replace("\\", ""), set())
+                if clocks != {chain_clock[port]}:
+                    mixed.append(f"{name} on the {chain_clock[port]} chain {port} clocked by {' and '.join(sorted(clocks)) or 'no clock port'}")
+        per_clock = ", ".join(f"{clock} {sum(1 for port in inputs if chain_clock[port] == clock)}" for clock in dict.fromkeys(domains[0::3]))
+        report.check(not mixed, "scan clock domains",
+                     f"chains by clock {per_clock}, every flop clocked by its chain's clock only" if not mixed
+                     else f"{mixed[0]} and {len(mixed) - 1} more")
+
+    # no chain ends on a synchronizer's first stage, which a level with
+    # several clock domains must name
+    if f"{args.prefix}_scan_domains" in settings or f"{args.prefix}_sync_first_stage" in settings:
+        first_stage = setting("sync_first_stage")
+        pattern = re.compile(" ".join(first_stage) if isinstance(first_stage, list) else first_stage)
+        stages = [name for name in scan_flops if pattern.search(name.replace("\\", ""))]
+        ends = [f"{port} ends on {chains[port][0][-1]}" for port in inputs
+                if chains[port][0] and pattern.search(chains[port][0][-1].replace("\\", ""))]
+        report.check(stages and not ends, "scan chain ends",
+                     f"no chain ends on one of {len(stages)} synchronizer first stages" if stages and not ends
+                     else ends[0] if ends else f"no scan flop matches {pattern.pattern}, so the ends can't be told")
 
     # routing and supply layers
     routing = limits.get("routing", {})

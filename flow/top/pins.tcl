@@ -8,24 +8,45 @@ set north {}
 set south {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[regexp {^iss_src_[ab]\[(\d+)\]$} $name -> bit]} {
-    dict lappend west_lane [expr {$bit / 64}] $name
-  } elseif {[regexp {^wb_data\[(\d+)\]$} $name -> bit]} {
-    dict lappend east_lane [expr {$bit / 64}] $name
-  } elseif {[regexp {^wb_be\[(\d+)\]$} $name -> bit]} {
-    dict lappend east_lane [expr {$bit / 8}] $name
-  } elseif {[regexp {^(iss_|crd_|rst_n$)} $name]} {
-    lappend west_mid $name
-  } elseif {[regexp {^wb_flags} $name]} {
-    lappend flags $name
-  } elseif {[regexp {^wb_} $name]} {
-    lappend east_mid $name
-  } elseif {[regexp {^(ahb_|hclk$)} $name]} {
-    lappend north $name
-  } elseif {[regexp {^scan_} $name]} {
-    lappend south $name
-  } elseif {$name ni {clk VDD VSS}} {
-    error "port $name has no side"
+  if {$name in {VDD VSS}} {
+    continue
+  }
+  set side {}
+  foreach candidate {west east north south} {
+    foreach pattern [set top_pins_$candidate] {
+      if {$side eq {} && [string match $pattern $name]} {
+        set side $candidate
+      }
+    }
+  }
+  switch $side {
+    west {
+      if {[regexp {^iss_src_[ab]\[(\d+)\]$} $name -> bit]} {
+        dict lappend west_lane [expr {$bit / 64}] $name
+      } elseif {$name ne "clk"} {
+        lappend west_mid $name
+      }
+    }
+    east {
+      if {[regexp {^wb_data\[(\d+)\]$} $name -> bit]} {
+        dict lappend east_lane [expr {$bit / 64}] $name
+      } elseif {[regexp {^wb_be\[(\d+)\]$} $name -> bit]} {
+        dict lappend east_lane [expr {$bit / 8}] $name
+      } elseif {[string match wb_flags* $name]} {
+        lappend flags $name
+      } else {
+        lappend east_mid $name
+      }
+    }
+    north {
+      lappend north $name
+    }
+    south {
+      lappend south $name
+    }
+    default {
+      error "port $name has no side"
+    }
   }
 }
 
@@ -72,4 +93,6 @@ set_io_pin_constraint -pin_names $south -region bottom:$core_llx-$span_east
 
 # M6 crosses the operand buffer macros, which block M1 to M4
 lassign $top_pin_layers horizontal_layer vertical_layer
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer
+place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer \
+  -min_distance $top_pin_spacing_tracks -min_distance_in_tracks \
+  -corner_avoidance $top_pin_corner_keepout

@@ -69,7 +69,7 @@ foreach {clock first count} $top_scan_domains {
     # A chain must not end on the first stage of a synchronizer, whose output
     # would then reach a port. The last other flop is moved to the end.
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-      if {![regexp {sync[^.]*\.meta} [[lindex $order $last] getName]]} {
+      if {![regexp $top_sync_first_stage [[lindex $order $last] getName]]} {
         break
       }
     }

@@ -14,8 +14,14 @@ set top_block_halo 1.08
 # tiles upright, operand buffers mirrored so that their pins face east
 set top_macro_orient {R0 MY}
 
-# pins
+# pins, sides by port name
+set top_pins_west {iss_* crd_* clk rst_n}
+set top_pins_east {wb_*}
+set top_pins_north {ahb_* hclk}
+set top_pins_south {scan_*}
 set top_pin_layers {M6 M7}
+set top_pin_spacing_tracks 2
+set top_pin_corner_keepout 1.0
 
 # routing, fill and supply
 set top_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -35,6 +41,7 @@ set top_link_mismatch_cells {XNOR2x*_ASAP7_75t_R XOR2x*_ASAP7_75t_R}
 # count), after the tiles' bits 0 to 31
 set top_scan_domains {clk 32 8 hclk 40 1}
 set top_scan_chain_max 600
+set top_sync_first_stage {sync[^.]*\.meta}
 
 # clock tree; times in ps
 set top_core_clock clk
