@@ -19,3 +19,24 @@ vfa_tile,synth_cells,13755
 vfa_tile,tile_aspect,4
 vfa_tile,timed_endpoints,6678
 vfa_tile,wire_length_um,107457
+vfa_top,bench_adds_per_cycle,1
+vfa_top,bench_latency_elementwise,5
+vfa_top,bench_latency_horizontal_bf16,21
+vfa_top,bench_latency_horizontal_fp16,21
+vfa_top,bench_latency_horizontal_fp32,17
+vfa_top,bench_latency_horizontal_fp64,13
+vfa_top,bench_latency_horizontal_fp8,25
+vfa_top,cell_area_um2,2783.39
+vfa_top,core_area_um2,58984.7
+vfa_top,die_area_um2,63258.1
+vfa_top,excepted_endpoints,120
+vfa_top,exceptions,11
+vfa_top,hold_slack_ns,0.009178
+vfa_top,max_delays_ns,1.176
+vfa_top,period_ns,1.176
+vfa_top,power_mw,154.71
+vfa_top,setup_slack_ns,0.035898
+vfa_top,synth_cells,6676
+vfa_top,timed_endpoints,20054
+vfa_top,top_aspect,1.70404
+vfa_top,wire_length_um,260950

@@ -38,6 +38,7 @@ step signoff_tile signoff run signoff/vfa_tile.toml --only lock,design,bench,mut
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_check make tile-check
+step top_check make top-check top-check-selftest TILE_VIEW_SOURCE=build/tile/2_place.odb
 step check_selftest make check-selftest
 
 # constraints and taps before routing; the top is held to the placed tile's views, so CI routes nothing
