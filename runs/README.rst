@@ -96,3 +96,37 @@ named. Area is standard-cell area in um2.
      - 0
      - 2022
      - r008_tile_signoff.rst
+   * - R009
+     - 65b4d55
+     - top
+     - sign-off: 6 checks failed
+     - +35.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 1,192
+     - 2754
+     - r009_top_route.rst
+   * - R010
+     - 65b4d55
+     - top
+     - sign-off: record only failed
+     - +35.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 2754
+     - r009_top_route.rst
+   * - R011
+     - 92ef05b
+     - both, flat
+     - own checks: flat timing, size, scan, reset
+     - +169.5 (fold loop)
+     - 0
+     - +161.1 (FF, fold loop)
+     - \-
+     - \-
+     - \-
+     - r011_own_checks.rst
+
