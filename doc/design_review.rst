@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the Upington-VFA requirements before design work,
 for faults in normal operation, at limits, at errors and mode changes, and against
 its budgets. Each row gives the failing case found, its severity, the fix taken
-into the plan and this specification, and the test or run that covers it. A cell
-that reads "open" names a check that does not exist yet.
+into the plan and this specification, and the test or run that covers it. The runs named
+are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,8 @@ that reads "open" names a check that does not exist yet.
      - Every clock gate in front of registers with a reset value is enabled
        while that reset is asserted.
      - testbench runs ``reset_core`` and ``reset_fabric``; the four-state
-       simulation after reset (open)
+       reset check (``make xcheck``), which fails on a copy without CTRL's
+       gate reset enable (R011)
    * - R7
      - After ``rst_n`` alone the ``clk``-side copy of CTRL disagreed with CTRL
        (RTZ read back, RNE used), or was undefined for the first operation
@@ -93,8 +94,8 @@ that reads "open" names a check that does not exist yet.
      - moderate
      - A channel of about 10 um between the two macros of each pair, which
        holds the western macro's issue registers.
-     - floorplan check in CI (macro orientation and keep-outs); global route
-       overflow at the macro column (open)
+     - floorplan check in CI (macro orientation and keep-outs); top global
+       route with no overflow (R010)
    * - R10
      - With S3 at the tile's west edge the east paths did not fit 551 ps
        (1176 - 590 - 35). The flags path was about 460 ps of wire, OR gates
@@ -104,7 +105,8 @@ that reads "open" names a check that does not exist yet.
      - The tile flows west to east, with S3 and the result select at the east
        edge. The fold output crosses back inside the tile. ``wb_flags`` sits at
        mid-height with the OR in the east strip.
-     - placed timing at SS of every ``wb_`` port (runs/)
+     - every ``wb_`` port met at SS in the top's sign-off (R010), with the
+       top's registers clocked 60 ps after the tiles' (plan, "Clocking")
    * - R11
      - A pair draws 3.0 mW per 45 um pitch, and beside P a 50 um bump cell holds
        4.9 mW (about 2 W/mm2). With one feed point a bump this gives 2.3 to
@@ -113,7 +115,8 @@ that reads "open" names a check that does not exist yet.
      - A bump pitch of about 40 um, each bump fed over its pad, a bump row over
        the macro column, denser straps over the macros, and P off the pairs'
        rows.
-     - sign-off ``ir`` at the top with those sources (open)
+     - sign-off ``ir`` at the top with 40 VDD and 45 VSS bumps: 1.66% and
+       1.34% (R010; 2.79% on VSS in R009 before the VSS column over P)
    * - R12
      - The 4:1 ratio was applied to the core. With 1.08 um margins the die of a
        137 x 34 um core is 3.85, outside the limit. The stage at which 58%
@@ -121,21 +124,23 @@ that reads "open" names a check that does not exist yet.
      - moderate
      - The die is 4:1 and the core is taken from it. 58% holds on the final
        routed tile, with the growth measured on the first full pass.
-     - sign-off goal ``tile_aspect``; the floorplan check in CI
+     - sign-off goal ``tile_aspect`` (4.00, R008); routed utilization 58.21%
+       (R007); the floorplan check in CI
    * - R13
      - A macro clock tap 60 ps early at SS is about 32 ps early at FF, which
        leaves about 9 ps over the 58 ps hold need at the write pins.
      - moderate
      - The tap is at least 60 ps early at FF.
-     - hold at FF on the macro pins at sign-off (open)
+     - macro clock pins lead by 93 to 145 ps at FF; hold at FF met at
+       sign-off (R010)
    * - R14
      - The tile's west edge holds about 320 pins against about 354 M4 slots at
        two-track spacing.
      - moderate
      - West-edge pins use M2 and M4, and the pin plan is checked against the
        slots.
-     - the floorplan check in CI (pin sides); tile global route overflow at the
-       west edge (open)
+     - the floorplan check in CI (318 pins in 606 slots); tile global route
+       with no overflow (R007; 289 edges over in R006)
    * - R15
      - The limits set ``cells`` at twice each level's estimate, so a tile of
        60,000 synthesized cells would pass the size check.
