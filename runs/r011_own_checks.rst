@@ -37,9 +37,10 @@ registers 14.2 ps and 11.9 ps, against the 100 ps limit.
 The scan shift simulation (``make scan``) shifted a pattern through every
 chain of the tile (4 chains of 398 and 399) and of the top (41 chains: 32
 through the tiles, 8 of 394 and 395 on clk, 1 of 39 on hclk); all passed, on
-the placed netlists, where the chains are stitched. The four-state reset check
+the placed netlists, where the chains are stitched, and again on the routed
+netlists with their clock trees and repair buffers (``make scan-routed``). The four-state reset check
 (``make xcheck``) passed for each reset alone and both together. Every
 check's self-test saw its bad input fail.
 
-Not run: the scan shift simulation on the routed netlists (the flops and chain
-order do not change after placement, but this was not simulated).
+Not run here: a scan shift of the merged GDS, since LVS already ties the
+routed netlist to it.

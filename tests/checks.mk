@@ -92,3 +92,14 @@ $(addprefix scan-broken-,$(SCAN_BREAKS)): scan-broken-%: scan-tile FORCE
 	@grep -q -e '$(SCAN_BREAK_$*)' $(SCAN)/broken_$*/result.txt \
 	  || { echo "scan-selftest: the netlist with $* fails the check, but not on '$(SCAN_BREAK_$*)'"; exit 1; }
 	@echo "scan-selftest: the netlist with $* fails the check, as it must"
+
+# the same shift through the routed netlists, clock tree and repair included
+scan-routed: scan-routed-tile scan-routed-top
+
+scan-routed-tile: $(SCAN)/cells.v FORCE
+	@$(call scan_check,$(SCAN)/tile_routed,vfa_tile,$(TILE)/final.v,$(SCAN_TILE_OPTIONS),)
+
+scan-routed-top: $(SCAN)/cells.v FORCE
+	@$(call scan_check,$(SCAN)/top_routed,vfa_top,$(B)/top/final.v $(TILE)/final.v,$(SCAN_TOP_OPTIONS),rtl/models/fakeregfile_64x64.sv)
+
+.PHONY: scan-routed scan-routed-tile scan-routed-top
