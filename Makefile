@@ -175,6 +175,15 @@ top-check-selftest: $(TOP_PNR)/2_place.odb
 	  || { echo "top-check-selftest: with a macro in R0 the check fails, but not on the macro orientation"; exit 1; }
 	@echo "top-check-selftest: the floorplan check fails on 5 um tile channels and on a macro in R0, as it must"
 
+# every level to GDS and its whole sign-off run, the tile first since the top's
+# levels check reads the tile's verdict, then the project's own checks
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks scan-routed flat flat-selftest top-check top-check-selftest
+
+.PHONY: signoff
+
 # continuous integration, as .ci/run calls it
 ci:
 	bash tests/run_ci.sh

@@ -129,4 +129,15 @@ named. Area is standard-cell area in um2.
      - \-
      - \-
      - r011_own_checks.rst
+   * - R012
+     - 636d16e
+     - top
+     - sign-off: SIGNOFF PASS
+     - +35.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 2754
+     - r012_top_signoff.rst
 

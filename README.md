@@ -12,27 +12,41 @@ of the hardened 64-bit lane tile `vfa_tile` and the top `vfa_top`, which holds
 the 64-entry operand buffer in 17 two-port 64x64 macros, the fold muxes, the
 credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 
-![top level, placed](doc/images/vfa_top.png)
+![the routed top: macro column west, logic column, eight tiles east](doc/images/vfa_top.png)
 
-**Status: not signed off.** Both levels are placed at the real clock; routing
-and the full sign-off runs are in progress (see below and `signoff/pending`).
+**Status.** Both levels pass sign-off: the tile in run R008 and the top in run
+R012, each with the verdict SIGNOFF PASS, and the project's own checks pass
+(R011). The RTL is frozen at ac7489a. These runs were made level by level on
+the build of this session, not yet by one `make signoff` from a clean
+checkout. Open items are listed at the end.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1176 ps (850 MHz) at SS with OCV | tile placed WNS +83.6 ps | R002 |
-| sustained rate | 1.0 add a cycle | 1.0 | R004 |
+| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +37.9 ps, top +35.9 ps | R008, R012 |
+| hold at FF | 8 ps uncertainty | tile +9.0 ps, top +9.2 ps | R008, R012 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R012 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R012 |
+| sustained rate | 1.0 add a cycle | 1.0 | R004, R008 |
 | element-wise latency | at most 8 | 5 | R004 |
 | horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25 | R004 |
-| tile aspect | 3.95 to 4.05 | 4.00 (122.04 x 30.51 um) | R002 |
-| tile utilization, final routed | 58% | 55.3% at placement | R002 |
-| top aspect | 1.65 to 1.75 | 1.70 (192.7 x 328.3 um) | R003 |
-| placed cells, all levels | about 197,000 | about 130,000 (8 x 15,328 + top) | R002, R003 |
-| SLVT share | at most 28% | 0% (tile), 0% (top) | R001 |
+| fold loop timed flat, every lane pair | met | setup +169.5 ps (SS), hold +161.1 ps (FF), worst pair | R011 |
+| skew across all tiles | 100 ps | 14.2 ps (SS), 11.9 ps (FF) | R011 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R008 |
+| tile utilization, routed | 58% | 58.21% | R007 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R008 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R012 |
+| top channels between tiles | at most 10 um | 8.37 um | R011 |
+| top routing | signals to M7, power M8 and M9 | as specified | R012 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.16%, top 1.66% (VDD), 1.34% (VSS) | R008, R012 |
+| SLVT share | at most 28% a level | 0%, 0% | R011 |
+| scan chains | at most 600, each tile alone | tile 4 x 399; top 8 x 395 on clk, 1 x 39 on hclk | R011 |
+| placed cells, all levels | about 197,000 | 146,217 (8 x 15,585 + 21,537), 26% under | R011 |
 
-The figures come from the runs recorded in `runs/`, each of which names its
-commit.
+Figures come from the runs in `runs/`, each of which names its commit. Paths
+through the buffer macros rest on the macro's typical-only timing view and are
+estimates.
 
 ## Layout of the repository
 
@@ -61,4 +75,18 @@ the committed files.
 | `make tile` | tile synthesis, floorplan, placement, views, checks |
 | `make top-place` | the top through placement |
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
-| `make signoff` | every level to GDS and the full sign-off runs |
+| `make signoff` | every level to GDS, the full sign-off runs (tile, then top) and the own checks |
+| `make flat` | flat timing of the fold loop and the size and Vt checks |
+
+## Open items
+
+* The placed design is about 26% under the 197,000 cells of the estimate.
+  `CVT_WIDTH` is at 64, its largest value, and no logic is added to reach a
+  size. Widths below 64 are not built: the half-rate convert mode they need is
+  not implemented, and the RTL stops elaboration for them.
+* Three mutants survive (a constant of the illegal operation's format, and the
+  container size of narrowing converts in tiles 2 and 7). By reading the RTL
+  none of them changes an output, but sign-off's proof ran out of time on them,
+  so this rests on an argument (R005).
+* The buffer macro has a typical-only timing view; its paths are derated 10%
+  and remain estimates.
