@@ -24,6 +24,10 @@ run_pnr = mkdir -p $(dir $(3)) && \
     -exit $(2) > $(3) 2>&1 \
   || { tail -n 30 $(3); exit 1; }
 
+# layout session whose status is the script's own, for self-tests that
+# expect a failure, $(1) environment, $(2) script, $(3) log
+run_pnr_status = env $(1) $(LAYPNR) -threads 1 -no_splash -exit $(2) > $(3) 2>&1
+
 # equivalence of a netlist with the RTL, $(1) working folder (no link on its
 # path), $(2) top, $(3) rtl, $(4) netlist, $(5) synthesis stages, $(6) clocks,
 # $(7) inputs held as name:value, $(8) outputs left out of the comparison
