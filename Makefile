@@ -175,12 +175,40 @@ top-check-selftest: $(TOP_PNR)/2_place.odb
 	  || { echo "top-check-selftest: with a macro in R0 the check fails, but not on the macro orientation"; exit 1; }
 	@echo "top-check-selftest: the floorplan check fails on 5 um tile channels and on a macro in R0, as it must"
 
+# every signal input of a cell, macro or tile is driven, the fold inputs of
+# lanes 4 to 7 by tie cells; CI reads the placed levels, sign-off the routed
+INPUTS_STAGE ?= 5_final
+INPUTS_OPEN := u_tile_4/fold_in_data[0]
+INPUTS_UNDRIVEN := u_tile_7/fold_in_act[0]
+
+inputs: $(TILE)/$(INPUTS_STAGE).odb $(TOP_PNR)/$(INPUTS_STAGE).odb
+	$(call run_pnr,STAGE_IN=$(TILE)/$(INPUTS_STAGE).odb,flow/check_inputs.tcl,$(B)/checks/inputs/tile.log,)
+	$(call run_pnr,STAGE_IN=$(TOP_PNR)/$(INPUTS_STAGE).odb,flow/check_inputs.tcl,$(B)/checks/inputs/top.log,)
+	@grep -h '^inputs checked' $(B)/checks/inputs/tile.log $(B)/checks/inputs/top.log
+
+# the input check must fail on an open tile input and on a tie cell taken off
+inputs-selftest: $(TOP_PNR)/$(INPUTS_STAGE).odb
+	@mkdir -p $(B)/checks/inputs
+	@if $(call run_pnr_status,STAGE_IN=$(TOP_PNR)/$(INPUTS_STAGE).odb OPEN_PIN='$(INPUTS_OPEN)',flow/check_inputs.tcl,$(B)/checks/inputs/open.log); then \
+	  echo "inputs-selftest: the input check passes an open $(INPUTS_OPEN)"; exit 1; \
+	fi
+	@grep -qF 'FAIL  open input $(INPUTS_OPEN)' $(B)/checks/inputs/open.log \
+	  || { echo "inputs-selftest: the input check fails, but not on $(INPUTS_OPEN)"; exit 1; }
+	@if $(call run_pnr_status,STAGE_IN=$(TOP_PNR)/$(INPUTS_STAGE).odb UNDRIVE_PIN='$(INPUTS_UNDRIVEN)',flow/check_inputs.tcl,$(B)/checks/inputs/undriven.log); then \
+	  echo "inputs-selftest: the input check passes an undriven $(INPUTS_UNDRIVEN)"; exit 1; \
+	fi
+	@grep -qF 'FAIL  undriven input $(INPUTS_UNDRIVEN)' $(B)/checks/inputs/undriven.log \
+	  || { echo "inputs-selftest: the input check fails, but not on $(INPUTS_UNDRIVEN)"; exit 1; }
+	@echo "inputs-selftest: the input check fails on an open and on an undriven tile input, as it must"
+
+.PHONY: inputs inputs-selftest
+
 # every level to GDS and its whole sign-off run, the tile first since the top's
 # levels check reads the tile's verdict, then the project's own checks
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) checks scan-routed flat flat-selftest top-check top-check-selftest
+	$(MAKE) checks scan-routed flat flat-selftest top-check top-check-selftest inputs inputs-selftest
 
 .PHONY: signoff
 

@@ -80,8 +80,14 @@ latencies. A horizontal operation holds the next read until its last pass has
 entered OPR, so results leave in read order and never meet on the east port.
 The top sends each lane a writeback bit with each pass, and a tile drives
 ``res_*`` to zero unless its last stage holds a writeback pass. The pass-flag
-register in the shadow pipeline ORs in every lane's ``fold_out_flags`` of every
-pass of a horizontal operation, and ``wb_flags`` includes it.
+register in the shadow pipeline ORs in the ``fold_out_flags`` of lanes 0 to 3
+in every pass of a horizontal operation, and ``wb_flags`` includes it. These
+outputs are not zeroed by the writeback bit, which is why earlier passes' flags
+reach the register. A pass is sent only to the lanes that reduce in it (lanes 0
+to 3 in pass 1, lanes 0 and 1 in pass 2 and lane 0 from pass 3 on), so every
+other lane holds no pass and its flags are 0. Within lane 0 an element without a
+partner in the pass has an inactive B operand, passes unchanged and raises no
+flag.
 
 Clocking
 --------
@@ -160,7 +166,11 @@ at mid-height west of the pairs, beside the queue control and the
 operation-field queue. Read data goes east straight into tile i and, for lanes
 4 to 7, north to the fold mux of lane i-4. The fold muxes of lanes 0 to 3 sit in
 the logic column beside their tiles, and the fold bus runs north in that column
-on M7, crossing the operand buses on M6. The AHB slave and its crossings sit in
+on M7, crossing the operand buses on M6. Lane 0's ``fold_out_*`` is left open,
+but the ``fold_in_*`` inputs of lanes 4 to 7 (288 pins) are each tied low by a
+tie cell, because an open gate input would float in silicon while two-state
+simulation and LVS both pass it. The input check (``make inputs``) fails on any
+cell, macro or tile input that no output, tie cell or port drives. The AHB slave and its crossings sit in
 a strip above lane 0 at the north edge. Result pins lie on the east edge at each
 tile's height, with a narrow strip of port buffers, and ``wb_flags`` at
 mid-height. Issue pins lie on the west edge at the height of their lane's
