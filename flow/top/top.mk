@@ -47,7 +47,7 @@ $(MACRO_LIB_FF): $(MACRO_LIBS)
 	sed '1s/^library(fakeregfile_64x64)/library(fakeregfile_64x64_ff)/' $< > $@
 	@grep -q '^library(fakeregfile_64x64_ff)' $@ || { echo "no library line in $<"; exit 1; }
 
-$(TOP_PNR)/cts.sum: $(TOP_PNR)/2_place.odb $(MACRO_LIB_FF) FORCE
+$(TOP_PNR)/cts.sum: $(TOP_PNR)/2_place.odb $(MACRO_LIB_FF) $(TILE_LIB_FF) FORCE
 	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/top/cts.tcl flow/top/clock_figures.tcl flow/top/report.tcl,$(VT_LIST))
 
 $(TOP_PNR)/3_cts.odb: PNR_THREADS := $(TOP_PNR_THREADS)
@@ -58,7 +58,7 @@ $(TOP_PNR)/3_cts.odb: $(TOP_PNR)/cts.sum
 top-cts: $(TOP_PNR)/3_cts.odb
 
 # global route, repair and detailed route
-$(TOP_PNR)/route.sum: $(TOP_PNR)/3_cts.odb FORCE
+$(TOP_PNR)/route.sum: $(TOP_PNR)/3_cts.odb $(MACRO_LIB_FF) $(TILE_LIB_FF) FORCE
 	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/top/route.tcl flow/top/clock_figures.tcl flow/top/report.tcl,$(VT_LIST))
 
 $(TOP_PNR)/4_route.odb: PNR_THREADS := $(TOP_PNR_THREADS)
@@ -71,7 +71,7 @@ top-route: $(TOP_PNR)/4_route.odb
 # fill, and the final layout and netlist where sign-off reads them
 TOP_FINAL := $(B)/top
 
-$(TOP_PNR)/final.sum: $(TOP_PNR)/4_route.odb FORCE
+$(TOP_PNR)/final.sum: $(TOP_PNR)/4_route.odb $(MACRO_LIB_FF) $(TILE_LIB_FF) FORCE
 	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/top/finish.tcl flow/top/clock_figures.tcl flow/top/report.tcl,$(VT_LIST))
 
 $(TOP_PNR)/5_final.odb $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v &: PNR_THREADS := $(TOP_PNR_THREADS)
