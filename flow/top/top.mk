@@ -103,7 +103,7 @@ top-finish: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
 TOP_TARGETS := $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
 
 # the whole sign-off run of the routed top, after the tile's own
-top-signoff: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
+top-signoff: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds $(TILE_VIEWS) $(TILE_GDS)
 	signoff run signoff/vfa_top.toml --out $(B)/signoff/vfa_top
 
 # layout pictures
