@@ -63,13 +63,18 @@ def encode_line(operation, tag):
     return line
 
 
-def write_file(path, operations):
+def write_file(path, groups):
     lines = [HEADER]
-    for index, operation in enumerate(operations):
-        lines.append(encode_line(operation, index % 256))
+    index = 0
+    for comment, operations in groups:
+        if comment:
+            lines.append("// " + comment)
+        for operation in operations:
+            lines.append(encode_line(operation, index % 256))
+            index += 1
     lines.append("f" * LINE_DIGITS)
     path.write_text("\n".join(lines) + "\n")
-    return len(operations)
+    return index
 
 
 def group_by_ctrl(operations):
@@ -553,6 +558,26 @@ def narrowing_predicates():
     return operations
 
 
+def narrowing_enables():
+    """Every predicate bit set under merging, and the containers' lowest bytes alone or upper halves alone."""
+    rng = random.Random(1011)
+    operations = []
+    for fmt, dst_fmt in m.CONVERT_PAIRS:
+        if fmt in m.INTEGER_FORMATS or dst_fmt in m.INTEGER_FORMATS:
+            continue
+        if m.format_width(dst_fmt) >= m.format_width(fmt):
+            continue
+        container_bytes = m.format_width(fmt) // 8
+        half = container_bytes // 2
+        count = 64 // container_bytes
+        lowest = sum(1 << (j * container_bytes) for j in range(count))
+        upper_half = sum(((1 << half) - 1) << (j * container_bytes + half) for j in range(count))
+        for pred, zeroing in ((ALL_PRED, 0), (lowest, 0), (lowest, 1), (upper_half, 0), (upper_half, 1)):
+            a, b = random_vector(rng, m.CVT, fmt, dst_fmt, 0.2)
+            operations.append(Operation(m.CVT, fmt, dst_fmt, rng.randrange(4), zeroing, 0, pred, a, b))
+    return operations
+
+
 # reductions
 
 def element_pred(fmt, elements):
@@ -703,6 +728,291 @@ def reduce_cases():
     return operations
 
 
+# reduction passes seen one pair at a time
+
+def pass_pairs(fmt, number):
+    """Element pairs (kept, consumed) of the given pass (1 based)."""
+    per_lane = 64 // m.FLOAT_FORMATS[fmt].width
+    if number <= 3:
+        distance = (4, 2, 1)[number - 1]
+        return [(lane * per_lane + k, (lane + distance) * per_lane + k)
+                for lane in range(distance) for k in range(per_lane)]
+    held = per_lane >> (number - 4)
+    return [(k, k + held // 2) for k in range(held // 2)]
+
+
+def combine(op, fmt, left, right, rm, ctrl):
+    if not (left[1] and right[1]):
+        return (left if left[1] else right if right[1] else (0, False)), 0
+    flush = bool(ctrl & m.CTRL_FZ)
+    default_nan = bool(ctrl & m.CTRL_DN)
+    if op == m.HADD:
+        bits, flags = m.add(fmt, left[0], right[0], rm, flush, default_nan)
+    else:
+        bits, flags = m.minmax(fmt, left[0], right[0], op == m.HMAX, flush, default_nan)
+    return (bits, True), flags
+
+
+def reduction_states(op, fmt, values, pred, rm, ctrl=0):
+    """Each element's (bits, active) before every pass, with a consumed partner left as it was."""
+    width = m.FLOAT_FORMATS[fmt].width
+    rounding = m.resolve_rounding(rm, ctrl)
+    state = [(value, bool((pred >> (j * width // 8)) & 1)) for j, value in enumerate(values)]
+    states = []
+    trace = []
+    for number in range(1, m.reduction_passes(fmt) + 1):
+        states.append(list(state))
+        pass_flags = 0
+        for kept, consumed in pass_pairs(fmt, number):
+            state[kept], flags = combine(op, fmt, state[kept], state[consumed], rounding, ctrl)
+            pass_flags |= flags
+        trace.append(pass_flags)
+
+    # the walk must agree with the model
+    model_trace = []
+    bits, _, _ = m.reduce(op, fmt, values, [active for _, active in states[0]], rounding,
+                          bool(ctrl & m.CTRL_FZ), bool(ctrl & m.CTRL_DN), trace=model_trace)
+    assert model_trace == trace and (state[0][0] if state[0][1] else 0) == bits, (op, fmt)
+    return states, trace
+
+
+def extra_pairings(op, fmt, values, pred, source_b, rm, ctrl=0):
+    """Pairings on leftover data that raise a flag which the true reduction does not.
+
+    Each is named by its pass and kind: ``own`` pairs an element outside the pass
+    with itself, ``source_b`` with source B, and ``farther`` with the data of a
+    lane or element further out that the pass does not read.
+    """
+    per_lane = 64 // m.FLOAT_FORMATS[fmt].width
+    count = 8 * per_lane
+    rounding = m.resolve_rounding(rm, ctrl)
+    states, trace = reduction_states(op, fmt, values, pred, rounding, ctrl)
+    true_flags = 0
+    for flags in trace:
+        true_flags |= flags
+    found = set()
+    for number, state in enumerate(states, 1):
+        if number <= 3:
+            step = (4, 2, 1)[number - 1] * per_lane
+            outside = range(step, count)
+        else:
+            step = (per_lane >> (number - 4)) // 2
+            outside = list(range(step, per_lane)) + list(range(per_lane, count))
+        for j in outside:
+            partners = [("own", state[j])]
+            if number == 1:
+                partners.append(("source_b", (source_b[j], state[j][1])))
+            if number <= 3:
+                partners += [("farther", state[k]) for k in range(j + step, count, step)]
+            elif j < per_lane and j + step < per_lane:
+                partners.append(("farther", state[j + step]))
+            for kind, partner in partners:
+                _, flags = combine(op, fmt, state[j], partner, rounding, ctrl)
+                if flags & ~true_flags:
+                    found.add((number, kind))
+    return found
+
+
+def add_reduction(operations, op, fmt, values, pred, zeroing=1, rm=0, ctrl=0, source_b=None):
+    width = m.FLOAT_FORMATS[fmt].width
+    if source_b is None:
+        source_b = [0] * len(values)
+    operations.append(Operation(op, fmt, 0, rm, zeroing, ctrl, pred, pack(values, width), pack(source_b, width)))
+
+
+# flags raised before the last pass
+
+def reduction_pass_flags():
+    operations = []
+
+    # FP64 1.0 + 2^-60 rounds in pass 1, and passes 2 and 3 are exact
+    values = [0] * 8
+    values[0] = encode(m.FP64, 1)
+    values[4] = encode(m.FP64, Fraction(1, 1 << 60))
+    for zeroing in (1, 0):
+        assert reduction_states(m.HADD, m.FP64, values, ALL_PRED, m.RNE)[1] == [m.NX, 0, 0]
+        add_reduction(operations, m.HADD, m.FP64, values, ALL_PRED, zeroing)
+
+    for fmt in ADDS:
+        form = m.FLOAT_FORMATS[fmt]
+        count = 512 // form.width
+        tiny = encode(fmt, Fraction(1, 1 << (form.mantissa_bits + 3)))
+        cases = (
+            ("inexact", encode(fmt, 1), tiny, 0, m.NX),
+            ("overflow", form.max_bits, form.max_bits, 0, m.OF | m.NX),
+            ("invalid", form.infinity(0), form.infinity(1), 0, m.NV),
+            ("underflow", encode(fmt, form.min_normal * 3 / 2), negate(fmt, encode(fmt, form.min_normal)),
+             m.CTRL_FZ, m.UF | m.NX),
+        )
+        for number in range(1, m.reduction_passes(fmt) + 1):
+            pairs = pass_pairs(fmt, number)
+            for pair_index, (kept, consumed) in enumerate(sorted(set((pairs[0], pairs[-1])))):
+                for name, kept_value, consumed_value, ctrl, flags in cases:
+                    if pair_index and name in ("invalid", "underflow"):
+                        continue
+                    modes = range(4) if name == "inexact" and not pair_index else (number % 4,)
+                    for rm in modes:
+                        values = [0] * count
+                        values[kept] = kept_value
+                        values[consumed] = consumed_value
+                        expected = [0] * m.reduction_passes(fmt)
+                        _, trace = reduction_states(m.HADD, fmt, values, ALL_PRED, rm, ctrl)
+                        expected[number - 1] = flags
+                        assert trace == expected, (fmt, number, name, rm, trace)
+                        add_reduction(operations, m.HADD, fmt, values, ALL_PRED, (number + rm) & 1, rm, ctrl)
+
+    # a signaling NaN met only in the given pass, by the pass's last pair
+    for op in (m.HMIN, m.HMAX):
+        for fmt in ADDS:
+            count = 512 // m.FLOAT_FORMATS[fmt].width
+            for number in range(1, m.reduction_passes(fmt) + 1):
+                kept, consumed = pass_pairs(fmt, number)[-1]
+                values = [encode(fmt, 2)] * count
+                values[kept] = encode(fmt, -3)
+                values[consumed] = nans(fmt)[2]
+                pred = element_pred(fmt, [kept, consumed]) | element_pred(fmt, [0])
+                _, trace = reduction_states(op, fmt, values, pred, m.RNE)
+                assert trace[number - 1] == m.NV and not any(trace[:number - 1] + trace[number:]), trace
+                add_reduction(operations, op, fmt, values, pred, number & 1)
+    return operations
+
+
+# pairs outside the reduction tree
+
+def cancelling_tree(fmt, root, rng):
+    """Elements whose reduction is exact in every pass, built from the result back.
+
+    Every pair is x and -x, or 0 and x, with x the largest finite number of either
+    sign. Every consumed partial is then x, which overflows when added to itself.
+    """
+    form = m.FLOAT_FORMATS[fmt]
+    signs = {0: root}
+    for number in range(m.reduction_passes(fmt), 0, -1):
+        for kept, consumed in pass_pairs(fmt, number):
+            sign = signs[kept]
+            if sign == 0:
+                sign = rng.choice((1, -1))
+                signs[kept], signs[consumed] = sign, -sign
+            else:
+                signs[kept], signs[consumed] = 0, sign
+    values = []
+    for j in range(len(signs)):
+        values.append(0 if signs[j] == 0 else form.max_bits if signs[j] > 0 else negate(fmt, form.max_bits))
+    return values
+
+
+def reduction_traps():
+    rng = random.Random(1009)
+    operations = []
+
+    def add_trap(op, fmt, values, pred, source_b, zeroing, rm=0):
+        found = extra_pairings(op, fmt, values, pred, source_b, rm)
+        assert found, (op, fmt)
+        add_reduction(operations, op, fmt, values, pred, zeroing, rm, 0, source_b)
+        return found
+
+    def check_cover(op, fmt, found, kinds):
+        for number in range(1, m.reduction_passes(fmt) + 1):
+            for kind in kinds(number):
+                assert (number, kind) in found, (op, fmt, number, kind, sorted(found))
+
+    # sums that cancel, with source B a copy of A or signaling NaNs
+    for fmt in ADDS:
+        form = m.FLOAT_FORMATS[fmt]
+        count = 512 // form.width
+        per_lane = count // 8
+        snan = nans(fmt)[2]
+        found = set()
+        for index, root in enumerate((0, 1, -1, 0, 1, -1)):
+            values = cancelling_tree(fmt, root, rng)
+            source_b = list(values) if index % 2 else [snan] * count
+            found |= add_trap(m.HADD, fmt, values, ALL_PRED, source_b, index & 1, index % 4)
+
+        def kinds(number):
+            within_farther = number > 3 and (per_lane >> (number - 4)) < per_lane
+            return ["own"] + (["source_b"] if number == 1 else []) + \
+                (["farther"] if number in (2, 3) or within_farther else [])
+        check_cover(m.HADD, fmt, found, kinds)
+
+    # one active element, which passes every pass unchanged
+    for fmt in ADDS:
+        form = m.FLOAT_FORMATS[fmt]
+        count = 512 // form.width
+        found = set()
+        for number in range(1, m.reduction_passes(fmt) + 1):
+            _, consumed = pass_pairs(fmt, number)[-1]
+            pred = element_pred(fmt, [consumed])
+            for value in (nans(fmt)[2], form.sign_bit, form.max_bits):
+                values = [random_normal(rng, fmt, 3) for _ in range(count)]
+                values[consumed] = value
+                source_b = [nans(fmt)[3]] * count
+                add_reduction(operations, m.HADD, fmt, values, pred, number & 1, number % 4, 0, source_b)
+                found |= extra_pairings(m.HADD, fmt, values, pred, source_b, number % 4)
+        check_cover(m.HADD, fmt, found, lambda number: ["own"] if number > 1 else ["own", "source_b"])
+
+    # minimum and maximum: source B, inactive elements and one active NaN
+    for op in (m.HMIN, m.HMAX):
+        for fmt in FLOATS:
+            form = m.FLOAT_FORMATS[fmt]
+            count = 512 // form.width
+            extreme = form.largest(1 if op == m.HMIN else 0)
+            if form.has_infinity:
+                extreme = form.infinity(1 if op == m.HMIN else 0)
+            found = set()
+
+            # the extreme value reaches element 0 only if a pass reads it
+            values = [random_normal(rng, fmt, 3) for _ in range(count)]
+            add_reduction(operations, op, fmt, values, ALL_PRED, 1, 0, 0, [extreme] * count)
+            alternate = element_pred(fmt, range(0, count, 2))
+            values = [random_normal(rng, fmt, 3) if j % 2 == 0 else extreme for j in range(count)]
+            add_reduction(operations, op, fmt, values, alternate, 0, 0, 0, [extreme] * count)
+            if not form.is_fp8:
+                values = [random_normal(rng, fmt, 3) for _ in range(count)]
+                source_b = [nans(fmt)[2]] * count
+                found |= add_trap(op, fmt, values, ALL_PRED, source_b, 0)
+                values = [random_normal(rng, fmt, 3) if j % 2 == 0 else nans(fmt)[3] for j in range(count)]
+                add_reduction(operations, op, fmt, values, alternate, 1, 0, 0, source_b)
+
+            for number in range(1, m.reduction_passes(fmt) + 1):
+                _, consumed = pass_pairs(fmt, number)[-1]
+                values = [random_normal(rng, fmt, 3) for _ in range(count)]
+                values[consumed] = nans(fmt)[2 if not form.is_fp8 else 0]
+                source_b = [extreme] * count
+                pred = element_pred(fmt, [consumed])
+                add_reduction(operations, op, fmt, values, pred, number & 1, 0, 0, source_b)
+                found |= extra_pairings(op, fmt, values, pred, source_b, 0)
+            if not form.is_fp8:
+                check_cover(op, fmt, found, lambda number: ["own", "source_b"] if number == 1 else ["own"])
+    return operations
+
+
+# horizontal results: every element but 0 is zero, enabled under zeroing only
+
+def horizontal_enables():
+    rng = random.Random(1010)
+    operations = []
+    for op in HORIZONTAL:
+        for fmt in (ADDS if op == m.HADD else FLOATS):
+            width = m.FLOAT_FORMATS[fmt].width
+            count = 512 // width
+            lowest = element_pred(fmt, range(count))
+            predicates = (ALL_PRED, ALL_PRED & ~1, lowest & ~1, 1, ALL_PRED & ~lowest)
+            for pred in predicates:
+                for zeroing in (1, 0):
+                    values = []
+                    while len(values) < count:
+                        value = random_normal(rng, fmt, 5)
+                        if value not in values:
+                            values.append(value)
+                    if pred == ALL_PRED:
+                        # lane 0's other elements hold nonzero partials up to the last pass
+                        states, _ = reduction_states(op, fmt, values, pred, m.RNE)
+                        mask = m.FLOAT_FORMATS[fmt].sign_bit - 1
+                        assert all(states[-1][k][0] & mask for k in range(1, count // 8)), (op, fmt)
+                    add_reduction(operations, op, fmt, values, pred, zeroing, 0, 0, values[::-1])
+    return operations
+
+
 # random mix
 
 def legal_encodings():
@@ -768,13 +1078,22 @@ def illegal_cases():
     return operations
 
 
+# groups added later go at the end of their file, so that earlier lines and tags keep their places
 GENERATORS = (
-    ("workload.hex", workload),
-    ("latency.hex", latency),
-    ("special.hex", special),
-    ("reduce.hex", reduce_cases),
-    ("random.hex", random_cases),
-    ("illegal.hex", illegal_cases),
+    ("workload.hex", ((None, workload),)),
+    ("latency.hex", ((None, latency),)),
+    ("special.hex", (
+        (None, special),
+        ("narrowing converts, byte enables of the whole container", narrowing_enables),
+    )),
+    ("reduce.hex", (
+        (None, reduce_cases),
+        ("reduction flags raised before the last pass", reduction_pass_flags),
+        ("reduction pairs outside the tree, which add no flag", reduction_traps),
+        ("horizontal results, elements other than 0 and their byte enables", horizontal_enables),
+    )),
+    ("random.hex", ((None, random_cases),)),
+    ("illegal.hex", ((None, illegal_cases),)),
 )
 
 
@@ -783,8 +1102,8 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases", help="output folder")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
-    for name, generator in GENERATORS:
-        count = write_file(arguments.out / name, generator())
+    for name, groups in GENERATORS:
+        count = write_file(arguments.out / name, [(comment, generator()) for comment, generator in groups])
         print("%-12s %5d operations" % (name, count))
 
 

@@ -284,6 +284,14 @@ def test_reduction_merging_element_zero_inactive():
     assert (data, enables, flags) == (fp32(15.0), 0xF, 0)
 
 
+def test_reduction_single_signaling_nan_passes_unchanged():
+    snan = 0x7FF0000000000001
+    source = lanes([0, 0, 0, 0, 0, 0, snan, 0], 64)
+    for op in (m.HADD, m.HMIN, m.HMAX):
+        data, _, flags, _ = m.execute(op, m.FP64, 0, 0, 1, 0, 0xFF << 48, source, 0)
+        assert (data, flags) == (snan, 0)
+
+
 def test_empty_reduction():
     source = lanes([fp16(1.0)] * 32, 16)
     assert m.execute(m.HADD, m.FP16, 0, 0, 1, 0, 0, source, 0) == (0, ALL, 0, False)
@@ -311,6 +319,17 @@ def test_convert_containers():
     source = lanes([fp32(1.5) | (0xABCD << 32)] * 8, 64)
     data, _, _, _ = m.execute(m.CVT, m.FP32, m.FP64, 0, 1, 0, ALL, source, 0)
     assert data == lanes([fp64(1.5)] * 8, 64)
+
+
+def test_narrowing_convert_enables_by_container():
+    source = lanes([fp64(1.5)] * 8, 64)
+    expected = lanes([fp32(1.5)] * 8, 64)
+    for zeroing in (0, 1):
+        assert m.execute(m.CVT, m.FP64, m.FP32, 0, zeroing, 0, ALL, source, 0)[:2] == (expected, ALL)
+        assert m.execute(m.CVT, m.FP64, m.FP32, 0, zeroing, 0, 0x0101010101010101, source, 0)[:2] == (expected, ALL)
+    upper_half = 0xF0F0F0F0F0F0F0F0
+    assert m.execute(m.CVT, m.FP64, m.FP32, 0, 0, 0, upper_half, source, 0)[:2] == (0, 0)
+    assert m.execute(m.CVT, m.FP64, m.FP32, 0, 1, 0, upper_half, source, 0)[:2] == (0, ALL)
 
 
 def test_default_rounding_from_ctrl():
