@@ -5,7 +5,10 @@ The plan was reviewed against the Upington-VFA requirements before design work,
 for faults in normal operation, at limits, at errors and mode changes, and against
 its budgets. Each row gives the failing case found, its severity, the fix taken
 into the plan and this specification, and the test or run that covers it. The runs named
-are recorded in ``runs/``.
+are recorded in ``runs/``. Rows R16 to R19 come from a second reading of the
+plan, made once the design was built. Each case holds for the plan as written. Each was
+tested on the design as it stood, which already dealt with it, so the design
+was not changed.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +152,44 @@ are recorded in ``runs/``.
        about 197,000 placed cells is measured against ``CVT_WIDTH`` and
        reported beside the target.
      - the size table in the README and the plan
+   * - R16
+     - FP64 HADD in RNE of 1.0 in element 0 and 2^-60 in element 4: only
+       pass 1 is inexact. Flags read from ``res_*``, which the writeback bit
+       zeroes, lose it, and flags taken unzeroed from every lane would add
+       those of lanes that compute on leftover data outside the reduction.
+     - serious
+     - The pass-flag register reads ``fold_out_flags``, which the writeback
+       bit does not zero. A pass is sent only to the lanes that reduce in it,
+       and within lane 0 an element without a partner has an inactive B
+       operand, so only the reducing pairs add flags.
+     - testbench run ``reduce``: flags raised in one pass only, and trap
+       vectors that overflow or go invalid on any pairing outside a pass
+       (R013)
+   * - R17
+     - FP32 HADD with every element active: lane 0's upper half could still
+       hold element 1's partial at writeback, and under merging the byte
+       enables of elements 1 to 15 had two readings.
+     - moderate
+     - Every element but 0 of a horizontal result carries zero, enabled under
+       zeroing and not under merging, whatever its predicate bit. Lane 0
+       writes back element 0 alone.
+     - testbench run ``reduce``, every format under five predicates (R013)
+   * - R18
+     - The plan left the ``fold_in_*`` inputs of lanes 4 to 7 open: 288 gate
+       inputs that float in silicon, which two-state simulation and LVS both
+       pass.
+     - serious
+     - Each is tied low by a tie cell in the top, and the input check fails on
+       any cell, macro or tile input that nothing drives.
+     - ``make inputs`` on the placed levels in CI and on the routed levels,
+       with its self-test (R013)
+   * - R19
+     - A narrowing convert under merging could enable the whole 8-byte
+       container (FF) or the narrow result alone (0F), which leave different
+       register contents.
+     - moderate
+     - Predication and byte enables of a convert use the wider container. An
+       active narrowing result writes the low half and zero to the high half,
+       with every byte of the container enabled.
+     - testbench run ``special``, narrowing converts under each predicate
+       pattern (R013)

@@ -140,4 +140,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2754
      - r012_top_signoff.rst
-
+   * - R013
+     - fb2d9b2
+     - top
+     - RTL: second review's cases, input check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r013_review2.rst

@@ -77,6 +77,7 @@ the committed files.
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
 | `make signoff` | every level to GDS, the full sign-off runs (tile, then top) and the own checks |
 | `make flat` | flat timing of the fold loop and the size and Vt checks |
+| `make inputs` | every cell, macro and tile input driven, on the routed levels (`INPUTS_STAGE=2_place` for the placed ones), and its self-test as `make inputs-selftest` |
 
 ## Open items
 
