@@ -71,7 +71,7 @@ the committed files.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks on both levels, the tile through global placement with its equivalence and floorplan checks, early sign-off of both levels, and the four-state reset check |
+| `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks on both levels, the tile through global placement with its equivalence and floorplan checks, early sign-off of both levels, the input check on the placed levels, and the four-state reset check |
 | `make tile` | tile synthesis, floorplan, placement, views, checks |
 | `make top-place` | the top through placement |
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
