@@ -203,12 +203,31 @@ inputs-selftest: $(TOP_PNR)/$(INPUTS_STAGE).odb
 
 .PHONY: inputs inputs-selftest
 
+# the bump table pasted into the top's sign-off configuration against the
+# bumps over the layout's straps; CI reads the placed top, sign-off the routed
+BUMPS_DEF ?= $(TOP_FINAL)/final.def
+
+bumps-check: $(BUMPS_DEF)
+	python3 flow/top/bumps.py $(BUMPS_DEF) --check signoff/vfa_top.toml
+
+# the check must fail on a table with one feed point moved
+bumps-check-selftest: $(BUMPS_DEF)
+	@mkdir -p $(B)/ci
+	sed '0,/\["M9", \([0-9.]*\), \([0-9]*\.[0-9][0-9]\)[0-9]\]/s//["M9", \1, \29]/' signoff/vfa_top.toml > $(B)/ci/vfa_top_moved.toml
+	@if cmp -s signoff/vfa_top.toml $(B)/ci/vfa_top_moved.toml; then echo "bumps-check-selftest: no feed point to move"; exit 1; fi
+	@if python3 flow/top/bumps.py $(BUMPS_DEF) --check $(B)/ci/vfa_top_moved.toml; then \
+	  echo "bumps-check-selftest: the bump check passes a moved feed point"; exit 1; \
+	fi
+	@echo "bumps-check-selftest: the bump check fails on a moved feed point, as it must"
+
+.PHONY: bumps-check bumps-check-selftest
+
 # every level to GDS and its whole sign-off run, the tile first since the top's
 # levels check reads the tile's verdict, then the project's own checks
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) checks scan-routed flat flat-selftest top-check top-check-selftest inputs inputs-selftest
+	$(MAKE) checks scan-routed flat flat-selftest top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest
 
 .PHONY: signoff
 

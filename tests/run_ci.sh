@@ -41,6 +41,7 @@ step tile_check make tile-check
 step top_check make top-check top-check-selftest TILE_VIEW_SOURCE=build/tile/2_place.odb
 step check_selftest make check-selftest
 step inputs make inputs inputs-selftest INPUTS_STAGE=2_place TILE_VIEW_SOURCE=build/tile/2_place.odb
+step bumps make bumps-check bumps-check-selftest BUMPS_DEF=build/top/pnr/2_place.def TILE_VIEW_SOURCE=build/tile/2_place.odb
 
 # constraints and taps before routing; the top is held to the placed tile's views, so CI routes nothing
 step tile_early make tile-early

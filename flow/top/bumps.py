@@ -14,6 +14,7 @@ parser.add_argument("--west-vss-column", type=float, default=8.0,
                     help="x of a VSS column over the predicate slice, west of the VSS grid; 0 for none")
 parser.add_argument("--edge-vss-rows", type=int, default=1, help="1 for VSS rows along the south and north edges")
 parser.add_argument("--layer", default="M9")
+parser.add_argument("--check", metavar="TOML", help="fail unless this sign-off configuration holds the table as printed")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -93,11 +94,22 @@ for x, y in extra:
 if not bumps["VDD"] or not bumps["VSS"]:
     sys.exit(f"the grid holds {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps")
 
-print(f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps on a {args.pitch:g} um pitch with {args.pad:g} um pads,")
-print(f"# written by flow/top/bumps.py from the {args.layer} straps of the final DEF")
-print("[power]")
+lines = [
+    f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps on a {args.pitch:g} um pitch with {args.pad:g} um pads,",
+    f"# written by flow/top/bumps.py from the {args.layer} straps of the final DEF",
+    "[power]",
+]
 for net in ("VDD", "VSS"):
-    print(f"sources.{net} = [")
+    lines.append(f"sources.{net} = [")
     for bump in sources[net]:
-        print("  " + " ".join(f'["{args.layer}", {x:.3f}, {y:.3f}],' for x, y in bump))
-    print("]")
+        lines.append("  " + " ".join(f'["{args.layer}", {x:.3f}, {y:.3f}],' for x, y in bump))
+    lines.append("]")
+table = "\n".join(lines) + "\n"
+
+# the table is pasted into the configuration, so a check keeps the two alike
+if args.check:
+    if table not in open(args.check).read():
+        sys.exit(f"FAIL  the [power] table in {args.check} differs from the bumps over the straps of {args.def_file}")
+    print(f"PASS  the [power] table in {args.check} matches the bumps over the straps of {args.def_file}")
+else:
+    sys.stdout.write(table)

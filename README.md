@@ -71,13 +71,14 @@ the committed files.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks on both levels, the tile through global placement with its equivalence and floorplan checks, early sign-off of both levels, the input check on the placed levels, and the four-state reset check |
+| `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks on both levels, the tile through global placement with its equivalence and floorplan checks, early sign-off of both levels, the input and bump-table checks on the placed levels, and the four-state reset check |
 | `make tile` | tile synthesis, floorplan, placement, views, checks |
 | `make top-place` | the top through placement |
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
 | `make signoff` | every level to GDS, the full sign-off runs (tile, then top) and the own checks |
 | `make flat` | flat timing of the fold loop and the size and Vt checks |
 | `make inputs` | every cell, macro and tile input driven, on the routed levels (`INPUTS_STAGE=2_place` for the placed ones), and its self-test as `make inputs-selftest` |
+| `make bumps-check` | the bump table in the top's sign-off configuration against `flow/top/bumps.py` on the routed top (`BUMPS_DEF` for another DEF), and its self-test as `make bumps-check-selftest` |
 
 ## Open items
 
