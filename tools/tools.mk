@@ -55,6 +55,10 @@ run_equiv = rm -rf $(1) && mkdir -p $(1)/in && \
   && cd $(1) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
   || { tail -n 20 $(1)/ref.log $(1)/equiv.log; exit 1; }
 
+# true when the equivalence run in folder $(1) found a difference, rather
+# than giving no answer or failing to run
+equiv_found_difference = grep -q '"verdict":"NOT-EQUIVALENT"' $(1)/report.json
+
 # The tile's timing model warns wherever the top ties one of its inputs or
 # holds it by case analysis (the fold inputs of lanes 4 to 7, scan_en in
 # functional mode). Those inputs are constant by design, so these warnings
