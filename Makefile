@@ -110,6 +110,23 @@ $(TILE)/equiv.pass: $(TILE)/equiv.sum
 
 tile-equiv: $(TILE)/equiv.pass
 
+# the equivalence check must find a placed netlist with one AND gate turned
+# into an OR gate different from the RTL
+TILE_EQUIV_BAD := $(realpath $(B))/ci/equiv_bad
+
+tile-equiv-selftest: $(TILE)/2_place.odb
+	@mkdir -p $(B)/ci
+	sed '0,/^ *AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(TILE)/2_place.v > $(B)/ci/equiv_bad.v
+	@if cmp -s $(TILE)/2_place.v $(B)/ci/equiv_bad.v; then echo "tile-equiv-selftest: no AND gate to turn"; exit 1; fi
+	@if ( $(call run_equiv,$(TILE_EQUIV_BAD),vfa_tile,$(abspath $(TILE_RTL)),$(abspath $(B))/ci/equiv_bad.v,$(SYNTH_TILE)/stages,clk,scan_en:0,scan_out) ) > $(B)/ci/equiv_bad.log 2>&1; then \
+	  echo "tile-equiv-selftest: the equivalence check passes a netlist with an OR gate for an AND gate"; exit 1; \
+	fi
+	@$(call equiv_found_difference,$(TILE_EQUIV_BAD)) \
+	  || { echo "tile-equiv-selftest: the check failed, but not with a difference"; tail -n 5 $(B)/ci/equiv_bad.log; exit 1; }
+	@echo "tile-equiv-selftest: the equivalence check finds the OR gate, as it must"
+
+.PHONY: tile-equiv-selftest
+
 tile: tile-check tile-early tile-views tile-equiv
 
 tile-check: $(TILE)/2_place.odb

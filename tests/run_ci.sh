@@ -36,7 +36,7 @@ step signoff_tile signoff run signoff/vfa_tile.toml --only lock,design,bench,mut
 
 # tile flow through global placement, its equivalence with the RTL, and its floorplan and scan targets
 step tile_place make tile-place
-step tile_equiv make tile-equiv
+step tile_equiv make tile-equiv tile-equiv-selftest
 step tile_check make tile-check
 step top_check make top-check top-check-selftest TILE_VIEW_SOURCE=build/tile/2_place.odb
 step check_selftest make check-selftest
