@@ -63,6 +63,11 @@ for cell in out.each_cell():
     if cell.name != design_name and cell.parent_cells() == 0:
         print(f"[ERROR] orphan cell {cell.name}")
         errors += 1
-out.write(out_file)
+
+# no time of writing, so that one layout always streams to the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+out.write(out_file, save)
 print(f"[INFO] wrote {out_file} with {out.cells()} cells")
 sys.exit(1 if errors else 0)
