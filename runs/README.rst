@@ -151,3 +151,14 @@ named. Area is standard-cell area in um2.
      - \-
      - \-
      - r013_review2.rst
+   * - R014
+     - f39ff40
+     - tile, top
+     - make signoff from a clean checkout: SIGNOFF PASS on both
+     - +35.9 (top), +37.9 (tile)
+     - 0
+     - +9.2 (FF, top), +9.0 (FF, tile)
+     - 0
+     - 0
+     - 2783 (top), 2022 (tile)
+     - r014_clean_signoff.rst

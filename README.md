@@ -14,11 +14,11 @@ credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 
 ![the routed top: macro column west, logic column, eight tiles east](doc/images/vfa_top.png)
 
-**Status.** Both levels pass sign-off: the tile in run R008 and the top in run
-R012, each with the verdict SIGNOFF PASS, and the project's own checks pass
-(R011). The RTL is frozen at ac7489a. These runs were made level by level on
-the build of this session, not yet by one `make signoff` from a clean
-checkout. Open items are listed at the end.
+**Status.** Both levels pass sign-off with the verdict SIGNOFF PASS, and the
+project's own checks pass. One `make signoff` from a clean checkout rebuilt
+both levels from the RTL and repeated every figure of the level-by-level runs
+(R014, against the tile's R008 and the top's R012). The RTL is frozen at
+ac7489a. Open items are listed at the end.
 
 ## Targets and measured results
 
@@ -92,3 +92,17 @@ the committed files.
   so this rests on an argument (R005).
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
+* The top holds about 6,200 hold buffers, most on the 1,088 issue inputs,
+  whose hold budget at the mean clock arrival is 0 ps.
+* The top's registers are clocked about 60 ps after the tiles' on purpose,
+  which departs from a balanced tree (plan, "Clocking").
+* The routed netlists are proved equal to the RTL only by sign-off's own
+  equivalence check; `make tile-equiv` proves the placed tile.
+* What the testbench does not cover is listed in the verification plan
+  (`doc/verification.rst`, "Not covered").
+* `vfa_top.sv` repeats its tile and macro instance blocks where generate
+  loops would do. The RTL freeze keeps them.
+* The top's flow swaps RVT XOR and XNOR cells for their LVT twins, meant to
+  avoid a mismatch of their timing arcs between corners. The swap was later
+  found not to be needed, and it stays because the signed-off layout was made
+  with it.
