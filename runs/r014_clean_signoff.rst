@@ -24,8 +24,8 @@ digit: setup +37.9 ps and hold +9.0 ps (FF) on the tile, setup +35.9 ps and
 hold +9.2 ps (FF) on the top, IR drop 0.16% and 1.66%, and 146,217 placed
 cells. The final DEF and netlist of both levels and the tile's GDS are the
 same files, byte for byte, as those of the session's own build. The top's
-GDS had the same content but carried the time of writing; it is now streamed
-without it.
+GDS had the same content but carried the time of writing. It is now streamed
+without it (43e33d0), and the two builds then gave the same bytes.
 
 Two missing prerequisites stopped the first two attempts, and each was fixed
 before this run: the top's clock-tree stage read the tile's fast-corner view
