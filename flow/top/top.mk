@@ -106,6 +106,59 @@ TOP_TARGETS := $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
 top-signoff: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds $(TILE_VIEWS) $(TILE_GDS)
 	signoff run signoff/vfa_top.toml --out $(B)/signoff/vfa_top
 
+# hand-off views of the routed top, each corner in a session of its own so
+# that no corner's delays leak into another, with the layout, the netlists,
+# the parasitics and the constraints beside them
+HANDOFF := $(B)/handoff
+TOP_VIEW_SOURCE := $(TOP_PNR)/5_final.odb
+TOP_VIEW_INPUTS := $(TOP_VIEW_SOURCE) $(TILE_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(TOOL_FILES)
+TOP_VIEW_ENV := DESIGN=vfa_top SDC_FUNC= STAGE_IN=$(TOP_VIEW_SOURCE) CELL_LEFS='$(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)'
+HANDOFF_FILES := vfa_top.gds vfa_top.lef vfa_top.ss.lib vfa_top.tt.lib vfa_top.ff.lib vfa_top.spef vfa_top.v \
+  vfa_tile.v vfa_tile.spef vfa_top.func.sdc vfa_top.shift.sdc
+
+$(HANDOFF)/views.sum: $(TOP_VIEW_INPUTS) FORCE
+	$(call stamp,$(TOP_VIEW_INPUTS),$(VT_LIST))
+
+$(HANDOFF)/vfa_top.lef $(HANDOFF)/vfa_top.ss.lib $(HANDOFF)/vfa_top.spef &: $(HANDOFF)/views.sum
+	$(call run_pnr,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_SS) $(MACRO_LIBS) $(TILE)/vfa_tile.ss.lib' VIEW_CORNER=ss \
+	  VIEW_LEF=$(HANDOFF)/vfa_top.lef VIEW_LIB=$(HANDOFF)/vfa_top.ss.lib VIEW_SPEF=$(HANDOFF)/vfa_top.spef,flow/top/views.tcl,$(HANDOFF)/logs/views.ss.log,$(PNR_CHECKS_VIEWS))
+
+$(HANDOFF)/vfa_top.tt.lib: $(HANDOFF)/views.sum
+	$(call run_pnr,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_TT) $(MACRO_LIBS) $(TILE)/vfa_tile.tt.lib' VIEW_CORNER=tt \
+	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF)/logs/views.tt.log,$(PNR_CHECKS_VIEWS))
+
+$(HANDOFF)/vfa_top.ff.lib: $(HANDOFF)/views.sum
+	$(call run_pnr,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_FF) $(MACRO_LIBS) $(TILE)/vfa_tile.ff.lib' VIEW_CORNER=ff \
+	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF)/logs/views.ff.log,$(PNR_CHECKS_VIEWS))
+
+$(HANDOFF)/vfa_top.gds: $(TOP_FINAL)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/vfa_top.v: $(TOP_FINAL)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/vfa_tile.v: $(TILE)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/vfa_tile.spef: $(TILE)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/vfa_top.%.sdc: constraints/vfa_top.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the views and a list of their checksums
+$(HANDOFF)/SHA256SUMS: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+
+handoff: $(HANDOFF)/SHA256SUMS
+
+.PHONY: handoff
+
 # layout pictures
 $(TOP_PNR)/%.png: $(TOP_PNR)/%.odb flow/top/picture.tcl
 	@rm -f $@

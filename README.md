@@ -58,7 +58,7 @@ estimates.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree and routing scripts by level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the review table |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table, the verification plan and the integration notes |
 | `runs/` | the run table and the records of deciding runs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -76,6 +76,7 @@ the committed files.
 | `make top-place` | the top through placement |
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
 | `make signoff` | every level to GDS, the full sign-off runs (tile, then top) and the own checks |
+| `make handoff` | the hand-off views of the routed top in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), described in `doc/integration.rst` |
 | `make flat` | flat timing of the fold loop and the size and Vt checks |
 | `make inputs` | every cell, macro and tile input driven, on the routed levels (`INPUTS_STAGE=2_place` for the placed ones), and its self-test as `make inputs-selftest` |
 | `make bumps-check` | the bump table in the top's sign-off configuration against `flow/top/bumps.py` on the routed top (`BUMPS_DEF` for another DEF), and its self-test as `make bumps-check-selftest` |
