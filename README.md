@@ -76,7 +76,7 @@ the committed files.
 | `make top-place` | the top through placement |
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
 | `make signoff` | every level to GDS, the full sign-off runs (tile, then top) and the own checks |
-| `make handoff` | the hand-off views of the routed top in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), described in `doc/integration.rst` |
+| `make handoff` | the hand-off views of the routed top in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), described in the integration notes |
 | `make flat` | flat timing of the fold loop and the size and Vt checks |
 | `make inputs` | every cell, macro and tile input driven, on the routed levels (`INPUTS_STAGE=2_place` for the placed ones), and its self-test as `make inputs-selftest` |
 | `make bumps-check` | the bump table in the top's sign-off configuration against `flow/top/bumps.py` on the routed top (`BUMPS_DEF` for another DEF), and its self-test as `make bumps-check-selftest` |
@@ -100,7 +100,7 @@ the committed files.
 * The routed netlists are proved equal to the RTL only by sign-off's own
   equivalence check; `make tile-equiv` proves the placed tile.
 * What the testbench does not cover is listed in the verification plan
-  (`doc/verification.rst`, "Not covered").
+  ("Not covered").
 * `vfa_top.sv` repeats its tile and macro instance blocks where generate
   loops would do. The RTL freeze keeps them.
 * The top's flow swaps RVT XOR and XNOR cells for their LVT twins, meant to
