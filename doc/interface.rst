@@ -245,6 +245,7 @@ Converts
 * Into FP8 with CTRL.SAT clear: E5M2 follows the IEEE rules above and keeps
   infinities. In E4M3 an overflow whose IEEE result would be infinity is the NaN
   ``S.1111.111`` (overflow and inexact), and an infinity is that NaN with invalid.
+  Both are NaN results, so with CTRL.DN set they are the default NaN ``0x7F``.
 * Floating point to integer rounds by the rounding mode. A NaN gives 0, and a
   value whose rounded result is out of range gives the largest or smallest integer
   of its sign; both raise invalid only. Otherwise inexact is raised when the result
@@ -353,7 +354,8 @@ bit  name    meaning
 CTRL is held in the ``hclk`` domain and copied to the ``clk`` domain by a
 handshake. An access to CTRL completes with no wait state and OKAY. A read
 returns the ``hclk``-side value. An operation uses the ``clk``-side copy in force
-at its read edge. STATUS.CTRL_PENDING is 1 from the data phase of a write until
+at its read edge. The ``clk``-side copy takes each written value whole, every
+field at one edge. STATUS.CTRL_PENDING is 1 from the data phase of a write until
 the ``clk``-side copy holds the written value.
 
 FLAGS

@@ -50,8 +50,9 @@ reset_fabric    ``ahb_hresetn`` alone in mid-traffic: CTRL back to its
                 default on both sides, FLAGS kept, operations carried on
 flags_access    FLAGS reads and clears before, during and after ``rst_n``,
                 a clear followed at once by a read, a read against a new flag
-ctrl_write      CTRL writes in quick succession, each checked by the
-                rounding of the operations that follow
+ctrl_write      CTRL writes in quick succession, changing RM, FZ, DN and SAT
+                alone and together, each value checked by add and FP8 convert
+                probes issued every cycle
 =============== ==========================================================
 
 Own checks
@@ -87,8 +88,8 @@ Not covered
 
 * The same-edge rules of FLAGS (a clear that meets a new flag) cannot be
   seen at the ports, so the testbench checks them within bounds only.
-* ``ctrl_write`` checks the effect of CTRL.RM only; FZ, DN and SAT are
-  checked through the vectors that set them, not through rapid writes.
+* A CTRL field that lags the others only when it changes alone, and catches
+  up before STATUS.CTRL_PENDING falls, cannot be seen at the ports.
 * The trap vectors assume that a lane which leaves the reduction keeps its
   last partial. Other leftover data could expose pairings they do not target.
 * A lone active subnormal in a reduction under flush-to-zero passes unchanged

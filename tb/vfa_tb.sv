@@ -162,8 +162,9 @@ module vfa_tb;
   int next_read_edge;
   int results_seen;
 
-  // rounding mode that each mode probe showed, and its read edge
-  int probe_modes[$];
+  // CTRL values that fit each probe's result, its kind and its read edge
+  logic [31:0] probe_fits[$];
+  int probe_kinds[$];
   int probe_reads[$];
 
   function automatic string where(int index);
@@ -268,16 +269,21 @@ module vfa_tb;
     return text;
   endfunction
 
-  function automatic void take_probe(int index);
-    int mode = -1;
-    for (int m = 0; m < 4; m++) if (wb_data === mode_probe_data(2'(m))) mode = m;
-    if (mode < 0) begin
-      fail($sformatf("%s: wb_data is the probe's result in no rounding mode, against RNE%s", where(index),
-                     lane_differences(mode_probe_data(2'd0), wb_data)));
-      return;
+  function automatic bit take_probe(int index);
+    int kind = issued[index].v.op == OP_CVT ? PROBE_CONVERT : PROBE_ADD;
+    logic [31:0] fits;
+    for (int value = 0; value < 32; value++)
+      fits[value] = wb_data === probe_result(kind, 5'(value)) && wb_flags === probe_flags(kind, 5'(value));
+    if (fits == 0) begin
+      fail($sformatf("%s: the %s probe's result fits no CTRL value, against CTRL %02h: wb_flags exp %h got %h, wb_data%s",
+                     where(index), probe_name(kind), ctrl_value[4:0], probe_flags(kind, ctrl_value[4:0]), wb_flags,
+                     lane_differences(probe_result(kind, ctrl_value[4:0]), wb_data)));
+      return 1'b0;
     end
-    probe_modes.push_back(mode);
+    probe_fits.push_back(fits);
+    probe_kinds.push_back(kind);
     probe_reads.push_back(issued[index].read_edge);
+    return 1'b1;
   endfunction
 
   function automatic void take_result();
@@ -294,10 +300,16 @@ module vfa_tb;
     results_seen++;
     last_progress_edge = clk_edge;
     if (wb_tag !== v.tag) fail($sformatf("%s: wb_tag %02h", where(index), wb_tag));
-    if (issued[index].ctrl_probe) take_probe(index);
-    else if (wb_data !== v.exp_data) fail($sformatf("%s: wb_data%s", where(index), lane_differences(v.exp_data, wb_data)));
+
+    // a probe's data and flags are checked together against every CTRL value
+    if (issued[index].ctrl_probe) begin
+      if (take_probe(index)) v.exp_flags = wb_flags;
+    end
+    else begin
+      if (wb_data !== v.exp_data) fail($sformatf("%s: wb_data%s", where(index), lane_differences(v.exp_data, wb_data)));
+      if (wb_flags !== v.exp_flags) fail($sformatf("%s: wb_flags exp %h got %h", where(index), v.exp_flags, wb_flags));
+    end
     if (wb_be !== v.exp_be) fail($sformatf("%s: wb_be exp %016h got %016h", where(index), v.exp_be, wb_be));
-    if (wb_flags !== v.exp_flags) fail($sformatf("%s: wb_flags exp %h got %h", where(index), v.exp_flags, wb_flags));
     if (issued[index].read_edge < 0) begin
       fail($sformatf("%s: result before its credit was returned", where(index)));
     end
@@ -1417,33 +1429,51 @@ module vfa_tb;
     check_sweep("clear", outcome, 1'b0);
   endtask
 
-  // two CTRL writes with the given number of STATUS reads between them, while a mode probe
-  // is issued in every cycle
+  function automatic string ctrl_list(logic [31:0] fits);
+    string text = "";
+    for (int value = 0; value < 32; value++)
+      if (fits[value]) text = {text, text == "" ? "" : " ", $sformatf("%02h", value)};
+    return text;
+  endfunction
+
+  function automatic bit probe_tells(int kind, logic [4:0] values[3], int stage);
+    for (int other = 0; other < 3; other++)
+      if (other != stage && probe_result(kind, values[other]) === probe_result(kind, values[stage]) &&
+          probe_flags(kind, values[other]) === probe_flags(kind, values[stage]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // two CTRL writes after a settled start value, with the given number of STATUS reads between them,
+  // while the two probe kinds are issued in turn in every cycle
   localparam int PROBES = 120;
 
-  task automatic ctrl_pair(logic [1:0] first, logic [1:0] second, int between);
+  task automatic ctrl_pair(logic [4:0] start, logic [4:0] first, logic [4:0] second, int between);
     logic [31:0] status;
     bit error;
     int polls = 0;
     int settled_edge = -1;
-    int order[3] = '{0, int'(first), int'(second)};
-    int uses[3] = '{0, 0, 0};
+    logic [4:0] order[3] = '{start, first, second};
+    int uses[PROBE_KINDS][3];
     int stage = 0;
+    bit told;
     logic [7:0] tag = 8'h00;
     int sent = 0;
     string text = "";
 
-    phase = $sformatf("ctrl_write %0d then %0d, %0d apart", first, second, between);
-    write_ctrl(8'h00);
+    phase = $sformatf("ctrl_write %02h, %02h, %02h, %0d apart", start, first, second, between);
+    write_ctrl({3'b0, start});
     wait_drained("ctrl_write start");
-    probe_modes.delete();
+    probe_fits.delete();
+    probe_kinds.delete();
     probe_reads.delete();
+    foreach (uses[kind, s]) uses[kind][s] = 0;
     fork
       begin
         repeat (PROBES) begin
           next_cycle();
           if (credits > 0) begin
-            issue(directed(mode_probe(tag)));
+            issue(directed(ctrl_probe(sent % PROBE_KINDS, tag)));
             issued[issued.size() - 1].ctrl_probe = 1'b1;
             tag++;
             sent++;
@@ -1459,9 +1489,9 @@ module vfa_tb;
         repeat (12) @(posedge clk);
         ahb_lock();
         transfers.delete();
-        queue_transfer(1'b1, {REG_CTRL, 2'b00}, {30'b0, first});
+        queue_transfer(1'b1, {REG_CTRL, 2'b00}, {27'b0, first});
         for (int k = 0; k < between; k++) queue_transfer(1'b0, {REG_STATUS, 2'b00}, '0);
-        queue_transfer(1'b1, {REG_CTRL, 2'b00}, {30'b0, second});
+        queue_transfer(1'b1, {REG_CTRL, 2'b00}, {27'b0, second});
         queue_transfer(1'b0, {REG_STATUS, 2'b00}, '0);
         ahb_go();
         foreach (transfers[k])
@@ -1478,30 +1508,56 @@ module vfa_tb;
     join
     wait_drained("ctrl_write");
 
-    // every written value is used, in write order, and the last one once CTRL_PENDING reads 0
-    foreach (probe_modes[k]) begin
-      while (stage < 3 && probe_modes[k] != order[stage]) stage++;
+    // Every probe must fit a written value in write order, and the last value once CTRL_PENDING reads 0.
+    // A probe counts as a use of a value only when it fits no other value of the sequence.
+    foreach (probe_fits[k]) begin
+      int from = stage;
+      while (stage < 3 && !probe_fits[k][order[stage]]) stage++;
       if (stage == 3) begin
-        fail($sformatf("probe %0d used mode %0d out of write order", k, probe_modes[k]));
+        fail($sformatf("%s probe %0d fits no CTRL value from %02h on in write order, only %s",
+                       probe_name(probe_kinds[k]), k, order[from], ctrl_list(probe_fits[k])));
         break;
       end
-      uses[stage]++;
-      if (settled_edge >= 0 && probe_reads[k] > settled_edge && probe_modes[k] != order[2])
-        fail($sformatf("probe %0d read after STATUS.CTRL_PENDING cleared used mode %0d", k, probe_modes[k]));
+      if (settled_edge >= 0 && probe_reads[k] > settled_edge && !probe_fits[k][order[2]])
+        fail($sformatf("%s probe %0d read after STATUS.CTRL_PENDING cleared did not use CTRL %02h",
+                       probe_name(probe_kinds[k]), k, order[2]));
+      if (probe_tells(probe_kinds[k], order, stage)) uses[probe_kinds[k]][stage]++;
     end
-    for (int s = 0; s < 3; s++) text = {text, $sformatf(" %0d x%0d", order[s], uses[s])};
-    $display("%s: modes used%s", phase, text);
-    if (probe_modes.size() != sent) fail($sformatf("%0d of %0d probes showed a mode", probe_modes.size(), sent));
-    for (int s = 0; s < 3; s++)
-      if (uses[s] == 0) fail($sformatf("no probe used mode %0d", order[s]));
+
+    // every value is seen by each probe kind that tells it from the other two
+    for (int s = 0; s < 3; s++) begin
+      told = 1'b0;
+      text = {text, s > 0 ? "," : "", $sformatf(" %02h", order[s])};
+      for (int kind = 0; kind < PROBE_KINDS; kind++) begin
+        if (!probe_tells(kind, order, s)) continue;
+        told = 1'b1;
+        text = {text, $sformatf(" %s x%0d", probe_name(kind), uses[kind][s])};
+        if (uses[kind][s] == 0) fail($sformatf("no %s probe used CTRL %02h", probe_name(kind), order[s]));
+      end
+      if (!told) fail($sformatf("no probe kind tells CTRL %02h from the other values of the sequence", order[s]));
+    end
+    $display("%s: probes that used each value:%s", phase, text);
+    if (probe_fits.size() != sent) fail($sformatf("%0d of %0d probes fit a CTRL value", probe_fits.size(), sent));
     if (settled_edge < 0 || probe_reads.size() == 0 || probe_reads[probe_reads.size() - 1] <= settled_edge)
       fail("no probe was read after STATUS.CTRL_PENDING cleared");
   endtask
 
   task automatic test_ctrl_write();
-    ctrl_pair(2'd1, 2'd3, 0);
-    ctrl_pair(2'd2, 2'd1, 1);
-    ctrl_pair(2'd3, 2'd2, 2);
+    // rounding mode alone
+    ctrl_pair(5'h00, 5'h01, 5'h03, 0);
+    ctrl_pair(5'h00, 5'h02, 5'h01, 1);
+    ctrl_pair(5'h00, 5'h03, 5'h02, 2);
+
+    // FZ, DN and SAT each alone and with the rounding mode
+    ctrl_pair(5'h00, 5'h04, 5'h01, 0);
+    ctrl_pair(5'h00, 5'h06, 5'h02, 1);
+    ctrl_pair(5'h00, 5'h08, 5'h03, 0);
+    ctrl_pair(5'h03, 5'h09, 5'h01, 1);
+    ctrl_pair(5'h00, 5'h10, 5'h02, 0);
+    ctrl_pair(5'h01, 5'h13, 5'h03, 1);
+
+    // every field at once
+    ctrl_pair(5'h03, 5'h1c, 5'h01, 0);
   endtask
 
   // main

@@ -406,17 +406,87 @@ package vfa_tb_pkg;
                        splat(FMT_FP32, FP32_THREE_QUARTER_ULP), splat(FMT_FP32, result), '1, 4'h8);
   endfunction
 
-  // +-(1.0 + 0.75 ulp) in alternate FP32 elements under the CTRL mode, which gives each of the
-  // four modes its own result
-  function automatic logic [511:0] mode_probe_data(logic [1:0] mode);
-    logic [31:0] positive = (mode == 2'd0 || mode == 2'd3) ? 32'h3f80_0001 : 32'h3f80_0000;
-    logic [31:0] negative = (mode == 2'd0 || mode == 2'd2) ? 32'hbf80_0001 : 32'hbf80_0000;
-    return {8{negative, positive}};
+  // CTRL probes, an FP16 add and an FP16 to E5M2 convert, whose results show the CTRL value in force.
+  // The add shows RM, FZ and DN. The convert shows SAT as well, but RM only in part once FZ and SAT are set.
+  parameter int PROBE_KINDS = 2;
+  parameter int PROBE_ADD = 0;
+  parameter int PROBE_CONVERT = 1;
+
+  function automatic string probe_name(int kind);
+    return kind == PROBE_ADD ? "add" : "convert";
   endfunction
 
-  function automatic vector_t mode_probe(logic [7:0] tag);
-    return make_vector(OP_ADD, FMT_FP32, 4'd7, 1'b1, 8'h00, tag, '1, {8{32'hbf80_0000, 32'h3f80_0000}},
-                       {8{32'hb3c0_0000, 32'h33c0_0000}}, mode_probe_data(2'd0), '1, 4'h8);
+  // one lane's sources, elements from the bottom
+  function automatic logic [63:0] probe_lane_source(int kind, bit odd, bit operand_b);
+    if (kind == PROBE_CONVERT) return operand_b ? FILLER[63:0] : odd ? 64'hff00_fbff_81c0_01c0 : 64'h7c00_7bff_81c0_01c0;
+    if (operand_b) return odd ? 64'h7d11_8400_9200_1200 : 64'h3c00_0001_9200_1200;
+    return odd ? 64'h3c00_0600_bc00_3c00 : 64'hfe55_0400_bc00_3c00;
+  endfunction
+
+  // Add elements: +-(1.0 + 0.75 ulp), then 2^-14 plus the smallest subnormal (even lanes) or an exact
+  // difference of 2^-15 (odd lanes), then a NaN in A (even lanes) or a signaling NaN in B (odd lanes).
+  // Convert elements: +-1.75 * 2^-16, which fall on E5M2 subnormals, then +-65504, which overflows
+  // E5M2 when rounded away from zero, then +infinity (even lanes) or a negative NaN (odd lanes).
+  function automatic logic [63:0] probe_lane_result(int kind, bit odd, logic [4:0] ctrl);
+    bit away_up = ctrl[1:0] == 2'd0 || ctrl[1:0] == 2'd3;
+    bit away_down = ctrl[1:0] == 2'd0 || ctrl[1:0] == 2'd2;
+    bit flush = ctrl[2];
+    bit default_nan = ctrl[3];
+    bit saturate = ctrl[4];
+    logic [15:0] element[4];
+    if (kind == PROBE_ADD) begin
+      element[0] = away_up ? 16'h3c01 : 16'h3c00;
+      element[1] = away_down ? 16'hbc01 : 16'hbc00;
+      if (odd) begin
+        element[2] = flush ? 16'h0000 : 16'h0200;
+        element[3] = default_nan ? 16'h7e00 : 16'h7f11;
+      end
+      else begin
+        element[2] = flush ? 16'h0400 : 16'h0401;
+        element[3] = default_nan ? 16'h7e00 : 16'hfe55;
+      end
+    end
+    else begin
+      element[0] = flush ? 16'h00 : away_up ? 16'h02 : 16'h01;
+      element[1] = flush ? 16'h80 : away_down ? 16'h82 : 16'h81;
+      if (odd) begin
+        element[2] = away_down && !saturate ? 16'hfc : 16'hfb;
+        element[3] = default_nan ? 16'h7e : 16'hff;
+      end
+      else begin
+        element[2] = away_up && !saturate ? 16'h7c : 16'h7b;
+        element[3] = saturate ? 16'h7b : 16'h7c;
+      end
+    end
+    return {element[3], element[2], element[1], element[0]};
+  endfunction
+
+  function automatic logic [511:0] probe_result(int kind, logic [4:0] ctrl);
+    /* verilator no_inline_task */
+    logic [511:0] bits;
+    for (int lane = 0; lane < 8; lane++) bits[64*lane +: 64] = probe_lane_result(kind, lane[0], ctrl);
+    return bits;
+  endfunction
+
+  // the add's invalid comes from the signaling NaN, and the convert's overflow from 65504 in every mode but RTZ
+  function automatic logic [3:0] probe_flags(int kind, logic [4:0] ctrl);
+    if (kind == PROBE_ADD) return {1'b1, ctrl[2], 2'b01};
+    return {1'b1, !ctrl[2], ctrl[1:0] != 2'd1, 1'b0};
+  endfunction
+
+  function automatic vector_t ctrl_probe(int kind, logic [7:0] tag);
+    /* verilator no_inline_task */
+    vector_t v;
+    logic [511:0] source_a;
+    logic [511:0] source_b;
+    for (int lane = 0; lane < 8; lane++) begin
+      source_a[64*lane +: 64] = probe_lane_source(kind, lane[0], 1'b0);
+      source_b[64*lane +: 64] = probe_lane_source(kind, lane[0], 1'b1);
+    end
+    v = make_vector(kind == PROBE_ADD ? OP_ADD : OP_CVT, FMT_FP16, 4'd7, 1'b1, 8'h00, tag, '1, source_a, source_b,
+                    probe_result(kind, 5'h00), '1, probe_flags(kind, 5'h00));
+    if (kind == PROBE_CONVERT) v.dst_fmt = FMT_E5M2;
+    return v;
   endfunction
 
   function automatic vector_t invalid_add(logic [7:0] tag, logic [7:0] ctrl);
