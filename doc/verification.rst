@@ -81,13 +81,24 @@ command             checks                             self-test input          
                     driven                             input                           sign-off
 ``bumps-check``     the bump table in the sign-off     a feed point moved              CI,
                     configuration against the straps                                   sign-off
+``make formal``     the FLAGS rules at the ``clk``-    copies of the responder with    CI,
+                    side responder, by k-induction:    the clear winning, the answer   sign-off
+                    same-edge raise and clear, reads   from before the edge, a clear
+                    after the edge, "in reset", one    in reset, the gate without
+                    answer a request                   its reset enable
 =================== ================================== =============================== =========
 
 Not covered
 -----------
 
 * The same-edge rules of FLAGS (a clear that meets a new flag) cannot be
-  seen at the ports, so the testbench checks them within bounds only.
+  seen at the ports, so the testbench checks them within bounds only. The
+  formal proof covers them at the responder, in functional mode, with the
+  synchronizer taken as two ideal flip-flops.
+* If the fabric reset ends while the responder's synchronizer still holds an
+  old request, the responder answers that request again. Whether the request
+  can still be there depends on the fabric reset's synchronizer in front of
+  the responder, which no proof or test covers.
 * A CTRL field that lags the others only when it changes alone, and catches
   up before STATUS.CTRL_PENDING falls, cannot be seen at the ports.
 * The trap vectors assume that a lane which leaves the reduction keeps its

@@ -103,3 +103,42 @@ scan-routed-top: $(SCAN)/cells.v FORCE
 	@$(call scan_check,$(SCAN)/top_routed,vfa_top,$(B)/top/final.v $(TILE)/final.v,$(SCAN_TOP_OPTIONS),rtl/models/fakeregfile_64x64.sv)
 
 .PHONY: scan-routed scan-routed-tile scan-routed-top
+
+# formal proof of the FLAGS rules at the clk-side responder
+FORMAL := $(CHECKS)/formal
+FORMAL_FAULTS := clear_wins answer_before_edge clear_in_reset gate_without_reset
+
+# each task gets its own sby call, because tasks started together by one call
+# were seen to stall; a run cut off by the time limit has no PASS and fails
+run_formal = { rm -rf $(FORMAL)/flags_resp_$(1); \
+  timeout 60 sby -f -j 2 --prefix $(FORMAL)/flags_resp tests/formal/flags_resp.sby $(1) > $(FORMAL)/$(1).log 2>&1; \
+  python3 tests/formal/sby_verdict.py $(FORMAL)/flags_resp_$(1) $(2); }
+
+formal: FORCE
+	@mkdir -p $(FORMAL)
+	@status=0; \
+	$(call run_formal,prove,) || status=1; \
+	$(call run_formal,cover,) || status=1; \
+	exit $$status
+
+# copies of the responder with one fault each, which must fail the proof on the
+# property that the copy names; the fault tasks in the .sby file read them from
+# build/checks/formal/faults
+formal-selftest: FORCE
+	@mkdir -p $(FORMAL)
+	@status=0; \
+	for fault in $(FORMAL_FAULTS); do \
+	  tests/formal/break_flags.sh $$fault $(FORMAL)/faults/$$fault || status=1; \
+	  $(call run_formal,$$fault,--fails $$(cat $(FORMAL)/faults/$$fault/expected)) \
+	    || { echo "formal-selftest: the proof does not fail on $$fault as it must"; status=1; }; \
+	done; \
+	if $(call run_formal,shallow,) > $(FORMAL)/shallow.verdict; then \
+	  cat $(FORMAL)/shallow.verdict; echo "formal-selftest: a proof cut short at 4 steps is taken as a pass"; status=1; \
+	elif grep -q UNKNOWN $(FORMAL)/shallow.verdict; then \
+	  cat $(FORMAL)/shallow.verdict; echo "formal-selftest: a proof cut short at 4 steps is refused, as it must be"; \
+	else \
+	  cat $(FORMAL)/shallow.verdict; echo "formal-selftest: a proof cut short at 4 steps ends other than UNKNOWN"; status=1; \
+	fi; \
+	exit $$status
+
+.PHONY: formal formal-selftest

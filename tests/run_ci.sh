@@ -47,8 +47,9 @@ step bumps make bumps-check bumps-check-selftest BUMPS_DEF=build/top/pnr/2_place
 step tile_early make tile-early
 step top_early make top-early TILE_VIEW_SOURCE=build/tile/2_place.odb
 
-# four-state reset check and its self-test
+# four-state reset check, the FLAGS proof, and their self-tests
 step xcheck make xcheck xcheck-selftest
+step formal make formal formal-selftest
 
 echo
 echo "ci: $passed passed, $failed failed"
