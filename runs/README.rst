@@ -162,3 +162,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2783 (top), 2022 (tile)
      - r014_clean_signoff.rst
+   * - R015
+     - dbf45d8
+     - tile, top
+     - make signoff and make handoff from a clean checkout: SIGNOFF PASS on both
+     - +35.9 (top), +37.9 (tile)
+     - 0
+     - +9.2 (FF, top), +9.0 (FF, tile)
+     - 0
+     - 0
+     - 2783 (top), 2022 (tile)
+     - r015_final_clean.rst

@@ -17,7 +17,7 @@ credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 **Status.** Both levels pass sign-off with the verdict SIGNOFF PASS, and the
 project's own checks pass. One `make signoff` from a clean checkout rebuilt
 both levels from the RTL and repeated every figure of the level-by-level runs
-(R014, against the tile's R008 and the top's R012). The RTL is frozen at
+(R014 and R015, against the tile's R008 and the top's R012). The RTL is frozen at
 ac7489a. Open items are listed at the end.
 
 ## Targets and measured results
