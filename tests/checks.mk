@@ -104,6 +104,161 @@ scan-routed-top: $(SCAN)/cells.v FORCE
 
 .PHONY: scan-routed scan-routed-tile scan-routed-top
 
+
+# Surviving mutants of the sign-off mutant check, each proved to change no
+# output. Mutants 90 and 100 are one change of the tile's decode, drawn in two
+# tile instances, so one proof at the tile covers both. Mutant 13 is proved in
+# two parts, the tile's response to the changed format and the top around the
+# tiles, as tests/survivors/README.rst derives.
+SURVIVORS := $(realpath $(B))/checks/survivors
+SURVIVOR_PROOFS_13 := legal_fmt_tile legal_fmt_top
+SURVIVOR_PROOFS_90 := convert_size
+SURVIVOR_PROOFS_100 := convert_size
+
+# proofs that a change known to alter an output must fail
+SURVIVOR_BREAKS := convert_size_narrow legal_fmt_tile_any legal_fmt_top_bit0
+
+# Each proof compares a golden and a changed design: the top module of each,
+# the sources, the change applied to a copy of one of them (- for none), the
+# black boxes, and what else the proof needs.
+TILE_PROOF_RTL = $(TILE_RTL)
+TOP_PROOF_RTL = $(TOP_RTL) rtl/models/fakeregfile_64x64.sv
+TOP_PROOF_BOXES := vfa_tile fakeregfile_64x64
+
+PROOF_GOLDEN_convert_size := vfa_tile
+PROOF_CHANGED_convert_size := vfa_tile
+PROOF_RTL_convert_size = $(TILE_PROOF_RTL)
+PROOF_CHANGE_convert_size := tests/survivors/convert_size_stuck.diff
+
+PROOF_GOLDEN_legal_fmt_tile := vfa_tile_fmt_kept
+PROOF_CHANGED_legal_fmt_tile := vfa_tile_fmt_chosen
+PROOF_RTL_legal_fmt_tile = $(TILE_PROOF_RTL) tests/survivors/legal_fmt_tile.sv
+PROOF_CHANGE_legal_fmt_tile := -
+
+PROOF_GOLDEN_legal_fmt_top := vfa_top
+PROOF_CHANGED_legal_fmt_top := vfa_top
+PROOF_RTL_legal_fmt_top = $(TOP_PROOF_RTL)
+PROOF_CHANGE_legal_fmt_top := tests/survivors/legal_fmt_bit3.diff
+PROOF_BOXES_legal_fmt_top := $(TOP_PROOF_BOXES)
+
+PROOF_GOLDEN_convert_size_narrow := vfa_tile
+PROOF_CHANGED_convert_size_narrow := vfa_tile
+PROOF_RTL_convert_size_narrow = $(TILE_PROOF_RTL)
+PROOF_CHANGE_convert_size_narrow := tests/survivors/convert_size_narrow.diff
+
+PROOF_GOLDEN_legal_fmt_tile_any := vfa_tile_fmt_kept
+PROOF_CHANGED_legal_fmt_tile_any := vfa_tile_fmt_any
+PROOF_RTL_legal_fmt_tile_any = $(TILE_PROOF_RTL) tests/survivors/legal_fmt_tile.sv
+PROOF_CHANGE_legal_fmt_tile_any := -
+
+PROOF_GOLDEN_legal_fmt_top_bit0 := vfa_top
+PROOF_CHANGED_legal_fmt_top_bit0 := vfa_top
+PROOF_RTL_legal_fmt_top_bit0 = $(TOP_PROOF_RTL)
+PROOF_CHANGE_legal_fmt_top_bit0 := tests/survivors/legal_fmt_bit0.diff
+PROOF_BOXES_legal_fmt_top_bit0 := $(TOP_PROOF_BOXES)
+
+# Every proof runs by induction over a miter of the two designs: every
+# output, and every register but those that a pattern lets differ or a
+# relation in a .relations file ties to the operation in flight, must agree
+# in both designs. The top proof with the tiles cut out lets a tile's format
+# input read INT64 in place of FP64 exactly where the tile proof allows it.
+TILE_PROOF_OPTIONS := --clock=clk --reset=rst_n:0 --reset-frames 1 --base 4 --depth 8
+TOP_PROOF_OPTIONS = --clock=clk --clock=hclk --reset=rst_n:0 --reset=ahb_hresetn:0 --reset-frames 1 \
+  --base 4 --depth 8 --boxes $(SURVIVORS)/$(1)/in/golden.v.boxes
+SIZE_REGISTERS := --differ='^\\(opr_act_[ab]|opr_size|s[123]_size)_reg\['
+EMPTY_ADD_FORMAT := --relax="u_tile_\d+\.op_fmt=C(op_fmt) == (G(op_fmt) | 4'd8) && G(op_fmt) == 4'd0 && G(op_code) == 4'd0 \
+  && G(op_pred) == 8'd0 && G(op_src) == 2'd0"
+
+PROOF_OPTIONS_convert_size = $(TILE_PROOF_OPTIONS) $(SIZE_REGISTERS)
+PROOF_OPTIONS_convert_size_narrow = $(TILE_PROOF_OPTIONS) $(SIZE_REGISTERS) --base 6
+PROOF_OPTIONS_legal_fmt_tile = $(TILE_PROOF_OPTIONS) --relations tests/survivors/legal_fmt_tile.relations
+PROOF_OPTIONS_legal_fmt_tile_any = $(TILE_PROOF_OPTIONS) --relations tests/survivors/legal_fmt_tile.relations
+PROOF_OPTIONS_legal_fmt_top = $(call TOP_PROOF_OPTIONS,legal_fmt_top) $(EMPTY_ADD_FORMAT) \
+  --relations tests/survivors/legal_fmt_top.relations
+PROOF_OPTIONS_legal_fmt_top_bit0 = $(call TOP_PROOF_OPTIONS,legal_fmt_top_bit0) $(EMPTY_ADD_FORMAT) \
+  --relations tests/survivors/legal_fmt_top.relations
+
+# RTL scan_en reaches only the test enables of the clock gates. The chains
+# are stitched after synthesis, and scan_out is 0 in the RTL and compared
+# all the same. With scan_en high every gate is open, which no functional
+# operation does, so every proof holds it at 0. No change touches scan.
+SURVIVOR_HOLDS := scan_en:0
+SURVIVOR_CLOCK_GATE := ICGx1_ASAP7_75t_R
+
+.PHONY: survivors survivors-selftest survivors-checker survivors-checker-break
+
+survivors: $(addprefix survivor-,13 90 100)
+
+survivors-selftest: $(addprefix survivors-break-,$(SURVIVOR_BREAKS))
+
+survivor-13: $(addprefix survivors-proof-,$(SURVIVOR_PROOFS_13))
+survivor-90: $(addprefix survivors-proof-,$(SURVIVOR_PROOFS_90))
+survivor-100: $(addprefix survivors-proof-,$(SURVIVOR_PROOFS_100))
+
+survivor-%: FORCE
+	@echo "survivor $*: proved to change no output ($(SURVIVOR_PROOFS_$*))"
+
+# Yosys's fine cells of a reference, not optimised, with an x bit of an
+# out-of-range part-select read as 0
+lower_reference = yosys -q -p 'read_liberty -lib $(LIBS_SS) $(4); read_verilog -lib $(1).boxes; read_verilog -icells $(1); \
+    hierarchy -top $(2); techmap; opt_clean; setundef -zero; write_verilog -noattr -noexpr $(3)' > $(3).log 2>&1 \
+  || { tail -n 20 $(3).log; exit 1; }
+
+# $(1) proof, $(2) equal or different, the answer that passes
+prove_survivor = rm -rf $(SURVIVORS)/$(1) \
+  && tests/survivors/sources.sh $(SURVIVORS)/$(1) $(PROOF_CHANGE_$(1)) $(PROOF_RTL_$(1)) \
+  && $(call write_reference,$(SURVIVORS)/$(1)/in/golden.v,$(PROOF_GOLDEN_$(1)),$(SURVIVORS)/$(1)/golden.f,,$(PROOF_BOXES_$(1))) \
+  && $(call write_reference,$(SURVIVORS)/$(1)/in/changed.v,$(PROOF_CHANGED_$(1)),$(SURVIVORS)/$(1)/changed.f,,$(PROOF_BOXES_$(1))) \
+  && $(call lower_reference,$(SURVIVORS)/$(1)/in/golden.v,$(PROOF_GOLDEN_$(1)),$(SURVIVORS)/$(1)/in/golden.gates.v,) \
+  && $(call lower_reference,$(SURVIVORS)/$(1)/in/changed.v,$(PROOF_CHANGED_$(1)),$(SURVIVORS)/$(1)/in/changed.gates.v,) \
+  && python3 tests/survivors/prove.py $(SURVIVORS)/$(1) --clock-gate $(SURVIVOR_CLOCK_GATE) $(addprefix --hold=,$(SURVIVOR_HOLDS)) \
+    $(PROOF_OPTIONS_$(1)) --limit $(SURVIVOR_WALL) --expect $(2)
+
+survivors-proof-%: FORCE
+	$(call prove_survivor,$*,equal)
+
+survivors-break-%: FORCE
+	$(call prove_survivor,$*,different)
+
+# The equivalence checker's own attempt at each change, at the unit where it
+# holds. It gives no answer within its budget for either, so this target
+# fails, and the proofs above stand in for it. Its self-test, which must
+# find the difference, runs after the other self-tests so that the thread
+# counts do not add up.
+CHECKER_CHANGES := convert_size legal_fmt_top
+CHECKER_BREAKS := legal_fmt_top_bit0
+CHECKER_KIND_convert_size := tile
+CHECKER_KIND_legal_fmt_top := top
+CHECKER_KIND_legal_fmt_top_bit0 := top
+CHECKER_UNIT_tile := vfa_tile
+CHECKER_UNIT_top := vfa_top
+CHECKER_RTL_tile = $(TILE_RTL)
+CHECKER_RTL_top = $(TOP_RTL)
+CHECKER_LIBS_tile :=
+CHECKER_LIBS_top := $(MACRO_LIBS)
+CHECKER_CLOCKS_tile := clk
+CHECKER_CLOCKS_top := clk hclk
+CHECKER_RESETS_tile := rst_n
+CHECKER_RESETS_top := rst_n ahb_hresetn
+
+# $(1) change, $(2) kind of unit, $(3) equal or different, the answer that passes
+checker_proof = rm -rf $(SURVIVORS)/checker_$(1) \
+  && tests/survivors/sources.sh $(SURVIVORS)/checker_$(1) $(PROOF_CHANGE_$(1)) $(CHECKER_RTL_$(2)) \
+  && $(call write_reference,$(SURVIVORS)/checker_$(1)/in/golden.v,$(CHECKER_UNIT_$(2)),$(SURVIVORS)/checker_$(1)/golden.f,$(CHECKER_LIBS_$(2)),) \
+  && $(call write_reference,$(SURVIVORS)/checker_$(1)/in/changed.v,$(CHECKER_UNIT_$(2)),$(SURVIVORS)/checker_$(1)/changed.f,$(CHECKER_LIBS_$(2)),) \
+  && $(call lower_reference,$(SURVIVORS)/checker_$(1)/in/changed.v,$(CHECKER_UNIT_$(2)),$(SURVIVORS)/checker_$(1)/in/changed.gates.v,$(CHECKER_LIBS_$(2))) \
+  && $(call run_rtl_equiv,$(SURVIVORS)/checker_$(1),$(CHECKER_UNIT_$(2)),$(CHECKER_CLOCKS_$(2)),$(CHECKER_RESETS_$(2)),$(SURVIVOR_HOLDS),$(CHECKER_LIBS_$(2)),$(3))
+
+survivors-checker: $(addprefix survivors-checker-,$(CHECKER_CHANGES))
+
+survivors-selftest: survivors-checker-break
+
+survivors-checker-%: FORCE
+	$(call checker_proof,$*,$(CHECKER_KIND_$*),equal)
+
+survivors-checker-break: $(addprefix survivors-break-,$(SURVIVOR_BREAKS)) FORCE
+	$(foreach change,$(CHECKER_BREAKS),$(call checker_proof,$(change),$(CHECKER_KIND_$(change)),different) &&) true
+
 # formal proof of the FLAGS rules at the clk-side responder
 FORMAL := $(CHECKS)/formal
 FORMAL_FAULTS := clear_wins answer_before_edge clear_in_reset gate_without_reset
