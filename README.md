@@ -87,10 +87,12 @@ the committed files.
   `CVT_WIDTH` is at 64, its largest value, and no logic is added to reach a
   size. Widths below 64 are not built: the half-rate convert mode they need is
   not implemented, and the RTL stops elaboration for them.
-* Three mutants survive (a constant of the illegal operation's format, and the
-  container size of narrowing converts in tiles 2 and 7). By reading the RTL
-  none of them changes an output, but sign-off's proof ran out of time on them,
-  so this rests on an argument (R005).
+* Three mutants survive sign-off's draw (a constant of the illegal operation's
+  format, and the container size of narrowing converts in tiles 2 and 7).
+  `make survivors` proves that none changes an output, by induction with open
+  tools, since the equivalence checker gave no answer on them
+  (`make survivors-checker`, a listed miss). Mutant 13's two proofs are joined
+  by a written argument, and the survivor proofs do not run in CI.
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
 * The top holds about 6,200 hold buffers, most on the 1,088 issue inputs,
