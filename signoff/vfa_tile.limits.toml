@@ -1,5 +1,5 @@
 # Upington-VFA lane tile: the specification's limits for the hardened tile level.
-# Source: the Upington-VFA requirements (shared with the project as its requirements text).
+# Source: the Upington-VFA requirements.
 # Port budgets of this partition follow the top's floorplan and are set by the project, not here.
 kind = "block"
 kit = "asap7"
@@ -31,3 +31,8 @@ figure = "tile_aspect"
 value = "die_width_um / die_height_um"
 min = 3.95
 max = 4.05
+
+[[goal]]                            # outline at RTL freeze: 122.04 x 30.51 um, 58% utilization once routed
+figure = "die_area_um2"
+min = 3705
+max = 3742

@@ -1,5 +1,5 @@
 # Upington-VFA top level: the specification's limits.
-# Source: the Upington-VFA requirements (shared with the project as its requirements text).
+# Source: the Upington-VFA requirements.
 # The eight lane tiles are hardened blocks with their own limits (vfa_tile.limits.toml).
 kind = "block"
 kit = "asap7"
@@ -113,3 +113,8 @@ max = 24
 [[goal]]                            # horizontal min or max in OCP FP8 (E4M3 and E5M2)
 figure = "bench_max_latency_horizontal_fp8"
 max = 28
+
+[[goal]]                            # outline at RTL freeze: 192.672 x 328.320 um, eight tile pitches of 38.88 um
+figure = "die_area_um2"
+min = 62940
+max = 63575
