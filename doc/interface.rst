@@ -273,11 +273,13 @@ pass  pairs (A operand first)
 The number of passes p is 3 for FP64, 4 for FP32, 5 for FP16 and BF16, and 6
 for FP8. In each pair, when both partials are active the operation is carried
 out with the operation's rounding and flags, and the result is active. When one
-is active it passes unchanged and unrounded, with no flag. When neither is
-active the result is inactive. Only the pairs in the table are carried out, so
-no other lane or element adds a flag in any pass. A reduction with no active
-element gives +0 with no flag. The ``wb_flags`` of a horizontal operation are the OR of the flags of
-every pass.
+is active it passes on unrounded and with no flag. It is still read as an
+operand, so with CTRL.FZ set a subnormal partial passes on as a zero of its
+sign, in every pass. Any other partial, a NaN or an infinity included, passes
+on unchanged. When neither is active the result is inactive. Only the pairs in
+the table are carried out, so no other lane or element adds a flag in any pass.
+A reduction with no active element gives +0 with no flag. The ``wb_flags`` of a
+horizontal operation are the OR of the flags of every pass.
 
 Timing at the ports
 -------------------

@@ -86,8 +86,9 @@ outputs are not zeroed by the writeback bit, which is why earlier passes' flags
 reach the register. A pass is sent only to the lanes that reduce in it (lanes 0
 to 3 in pass 1, lanes 0 and 1 in pass 2 and lane 0 from pass 3 on), so every
 other lane holds no pass and its flags are 0. Within lane 0 an element without a
-partner in the pass has an inactive B operand, passes unchanged and raises no
-flag.
+partner in the pass has an inactive B operand, so it passes alone, as the
+interface specification gives for a lone partial ("Horizontal operations"), and
+raises no flag.
 
 Clocking
 --------

@@ -521,6 +521,15 @@ def reduction_passes(fmt):
     return 3 + elements_per_lane.bit_length() - 1
 
 
+def lone_partial(fmt, bits, flush=False):
+    """A partial whose partner is inactive, passed on unrounded and with no flag.
+
+    It is read as an operand, so flush-to-zero turns a subnormal into a zero of
+    its sign.  Every other encoding passes unchanged.
+    """
+    return decode(fmt, bits, flush).bits
+
+
 def reduce(op, fmt, elements, active, rm, flush=False, default_nan=False, trace=None):
     """Reduce a vector's elements in the fixed pass order.
 
@@ -547,9 +556,9 @@ def reduce(op, fmt, elements, active, rm, flush=False, default_nan=False, trace=
             pass_flags |= result_flags
             return bits, True
         if left[1]:
-            return left
+            return lone_partial(fmt, left[0], flush), True
         if right[1]:
-            return right
+            return lone_partial(fmt, right[0], flush), True
         return 0, False
 
     # lanes four, two, then one apart

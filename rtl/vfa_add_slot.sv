@@ -181,11 +181,11 @@ module vfa_add_slot
     if (in_act_a & ~in_act_b) begin
       special_sign = sign_a;
       special_exp = field_a;
-      special_mant = mant_a;
+      special_mant = fraction_a;
     end else if (~in_act_a & in_act_b) begin
       special_sign = sign_b;
       special_exp = field_b;
-      special_mant = mant_b;
+      special_mant = fraction_b;
     end else if (both) begin
       if (nan_a | nan_b) begin
         special_invalid = snan_a | snan_b;

@@ -97,7 +97,7 @@ module vfa_cmp
   assign starts = start_mask(size);
   assign sign_bits = sign_mask(size);
 
-  // operands, flushed where both take part
+  // operands, flushed wherever they are active
   logic [7:0]  both;
   logic [7:0]  only_a;
   logic [7:0]  only_b;
@@ -111,8 +111,8 @@ module vfa_cmp
   assign both = in_act_a & in_act_b & starts;
   assign only_a = in_act_a & ~in_act_b & starts;
   assign only_b = in_act_b & ~in_act_a & starts;
-  assign flush_a = {8{in_fz}} & both & exp_zero_a;
-  assign flush_b = {8{in_fz}} & both & exp_zero_b;
+  assign flush_a = {8{in_fz}} & in_act_a & starts & exp_zero_a;
+  assign flush_b = {8{in_fz}} & in_act_b & starts & exp_zero_b;
 
   assign value_a = in_a & ~(spread(flush_a, size) & ~sign_bits);
   assign value_b = in_b & ~(spread(flush_b, size) & ~sign_bits);

@@ -742,9 +742,12 @@ def pass_pairs(fmt, number):
 
 
 def combine(op, fmt, left, right, rm, ctrl):
-    if not (left[1] and right[1]):
-        return (left if left[1] else right if right[1] else (0, False)), 0
     flush = bool(ctrl & m.CTRL_FZ)
+    if not (left[1] or right[1]):
+        return (0, False), 0
+    if not (left[1] and right[1]):
+        lone = left[0] if left[1] else right[0]
+        return (m.lone_partial(fmt, lone, flush), True), 0
     default_nan = bool(ctrl & m.CTRL_DN)
     if op == m.HADD:
         bits, flags = m.add(fmt, left[0], right[0], rm, flush, default_nan)
@@ -1013,6 +1016,64 @@ def horizontal_enables():
     return operations
 
 
+# partials that pass alone, under flush-to-zero and without it
+
+def lone_partials():
+    rng = random.Random(1012)
+    operations = []
+
+    def add_lone(op, fmt, values, pred, expected, ctrl, index):
+        width = m.FLOAT_FORMATS[fmt].width
+        source_b = [random_normal(rng, fmt, 3) for _ in values]
+        rm = index % 4
+        _, trace = reduction_states(op, fmt, values, pred, rm, ctrl)
+        operation = Operation(op, fmt, 0, rm, index & 1, ctrl, pred, pack(values, width), pack(source_b, width))
+        data, _, flags, _ = m.execute(op, fmt, 0, rm, index & 1, ctrl, pred, operation.src_a, operation.src_b)
+        assert (data, flags) == (expected, 0) and not any(trace), (op, fmt, index, ctrl)
+        operations.append(operation)
+
+    for op in HORIZONTAL:
+        for fmt in (ADDS if op == m.HADD else FLOATS):
+            form = m.FLOAT_FORMATS[fmt]
+            count = 512 // form.width
+            passes = m.reduction_passes(fmt)
+            patterns = (1, form.mantissa_mask, form.quiet_bit | 1)
+
+            # one active subnormal: element 0 with either sign, then the element that reaches element 0 in each pass
+            placements = [(0, 0), (0, 1)] + [(pass_partner(fmt, number), number & 1) for number in range(1, passes + 1)]
+            controls = [(m.CTRL_FZ, 0)] * len(placements)
+
+            # then every element place of a lane that these leave out, as the A and as the B operand of pass 1
+            per_lane = count // 8
+            flushed = {(position % per_lane, position >= 4 * per_lane) for position, _ in placements}
+            for k in range(per_lane):
+                for upper in (0, 1):
+                    if (k, upper) not in flushed:
+                        placements.append(((4 * upper + k % 4) * per_lane + k, k & 1))
+                        controls.append((m.CTRL_FZ,))
+
+            for index, ((position, sign), ctrls) in enumerate(zip(placements, controls)):
+                subnormal = (sign << (form.width - 1)) | patterns[index % len(patterns)]
+                values = [random_normal(rng, fmt, 3) for _ in range(count)]
+                values[position] = subnormal
+                for ctrl in ctrls:
+                    expected = form.zero(sign) if ctrl else subnormal
+                    add_lone(op, fmt, values, element_pred(fmt, [position]), expected, ctrl, index)
+
+            # a lone NaN or infinity passes unchanged, and an empty reduction gives +0
+            if form.has_infinity:
+                specials = (nans(fmt)[0 if form.is_fp8 else 2], form.infinity(1))
+            else:
+                specials = (nans(fmt)[0], nans(fmt)[1])
+            for index, (position, value) in enumerate(zip((count - 1, pass_partner(fmt, passes)), specials)):
+                values = [(rng.getrandbits(1) << (form.width - 1)) | patterns[k % len(patterns)] for k in range(count)]
+                values[position] = value
+                add_lone(op, fmt, values, element_pred(fmt, [position]), value, m.CTRL_FZ, index)
+            values = [form.sign_bit | patterns[k % len(patterns)] for k in range(count)]
+            add_lone(op, fmt, values, 0, 0, m.CTRL_FZ, passes)
+    return operations
+
+
 # random mix
 
 def legal_encodings():
@@ -1091,6 +1152,7 @@ GENERATORS = (
         ("reduction flags raised before the last pass", reduction_pass_flags),
         ("reduction pairs outside the tree, which add no flag", reduction_traps),
         ("horizontal results, elements other than 0 and their byte enables", horizontal_enables),
+        ("partials that pass alone, under flush-to-zero and without it", lone_partials),
     )),
     ("random.hex", ((None, random_cases),)),
     ("illegal.hex", ((None, illegal_cases),)),

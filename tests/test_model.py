@@ -292,6 +292,35 @@ def test_reduction_single_signaling_nan_passes_unchanged():
         assert (data, flags) == (snan, 0)
 
 
+def check_lone_subnormal():
+    # FP32 element 3 alone reaches element 0 through every pass
+    subnormal = 0x80000003
+    source = lanes([fp32(1.0)] * 3 + [subnormal] + [fp32(2.0)] * 12, 32)
+    pred = 1 << 12
+    for op in (m.HADD, m.HMIN, m.HMAX):
+        assert m.execute(op, m.FP32, 0, 0, 1, m.CTRL_FZ, pred, source, 0)[::2] == (0x80000000, 0)
+        assert m.execute(op, m.FP32, 0, 0, 1, 0, pred, source, 0)[::2] == (subnormal, 0)
+    source = lanes([0x3C] * 63 + [0x01], 8)
+    assert m.execute(m.HMAX, m.E4M3, 0, 0, 1, m.CTRL_FZ, 1 << 63, source, 0)[::2] == (0, 0)
+    assert m.execute(m.HMIN, m.E5M2, 0, 0, 1, m.CTRL_FZ | m.CTRL_DN, 1 << 63, source, 0)[::2] == (0, 0)
+
+    # a lone NaN or infinity is not touched, and nothing active still gives +0
+    for special in (0x7F800001, 0xFF800000):
+        source = lanes([subnormal] * 15 + [special], 32)
+        assert m.execute(m.HADD, m.FP32, 0, 0, 1, m.CTRL_FZ, 1 << 60, source, 0)[::2] == (special, 0)
+    assert m.execute(m.HMIN, m.FP32, 0, 0, 1, m.CTRL_FZ, 0, source, 0)[::2] == (0, 0)
+
+
+def test_lone_subnormal_under_flush():
+    check_lone_subnormal()
+
+
+def test_lone_subnormal_passed_unchanged_is_caught(monkeypatch):
+    monkeypatch.setattr(m, "lone_partial", lambda fmt, bits, flush=False: bits)
+    with pytest.raises(AssertionError):
+        check_lone_subnormal()
+
+
 def test_empty_reduction():
     source = lanes([fp16(1.0)] * 32, 16)
     assert m.execute(m.HADD, m.FP16, 0, 0, 1, 0, 0, source, 0) == (0, ALL, 0, False)
