@@ -62,3 +62,7 @@ run_rtl_equiv = ( cd $(1) && rm -f report.json difference.vcd && \
     0:equal|1:different) echo "$(notdir $(1)): $(7), as expected";; \
     *) tail -n 12 equiv.log; echo "$(notdir $(1)): exit $$(cat status) where $(7) was expected"; exit 1;; \
   esac )
+
+# the top-level testbench on the RTL or on netlists, up to its sources and
+# plusargs
+BENCH_SIM := $(CHECK_SIM) --top vfa_tb
