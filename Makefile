@@ -244,7 +244,7 @@ bumps-check-selftest: $(BUMPS_DEF)
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) checks scan-routed flat flat-selftest top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest formal formal-selftest
+	$(MAKE) checks scan-routed latency latency-selftest flat flat-selftest top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest formal formal-selftest
 
 .PHONY: signoff
 

@@ -69,6 +69,12 @@ command             checks                             self-test input          
 ``make scan``,      a pattern shifted through every    broken chains                   sign-off
 ``scan-routed``     chain of the placed and routed
                     netlists
+``make latency``    the testbench's latencies and      a routed top whose ``wb_valid`` sign-off
+                    rate on the RTL, on the top's      leaves a cycle late
+                    RTL around the routed tile         (``latency-selftest``)
+                    netlist and on the routed top
+                    netlist, against the plan and
+                    the bounds
 ``make flat``       fold loop timed flat, both         placed parasitics, a moved      sign-off
                     corners; skew; size and SLVT       clock, SLVT over the limit,
                     share                              a missing file

@@ -104,6 +104,47 @@ scan-routed-top: $(SCAN)/cells.v FORCE
 
 .PHONY: scan-routed scan-routed-tile scan-routed-top
 
+# the testbench's latency and workload runs on the RTL, on the top's RTL
+# around the routed tile netlist, and on the routed top netlist with the
+# tile's inside, the netlists on the scan check's cell models
+LATENCY := $(CHECKS)/latency
+LATENCY_TESTS := latency workload
+LATENCY_WALL := 900
+LATENCY_MODEL := rtl/models/fakeregfile_64x64.sv
+LATENCY_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+LATENCY_TILE_NETLIST ?= $(TILE)/final.v
+LATENCY_TOP_NETLIST ?= $(B)/top/final.v
+
+LATENCY_RTL = $(TOP_RTL) $(LATENCY_MODEL) $(ICG_MODEL)
+LATENCY_TILE = $(SCAN)/cells.v $(LATENCY_TILE_NETLIST) $(TOP_SYNTH_RTL) $(LATENCY_MODEL)
+LATENCY_FULL = $(SCAN)/cells.v $(LATENCY_TOP_NETLIST) $(LATENCY_TILE_NETLIST) $(LATENCY_MODEL)
+
+# $(1) folder, $(2) tests, $(3) levels, each as --level NAME SOURCES
+run_latency = python3 tests/latency/run_latency.py --sim '$(BENCH_SIM)' --bench $(LATENCY_BENCH) \
+  --limits signoff/vfa_top.limits.toml --timeout $(LATENCY_WALL) $(addprefix --test ,$(2)) $(3) --out $(1)
+
+latency: $(SCAN)/cells.v FORCE
+	@$(call run_latency,$(LATENCY),$(LATENCY_TESTS),--level rtl $(LATENCY_RTL) --level tile $(LATENCY_TILE) --level full $(LATENCY_FULL))
+
+# a copy of the routed top whose wb_valid leaves a cycle late, which must fail
+# with every latency one over the plan, the element-wise one checked here
+LATENCY_LATE := $(LATENCY)/late
+
+latency-selftest: $(SCAN)/cells.v FORCE
+	python3 tests/latency/delay_output.py --module vfa_top --port wb_valid --clock clk --reset rst_n \
+	  $(LATENCY_TOP_NETLIST) $(LATENCY_LATE)/vfa_top.v
+	@if $(call run_latency,$(LATENCY_LATE),latency,--level full $(patsubst $(LATENCY_TOP_NETLIST),$(LATENCY_LATE)/vfa_top.v,$(LATENCY_FULL))) \
+	    > $(LATENCY_LATE)/result.txt; then \
+	  cat $(LATENCY_LATE)/result.txt; \
+	  echo "latency-selftest: the check passes a top whose wb_valid leaves a cycle late"; exit 1; \
+	fi
+	@cat $(LATENCY_LATE)/result.txt
+	@grep -q 'latency_elementwise is 6 where the plan gives 5' $(LATENCY_LATE)/result.txt \
+	  || { echo "latency-selftest: with wb_valid a cycle late the check fails, but not on the element-wise latency"; exit 1; }
+	@echo "latency-selftest: with wb_valid a cycle late the check fails on the latencies, as it must"
+
+.PHONY: latency latency-selftest
+
 
 # Surviving mutants of the sign-off mutant check, each proved to change no
 # output. Mutants 90 and 100 are one change of the tile's decode, drawn in two
