@@ -15,6 +15,18 @@ run_synth = mkdir -p $(2) && \
   $(GATESYN) --run-record $(2)/record.json --no-guess tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -n 30 $(2)/synth.log; exit 1; }
 
+# synthesis for the size report by unit, as run_synth but with the modules
+# $(7) kept whole; $(5) are black boxes, $(6) reset inputs. A black box has
+# no timing view, so its pin times are guessed (GUESS-236 allowed) and the
+# report needs no layout. Four threads give the same netlist as eight.
+run_synth_units = mkdir -p $(2) && \
+  SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_RTL='$(4)' SYNTH_RESETS='$(6)' \
+  SYNTH_LIBS='$(LIBS_SS) $(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=4 \
+  $(GATESYN) --run-record $(2)/record.json --no-guess $(if $(5),--allow GUESS-236) \
+    -e $(if $(5),'read_rtl $(addprefix -blackbox ,$(5))') 'set_keep_hierarchy $(7)' 'source tools/synth.tcl' \
+    > $(2)/synth.log 2>&1 \
+  || { tail -n 30 $(2)/synth.log; exit 1; }
+
 # layout step, $(1) environment, $(2) script, $(3) log, $(4) checks that
 # decide the run; it also stops at any constraint, cell or setting that the
 # tool would drop or guess
