@@ -139,6 +139,7 @@ tile-check: $(TILE)/2_place.odb
 -include flow/top/top.mk
 include tests/checks.mk
 include tests/flat.mk
+include flow/units.mk
 
 all: tile top-synth top-early $(TOP_TARGETS)
 
