@@ -9,7 +9,7 @@ TOP_PNR ?= $(B)/top/pnr
 TILE_LEF ?= $(TILE)/vfa_tile.lef
 
 # the specification's size and threshold targets
-FLAT_CELLS_TARGET := 197000
+FLAT_CELLS_ESTIMATE := 197000
 FLAT_SLVT_PERCENT := 28
 
 flat: flat-timing flat-size
@@ -84,7 +84,7 @@ flat-ss flat-ff: flat-%: $(FLAT_INPUTS) FORCE
 # that a layout which holds them is counted and not refused.
 FLAT_SIZE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) $(TILE_LEF)
 check_size = python3 tests/flat/check_size.py --tile-def $(1) --top-def $(2) --lef $(FLAT_SIZE_LEFS) \
-  --target $(FLAT_CELLS_TARGET) --slvt-limit $(FLAT_SLVT_PERCENT)
+  --estimate $(FLAT_CELLS_ESTIMATE) --slvt-limit $(FLAT_SLVT_PERCENT)
 
 flat-size: FORCE
 	@$(call check_size,$(FLAT_TILE_DEF),$(FLAT_TOP_DEF))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the placed cells of every level and their SLVT share."""
+"""Judge the SLVT share of every level and the tile count, and count the placed cells."""
 import argparse
 import re
 import sys
@@ -91,7 +91,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tile", default="vfa_tile", help="master name of the tile in the top")
     parser.add_argument("--tiles", type=int, default=8, help="tile instances the top must hold")
-    parser.add_argument("--target", type=int, required=True, help="placed cells of all levels")
+    parser.add_argument("--estimate", type=int, required=True, help="placed cells of all levels, as estimated")
     parser.add_argument("--slvt-limit", type=float, required=True, help="percent of cells at each level")
     args = parser.parse_args()
 
@@ -124,13 +124,15 @@ def main():
     tile_cells = levels["vfa_tile"][0]
     top_cells = levels["vfa_top"][0]
     total = tiles * tile_cells + top_cells
-    difference = total - args.target
+    difference = total - args.estimate
+    # the estimate is reported beside the count and not judged
     print(f"all levels {tiles} x {tile_cells} + {top_cells} = {total} placed cells, "
-          f"target {args.target}, difference {difference:+d} ({100.0 * difference / args.target:+.1f}%)")
+          f"estimate {args.estimate}, difference {difference:+d} ({100.0 * difference / args.estimate:+.1f}%), not judged")
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print("SIZE FAIL" if failures else "SIZE PASS")
+    judged = f"SLVT share of each level, {args.tiles} tiles in the top"
+    print(f"SIZE FAIL ({judged})" if failures else f"SIZE PASS ({judged})")
     return 1 if failures else 0
 
 
