@@ -173,3 +173,19 @@ top-picture: $(TOP_PNR)/1_floorplan.png $(TOP_PNR)/2_place.png
 top-clean:
 	rm -rf $(TOP_PNR)/*.sum $(TOP_PNR)/[1-5]_*.* $(TOP_PNR)/logs $(TOP_PNR)/reports $(TOP_PNR)/klayout.lyt
 	rm -f $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final.gds
+
+# clock schedule of the routed top at each corner alone: register groups
+# against the mean arrival, tile and macro clock pins, repair buffers and the
+# hold paths of the operand inputs
+CLOCK_REPORT_STAGE ?= $(TOP_PNR)/5_final.odb
+CLOCK_REPORT_INPUT ?= iss_src_a[100]
+
+top-clock-report: $(TOP_PNR)/reports/clock_schedule.ss.txt $(TOP_PNR)/reports/clock_schedule.ff.txt
+	cat $^
+
+$(TOP_PNR)/reports/clock_schedule.%.txt: $(CLOCK_REPORT_STAGE) flow/top/clock_report.tcl FORCE
+	$(call run_pnr,$(TOP_ENV) CORNER_LIBS='$(call corner_libs,$(if $(filter ss,$*),SS,FF)) $(MACRO_LIBS) $(TILE)/vfa_tile.$*.lib' \
+	  LIBS_SS='$(TILE)/vfa_tile.$*.lib' STAGE_IN=$(CLOCK_REPORT_STAGE) REPORT_CORNER=$* REPORT_FILE=$@ \
+	  REPORT_INPUT='$(CLOCK_REPORT_INPUT)',flow/top/clock_report.tcl,$(TOP_PNR)/logs/clock_report.$*.log,$(PNR_CHECKS_VIEWS))
+
+.PHONY: top-clock-report
