@@ -96,18 +96,41 @@ Clocking
 ``clk`` enters at mid-height on the west edge of the top. A balanced tree runs
 down the logic column to each tile's clock pin at the middle of its west edge,
 so that the eight tiles see equal insertion, within 100 ps of each other when
-timed flat and aimed at 30 ps. The tiles' own trees are inside their views. The
-top's flops are clocked about 60 ps after the tiles' internal registers at SS
-rather than balanced to them, because ``wb_flags`` leaves tile 7's last stage,
-crosses half the column to the flag OR and is budgeted against the mean arrival
-of the top's port registers: balanced, it missed by 49 ps. Paths from the top
-into the tiles keep at least 20 ps of setup slack with this offset. The macros'
-clock pins leave the register tree and get a branch of their own from the clock
-port, with a tap buffer for each macro, so that they lead the registers around
-them by at least 60 ps at the FF corner (93 to 145 ps as built). This covers
-the macro's 50 ps hold need at its write pins without delay chains. ``hclk`` has its own small tree in the north strip. ``clk`` and ``hclk``
-are asynchronous, and every crossing goes through ``vfa_sync`` in a request and
-acknowledge handshake with held data.
+timed flat and aimed at 30 ps. The tiles' own trees are inside their views.
+The port budgets count from the mean clock arrival at the top's own registers,
+and the top's registers are clocked in three groups around it on purpose:
+
+=========================== ================================= ==================================
+group                       clocked                           because
+=========================== ================================= ==================================
+buffer macros (17)          a branch of their own from the    the macro needs 50 ps of hold at
+                            clock port, one branch for each   its write pins; a lead of at
+                            pair of lanes and a tap buffer    least 60 ps over every register
+                            for each macro                    that writes it, at FF, covers it
+                                                              without delay chains
+issue registers (the 1,024  their 16 clock gates hang on the  the ``iss_src_*`` inputs have a
+operand slice registers)    tap of the macro that their       hold budget of 0 ps at the mean;
+                            slice writes, behind delay        clocked at the mean, the early
+                            buffers, so that they come 60 ps  and late derates over the tree
+                            ahead of the other registers at   asked for about 50 ps of delay
+                            FF and their macro stays 70 ps    on each input
+                            ahead of them
+other registers             the register tree, whose          the tiles launch the east ports,
+                            branches wait until the mean      and ``wb_flags`` crosses half the
+                            arrival of all the top's          column to the flag OR; balanced
+                            registers is 60 ps after the      to the tiles it missed by 49 ps
+                            tiles' internal registers at SS
+=========================== ================================= ==================================
+
+Moving the issue registers ahead moves the mean ahead by a third of their
+advance, so the other registers wait longer for the same mean. Their setup into
+the tiles and the east ports' setup then share what is left, and the lag is
+set where both keep margin (run R017). The issue registers lie outside sign-off's
+port-skew window of 5% of the period, which is listed with its reason. Hold is
+repaired with the kit's delay cells (HB1 to HB4), each worth two or three of the
+smallest buffers. ``hclk`` has its own small tree in the north strip. ``clk`` and
+``hclk`` are asynchronous, and every crossing goes through ``vfa_sync`` in a
+request and acknowledge handshake with held data.
 
 Clock gating is by pipeline stage valid in the tiles, by entry write in the
 operation-field queue and by write in the registers, each through
@@ -224,6 +247,14 @@ issue: port to issue register             1176 - 530 ps
 flags: eight elements and eight lanes     1176 - 590 ps, the longest east path in
 ORed in the east strip to ``wb_flags``    wire
 ========================================= ==========================================
+
+The Upington-VFA requirements let the fold return cross up to four tile pitches.
+Here it crosses at most two, because pass 1 takes A(i+4) from the operand
+buffer's read data and not from lane i+4's fold output: the fold bus carries
+only the pairs two apart (lanes 2 and 3 into 0 and 1) and one apart (lane 1
+into 0). The tile's fold budgets in its constraints (``fold_out`` 390 ps,
+``fold_in`` 841 ps) therefore count two pitches of wire, and the four-pitch
+path of pass 1 is the buffer read in the row above.
 
 Size
 ----

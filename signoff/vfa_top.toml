@@ -24,6 +24,11 @@ lef = "build/tile/vfa_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/vfa_tile.ss.lib", typical = "build/tile/vfa_tile.tt.lib", fast = "build/tile/vfa_tile.ff.lib" }
 
+# issue registers clocked ahead of the mean on purpose (specification, Clocking)
+[[timing.offset]]
+name = ["u_issue.gen_lane*"]
+reason = "the 1,024 operand slice registers of the issue stage capture the iss_src inputs, whose hold budget is 0 ps at the mean arrival; their 16 clock gates hang on the buffer macros' taps so that they are clocked about 40 ps ahead of the mean at the fast corner (about 65 ps at the slow one, up to 100 ps), so that most of the inputs need no hold delay; the 530 ps input budget still leaves over 300 ps of setup slack on them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -112,3 +112,58 @@ proc latest_tile_arrival {} {
   }
   return $latest
 }
+
+# clock pins of the registers behind a clock gate, through the tree's buffers
+proc gated_register_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+        lappend nets [$output getNet]
+      } else {
+        lappend pins [$iterm getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_early_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [early_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# early arrival at the fast corner over the top's registers but those given
+proc mean_early_arrival_except {excluded} {
+  set skip [dict create]
+  foreach pin $excluded {
+    dict set skip [get_full_name [get_pins $pin]] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock $::top_core_clock -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] && ![dict exists $skip $name]} {
+      lappend pins $name
+    }
+  }
+  return [mean_early_arrival $pins]
+}
+
+# the buffer macro that the registers behind an issue clock gate write
+proc issue_macro {gate} {
+  if {[regexp {gen_lane\\?\[(\d+)\\?\]\.u_gate_([ab])\.} $gate -> lane side]} {
+    return u_buf_${side}_$lane.u_macro
+  }
+  error "$gate writes no buffer macro"
+}

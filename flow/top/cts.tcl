@@ -105,6 +105,22 @@ dict for {branch macros} $branches {
 set tapped [lmap inst $buffer_macros {$inst getName}]
 estimate_parasitics -placement
 
+# The operand slice registers of the issue stage capture the iss_src inputs,
+# whose hold budget is 0 ps at the mean arrival. Clocked at the mean, each
+# input needed about 50 ps of buffers at the fast corner, most of it the
+# early and late derates over the tree. They are to be clocked
+# top_issue_advance ahead of the other registers at the fast corner, from the
+# tap of the macro that their slice writes (below). The predicate and field
+# registers stay on the tree: they also write the operation-field queue,
+# whose setup the hold delay of an early register would take.
+set issue_gates {}
+foreach inst [$block getInsts] {
+  if {[string match $top_issue_gates [$inst getName]]} {
+    lappend issue_gates $inst
+  }
+}
+set issue_pins [concat {*}[lmap gate $issue_gates {gated_register_pins $gate}]]
+
 # The register tree then waits at its root, one buffer at a time, until the
 # macros lead the registers that write them by top_buffer_lead_aim at the
 # fast corner. Port budgets count from the mean arrival, so they do not move.
@@ -127,11 +143,23 @@ while {[least_lead $tapped] < $top_buffer_lead_aim} {
 }
 puts "register tree delayed by $delays buffers"
 
+# the issue clock gates leave the register tree for the macro taps
+foreach gate $issue_gates {
+  set macro [$block findInst [issue_macro [$gate getName]]]
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect [[$macro findITerm [lindex $top_buffer_clock_pins 1]] getNet]
+}
+estimate_parasitics -placement
+
 # The tiles launch the east ports, whose paths are the tightest of the top,
 # so the top's registers are clocked top_register_lag after the tiles'
-# registers (pin and model tree) at the slow corner, as skew on purpose. The
-# register branches beside the tiles' leaf buffers wait one buffer at a time
-# until they reach it.
+# registers (pin and model tree) at the slow corner, on the mean that the
+# port budgets count from, as skew on purpose. The register branches beside
+# the tiles' leaf buffers wait one buffer at a time until they reach it.
+# Meanwhile each issue clock gate waits until its registers are no more than
+# top_issue_advance ahead of the other registers at the fast corner, and its
+# macro at least top_buffer_lead_aim ahead of them.
 set tile_leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $top_tile_master} {
@@ -149,19 +177,48 @@ foreach leaf [lsort -unique $tile_leaves] {
 }
 set internal [tile_internal_latency]
 set waits 0
-while {[mean_register_arrival] < [latest_tile_arrival] + $internal + $top_register_lag} {
-  if {$waits == $top_clock_delay_max} {
-    error "the top's registers still come ahead of the tiles' after $waits delay buffers"
+set issue_delays 0
+set steps 0
+while 1 {
+  set late_branches [expr {[mean_register_arrival] < [latest_tile_arrival] + $internal + $top_register_lag}]
+  set others [mean_early_arrival_except $issue_pins]
+  set early_gates {}
+  foreach gate $issue_gates {
+    set name [$gate getName]
+    set pins [gated_register_pins $gate]
+    set macro_arrival [early_arrival [issue_macro $name]/[lindex $top_buffer_clock_pins 1]]
+    set lead [expr {[tcl::mathfunc::min {*}[lmap pin $pins {early_arrival $pin}]] - $macro_arrival}]
+    if {[mean_early_arrival $pins] + $top_issue_step < $others - $top_issue_advance || $lead < $top_buffer_lead_aim} {
+      lappend early_gates $name
+    }
   }
-  dict for {net loads} $branch_loads {
-    insert_buffer -buffer_cell $top_clock_delay_cell -load_pins [get_pins $loads] \
-      -buffer_name register_branch_delay -net_name register_branch_delay
+  if {!$late_branches && ![llength $early_gates]} {
+    break
   }
-  incr waits
+  if {$steps == $top_clock_delay_max} {
+    error "the clock schedule is not reached after $steps steps: late branches $late_branches, early issue gates $early_gates"
+  }
+  if {$late_branches} {
+    dict for {net loads} $branch_loads {
+      insert_buffer -buffer_cell $top_clock_delay_cell -load_pins [get_pins $loads] \
+        -buffer_name register_branch_delay -net_name register_branch_delay
+    }
+    incr waits
+  }
+  foreach name $early_gates {
+    lassign [[$block findInst $name] getLocation] x y
+    insert_buffer -buffer_cell $top_clock_delay_cell -load_pins [get_pins $name/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name issue_clock_delay -net_name issue_clock_delay
+    incr issue_delays
+  }
+  incr steps
   estimate_parasitics -placement
 }
 puts [format "register branches delayed by %d buffers: registers %.1f ps, tiles %.1f ps with %.1f ps inside, slow corner" \
   $waits [mean_register_arrival] [expr {[latest_tile_arrival] + $internal}] $internal]
+puts [format "issue clock gates delayed by %d buffers: issue registers %.1f ps, other registers %.1f ps, fast corner" \
+  $issue_delays [mean_early_arrival $issue_pins] [mean_early_arrival_except $issue_pins]]
 detailed_placement
 global_connect
 
@@ -171,12 +228,13 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Input ports have a hold requirement of 0 ps at the mean clock arrival, so
-# every issue register clocked after the mean needs delay on its input. The
-# buffer cap is raised to let hold repair reach all 1,088 operand inputs.
+# Hold is repaired with the kit's delay cells, each worth two or three of
+# the smallest buffers. They stay out of every other repair.
 repair_design
 repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_buffer_percent
+unset_dont_use $top_hold_cells
+repair_timing -hold -hold_margin $top_hold_margin
+set_dont_use $top_hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

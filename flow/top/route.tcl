@@ -8,12 +8,17 @@ set_propagated_clock [all_clocks]
 # global route, with the congestion map kept for the macro and tile channels
 global_route -congestion_report_file $results/reports/4_route.congestion.rpt -verbose
 
-# repair on the global routes
+# repair on the global routes, with the port budgets' reference register
+# chosen again on their parasitics
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_buffer_percent
+unset_dont_use $top_hold_cells
+repair_timing -hold -hold_margin $top_hold_margin
+set_dont_use $top_hold_cells
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -21,8 +26,10 @@ check_placement -verbose
 # Detailed route, and repair on extracted wires. The platform's LEF has no
 # antenna rules, so the repair checks none.
 detailed_route -output_drc $results/reports/4_route.drc.rpt -verbose 1
+unset_dont_use $top_hold_cells
 repair_routed_timing -setup_margin $top_routed_setup_margin -hold_margin $top_hold_margin -skip_antennas \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set_dont_use $top_hold_cells
 
 # The database is written ahead of extraction, which drops the router's small
 # metal patches.

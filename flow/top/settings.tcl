@@ -34,9 +34,6 @@ set top_tap_distance 25
 # placement
 set top_density 0.6
 
-# cells whose fast-corner view does not match the slow one
-set top_link_mismatch_cells {XNOR2x*_ASAP7_75t_R XOR2x*_ASAP7_75t_R}
-
 # scan chains of the top's own clock domains (clock, first scan bit, chain
 # count), after the tiles' bits 0 to 31
 set top_scan_domains {clk 32 8 hclk 40 1}
@@ -60,7 +57,12 @@ set top_buffer_branch_cell BUFx12f_ASAP7_75t_R
 set top_buffer_branch_lanes 2
 set top_buffer_tap_cell BUFx6f_ASAP7_75t_R
 set top_buffer_repeat 40
+# issue registers, ahead of the other registers at the fast corner, in
+# steps of about one delay buffer
+set top_issue_gates {u_issue.gen_lane*u_icg}
+set top_issue_advance 60
+set top_issue_step 12
 set top_setup_margin 15
 set top_routed_setup_margin 5
 set top_hold_margin 5
-set top_hold_buffer_percent 60
+set top_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
