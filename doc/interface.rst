@@ -408,10 +408,18 @@ Resets
 
 ``ahb_hresetn`` alone
   Returns CTRL to 0, and its ``clk``-side copy within three ``clk`` edges, and
-  clears the slave's state and any FLAGS access in flight. FLAGS and the
-  operations in flight are kept. While it is asserted ``ahb_hreadyout`` is 1,
-  ``ahb_hresp`` is OKAY and no transfer is accepted. A transfer whose address
-  phase is sampled at the first edge after it ends is served.
+  clears the slave's state and any FLAGS access in flight. A FLAGS access that
+  the reset cuts is either dropped or carried out once, at a ``clk`` edge no
+  later than the third after ``ahb_hresetn`` is asserted, so a flag raised at
+  that edge or later stays set. FLAGS and the operations in flight are kept.
+  While it is asserted ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no
+  transfer is accepted. A transfer whose address phase is sampled at the first
+  edge after it ends is served. For eight ``hclk`` edges after it ends, while
+  the ``clk`` side takes the reset and the acknowledge of any cut access dies
+  out, neither handshake starts: a FLAGS access waits (``ahb_hreadyout`` 0),
+  and a CTRL write completes at once but stays pending. The reset may be as
+  short as one ``hclk`` edge. Eight edges leave about 3 ns to spare at
+  850 MHz, and would serve a ``clk`` down to about 550 MHz.
 
 Both together
   The union of the two.

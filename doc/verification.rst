@@ -38,7 +38,7 @@ special         every operation and format over special values, rounding in
 reduce          the testbench's own reductions, then ``reduce.hex``: sparse
                 and empty reductions, flags raised in one pass only, trap
                 vectors for pairings outside a pass, horizontal results
-                under five predicates
+                under five predicates, lone partials with FZ set and clear
 random          a random mix with random issue gaps and FLAGS and CTRL reads
                 while operations flow
 illegal         every illegal encoding, back to back and one at a time
@@ -47,13 +47,30 @@ credit          an issue without a credit (dropped, FLAGS.OVERRUN), and an
 reset_core      ``rst_n`` alone in mid-traffic: FLAGS and operations cleared,
                 CTRL kept and used, an issue in the first cycle after
 reset_fabric    ``ahb_hresetn`` alone in mid-traffic: CTRL back to its
-                default on both sides, FLAGS kept, operations carried on
+                default on both sides, FLAGS kept, operations carried on;
+                then FLAGS accesses cut by ``ahb_hresetn`` (below)
 flags_access    FLAGS reads and clears before, during and after ``rst_n``,
                 a clear followed at once by a read, a read against a new flag
 ctrl_write      CTRL writes in quick succession, changing RM, FZ, DN and SAT
                 alone and together, each value checked by add and FP8 convert
                 probes issued every cycle
 =============== ==========================================================
+
+The ``reset_fabric`` run cuts a FLAGS read and a FLAGS clear with
+``ahb_hresetn`` first sampled low 0 to 9 ``hclk`` edges after the access's
+address phase. That range takes the reset through every step of the
+handshake: the address phase, the request in the ``hclk`` register and in the
+responder's synchronizer, the responder's edge, the acknowledge in the
+``hclk`` synchronizer, the answer, the completion and the return of both
+sides to idle. Each offset runs with resets of one, two and five edges,
+arriving 50 ps or 900 ps (the AHB input delay) after their ``hclk`` edge, at
+six phases of ``hclk`` against ``clk``, while flag-free adds are issued in
+every other cycle. An inexact add writes back at the third ``clk`` edge after
+the assertion, and a FLAGS access is issued in the first ``hclk`` cycle after
+the reset (a read, or a clear of another flag followed by a read). The read
+must return exactly the flags that the interface leaves, so an answer of the
+cut access taken by the new one, a clear that the new access loses, or the
+cut clear carried out again after the inexact add fails the run.
 
 Own checks
 ----------
@@ -92,7 +109,51 @@ command             checks                             self-test input          
                     same-edge raise and clear, reads   from before the edge, a clear
                     after the edge, "in reset", one    in reset, the gate without
                     answer a request                   its reset enable
+``make formal``     the slave, the CTRL copy and the   copies with the fabric reset    CI,
+(crossings)         responder with both clocks and     unsynchronized, a FLAGS         sign-off
+                    resets, by k-induction: no access  request raised before the
+                    takes another's answer, a FLAGS    acknowledge falls, a CTRL
+                    clear acts once and never after    field one edge late, a CTRL
+                    the reset reached the ``clk``      field taken only with RM
+                    side, the CTRL copy takes each
+                    value whole and equals CTRL when
+                    CTRL_PENDING falls
 =================== ================================== =============================== =========
+
+The crossing proof steps from one clock edge to the next in units of 4 ps,
+with half periods of 588 and 1000 ps, each within one unit, and free start
+phases. A synchronizer's first flop may take the old value when its input
+changed in the 20 ps before the edge. Inputs change at edges of their own
+clock, and ``ahb_hresetn`` reaches the ``clk`` side up to 900 ps after its
+``hclk`` edge. Scan is off, and the clock gates are modelled with their
+latch. A fabric reset may come at any phase. Every rule, including those of
+the two handshakes (a responder takes each request once, and never once the
+reset has reached the ``clk`` side), is proved for resets of two edges or
+more (``prove``). The rules seen at the ports are also run for resets of one
+edge (``prove_short``), which fail (below). A cover task reaches a FLAGS
+request cut in the synchronizer and one cut after its take, each followed by
+an answered access, a CTRL field written alone, and a CTRL write in the
+first cycle after a reset.
+
+Failures found and fixed
+------------------------
+
+* A one-edge ``ahb_hresetn`` that arrived late in its ``hclk`` cycle let a
+  FLAGS access take the answer of the access that the reset cut. The
+  responder took the cut request just before the reset reached the ``clk``
+  side, and its acknowledge, cut short by the fabric reset, reached the
+  ``hclk`` side only after the access in the first cycle after the reset had
+  raised its request. The ``reset_fabric`` run failed on it for a read cut two
+  edges after its address phase by a reset arriving 900 ps after its edge, at
+  three of the six clock phases, and ``prove_short`` failed on
+  ``answer_of_this_request``. The slave now starts neither handshake for eight
+  ``hclk`` edges after the reset (interface specification, "Resets"), and both
+  pass. The cover task runs the slave with a hold of two edges, so that its
+  cases lie within its depth; the proofs run the design's eight.
+* With CTRL.FZ set, a lone subnormal partial of a reduction passed unchanged.
+  It is now read as a zero of its sign (interface specification, "Horizontal
+  operations"), and the reduce run's last group (333 vectors) covers it in
+  every format and pass. The RTL before the change failed 178 of them.
 
 Not covered
 -----------
@@ -101,15 +162,15 @@ Not covered
   seen at the ports, so the testbench checks them within bounds only. The
   formal proof covers them at the responder, in functional mode, with the
   synchronizer taken as two ideal flip-flops.
-* If the fabric reset ends while the responder's synchronizer still holds an
-  old request, the responder answers that request again. Whether the request
-  can still be there depends on the fabric reset's synchronizer in front of
-  the responder, which no proof or test covers.
-* A CTRL field that lags the others only when it changes alone, and catches
-  up before STATUS.CTRL_PENDING falls, cannot be seen at the ports.
+* A simulation without delays never resolves a synchronizer late, so the
+  testbench cannot show what depends on it. The crossing proof covers it.
+* The testbench sees a CTRL field that lags the others, and catches up before
+  STATUS.CTRL_PENDING falls, only through a probe read while it lags. The
+  crossing proof covers it.
 * The trap vectors assume that a lane which leaves the reduction keeps its
   last partial. Other leftover data could expose pairings they do not target.
-* A lone active subnormal in a reduction under flush-to-zero passes unchanged
-  by the specification, and no vector holds one.
+* Under flush-to-zero a lone subnormal is flushed at the first pass where it
+  stands alone, and every later pass sees a zero, so a fault that drops the
+  flush in a later pass only is not seen at the ports.
 * The routed netlists are proved equal to the RTL only by sign-off's own
   equivalence check. ``tile-equiv`` proves the placed tile.

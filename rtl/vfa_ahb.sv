@@ -1,6 +1,8 @@
 module vfa_ahb
   import vfa_pkg::*;
-(
+#(
+  parameter int HANDSHAKE_HOLD = 8
+) (
   input  logic                     hclk,
   input  logic                     ahb_hresetn,
   input  logic                     scan_en,
@@ -28,6 +30,8 @@ module vfa_ahb
   input  logic [5:0]               flags_answer,
   input  logic                     flags_in_reset
 );
+
+  localparam int HOLD_BITS = $clog2(HANDSHAKE_HOLD + 1);
 
   typedef enum logic [2:0] {
     FLAGS_SEND,
@@ -101,12 +105,30 @@ module vfa_ahb
     ctrl <= ahb_hresetn ? ahb_hwdata[4:0] : '0;
   end
 
+  // The clk side takes a fabric reset only through its synchronizer, some
+  // clk edges after this side, and the acknowledge of an access that the
+  // reset cut can still be on its way back once this side is out of reset.
+  // Both handshakes wait HANDSHAKE_HOLD hclk edges after the reset before
+  // they start again.
+  logic [HOLD_BITS-1:0] hold_count;
+  logic                 handshake_hold;
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      hold_count <= HOLD_BITS'(HANDSHAKE_HOLD);
+    end else if (handshake_hold) begin
+      hold_count <= hold_count - 1'b1;
+    end
+  end
+
+  assign handshake_hold = hold_count != '0;
+
   // CTRL handshake to the clk side, four phases with held data
   logic ctrl_dirty;
   logic ctrl_start;
   logic ctrl_pending;
 
-  assign ctrl_start = ctrl_dirty && !ctrl_req && !ctrl_ack_sync;
+  assign ctrl_start = ctrl_dirty && !ctrl_req && !ctrl_ack_sync && !handshake_hold;
   assign ctrl_pending = ctrl_dirty || ctrl_req;
 
   always_ff @(posedge hclk) begin
@@ -142,7 +164,7 @@ module vfa_ahb
     end else begin
       case (flags_state)
         FLAGS_SEND: begin
-          if (flags_access && !flags_ack_sync) begin
+          if (flags_access && !flags_ack_sync && !handshake_hold) begin
             flags_req <= 1'b1;
             flags_write <= data_write;
             flags_mask <= ahb_hwdata[5:0];

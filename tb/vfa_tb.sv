@@ -1180,6 +1180,129 @@ module vfa_tb;
     if (data[0] !== 1'b0) fail("STATUS.CORE_RESET still set after rst_n");
   endtask
 
+  // clk edges numbered as clk_edge counts them, the first at one half period
+  function automatic int clk_edge_after(realtime t);
+    longint t_ps = longint'($rtoi(t * 1000.0 + 0.5));
+    return int'((t_ps + clk_half_ps) / (2 * clk_half_ps)) + 1;
+  endfunction
+
+  function automatic realtime clk_edge_time(int edge_number);
+    return real'(longint'(2 * edge_number - 1) * clk_half_ps) / 1000.0;
+  endfunction
+
+  // FLAGS accesses cut by ahb_hresetn, which arrives just after an hclk edge or as
+  // late as the AHB input delay allows
+  localparam int CUT_OFFSETS = 10;
+  localparam int CUT_LENGTHS[3] = '{1, 2, 5};
+  localparam int CUT_ARRIVALS_PS[2] = '{50, 900};
+  localparam int CUT_SHIFTS = 6;
+  localparam int CUT_LEAD = 5;
+
+  logic [7:0] cut_tag = 8'h00;
+
+  // ahb_hresetn is first sampled low offset hclk edges after the access's address phase,
+  // and an inexact add writes back at the third clk edge after the assertion, the first
+  // whose raised flag the cut access must leave set
+  task automatic fabric_cut(bit clear, int offset, int edges, int arrival_ps, int shift);
+    realtime start;
+    realtime assert_time;
+    realtime release_time;
+    realtime raise_time;
+    int raise_edge;
+    int issue_edge;
+    bit done;
+    logic [5:0] expected;
+    logic [5:0] read;
+    string name;
+
+    if (clear) name = "reset_fabric cut clear";
+    else name = "reset_fabric cut read";
+    name = $sformatf("%s, offset %0d, %0d edges, arriving at %0d ps, shift %0d", name, offset, edges, arrival_ps, shift);
+
+    // FLAGS holds ILLEGAL alone
+    phase = {name, " set up"};
+    wait_drained(phase);
+    clear_flags(FLAGS_ALL);
+    next_cycle();
+    issue(directed(illegal_op(cut_tag, 8'h00)));
+    cut_tag++;
+    next_cycle();
+    drive_idle();
+    wait_drained(phase);
+
+    phase = name;
+    align_phase();
+    repeat (shift + 1) @(posedge hclk);
+    start = $realtime;
+    assert_time = start + HCLK_PERIOD_NS * (CUT_LEAD + offset) + arrival_ps / 1000.0;
+    release_time = assert_time + HCLK_PERIOD_NS * edges;
+    raise_edge = clk_edge_after(assert_time) + 2;
+    raise_time = clk_edge_time(raise_edge);
+    issue_edge = raise_edge - 7;
+    if (issue_edge <= clk_edge + 1) fail($sformatf("the inexact add cannot be sampled at edge %0d", issue_edge));
+    done = 1'b0;
+
+    fork
+      // flag-free adds in every other cycle, and the inexact add
+      begin
+        while (!done) begin
+          next_cycle();
+          if (clk_edge + 1 == issue_edge) begin
+            issue(directed(rounding_add(cut_tag, 4'd0, 8'h00)));
+            cut_tag++;
+          end
+          else if (clk_edge % 2 == 0 && credits > 0) begin
+            issue(directed(exact_add(cut_tag)));
+            cut_tag++;
+          end
+          else begin
+            drive_idle();
+          end
+        end
+        next_cycle();
+        drive_idle();
+      end
+
+      begin
+        #(assert_time - $realtime);
+        ahb_hresetn = 1'b0;
+        #(release_time - $realtime);
+        ahb_hresetn = 1'b1;
+      end
+
+      begin
+        ahb_lock();
+        #(start + HCLK_PERIOD_NS * CUT_LEAD + DRIVE_DELAY_NS - $realtime);
+        transfers.delete();
+        queue_transfer(clear, {REG_FLAGS, 2'b00}, 32'h0000_001f);
+        ahb_go(1'b1);
+
+        // a clear cut by the reset may still act until the inexact add's edge
+        if (transfers[0].aborted && clear) flags_clear(6'h1f, transfers[0].start, raise_time);
+
+        #(release_time + 2.0 * DRIVE_DELAY_NS - $realtime);
+        transfers.delete();
+        if (clear) queue_transfer(1'b1, {REG_FLAGS, 2'b00}, 32'h0000_0020);
+        queue_transfer(1'b0, {REG_FLAGS, 2'b00}, '0);
+        ahb_go(1'b1);
+        ahb_busy = 1'b0;
+        foreach (transfers[k])
+          if (!transfers[k].done || transfers[k].error)
+            fail($sformatf("FLAGS %s after ahb_hresetn %s", transfers[k].write ? "clear" : "read",
+                           transfers[k].done ? "answered ERROR" : "not completed"));
+        read = transfers[transfers.size() - 1].rdata[5:0];
+        expected = clear ? 6'h08 : 6'h28;
+        if (read !== expected)
+          fail($sformatf("FLAGS %02h after ahb_hresetn, expected %02h: inexact raised at clk edge %0d (%0.3f ns), reset %0.3f to %0.3f ns",
+                         read, expected, raise_edge, raise_time, assert_time, release_time));
+        done = 1'b1;
+      end
+    join
+
+    if (flag_raised[FLAG_NX] < raise_time - 0.001 || flag_raised[FLAG_NX] > raise_time + 0.001)
+      fail($sformatf("the inexact add wrote back at %0.3f ns, planned for %0.3f ns", flag_raised[FLAG_NX], raise_time));
+  endtask
+
   task automatic test_reset_fabric();
     logic [31:0] data;
     bit error;
@@ -1293,6 +1416,18 @@ module vfa_tb;
     plan.delete();
     add_directed(rounding_add(8'h91, 4'd7, 8'h01));
     issue_program();
+    wait_drained("reset_fabric write after");
+
+    // FLAGS reads and clears cut by ahb_hresetn at every step of their handshake
+    phase = "reset_fabric cut sweep";
+    for (int shift = 0; shift < CUT_SHIFTS; shift++)
+      foreach (CUT_ARRIVALS_PS[arrival])
+        foreach (CUT_LENGTHS[length])
+          for (int offset = 0; offset < CUT_OFFSETS; offset++)
+            for (int clear = 0; clear < 2; clear++)
+              fabric_cut(clear[0], offset, CUT_LENGTHS[length], CUT_ARRIVALS_PS[arrival], shift);
+    $display("reset_fabric cut sweep: %0d accesses, reset from 0 to %0d hclk edges after the address phase",
+             2 * CUT_SHIFTS * CUT_OFFSETS * $size(CUT_LENGTHS) * $size(CUT_ARRIVALS_PS), CUT_OFFSETS - 1);
   endtask
 
   // time after which both clocks repeat their phases

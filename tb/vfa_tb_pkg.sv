@@ -406,6 +406,13 @@ package vfa_tb_pkg;
                        splat(FMT_FP32, FP32_THREE_QUARTER_ULP), splat(FMT_FP32, result), '1, 4'h8);
   endfunction
 
+  // 1.0 + 2.0 in every FP32 element, exact and without a flag
+  function automatic vector_t exact_add(logic [7:0] tag);
+    /* verilator no_inline_task */
+    return make_vector(OP_ADD, FMT_FP32, 4'd0, 1'b1, 8'h00, tag, '1, splat(FMT_FP32, float_one(FMT_FP32)),
+                       splat(FMT_FP32, float_two(FMT_FP32)), splat(FMT_FP32, float_three(FMT_FP32)), '1, 4'h0);
+  endfunction
+
   // CTRL probes, an FP16 add and an FP16 to E5M2 convert, whose results show the CTRL value in force.
   // The add shows RM, FZ and DN. The convert shows SAT as well, but RM only in part once FZ and SAT are set.
   parameter int PROBE_KINDS = 2;

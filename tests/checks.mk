@@ -300,41 +300,52 @@ survivors-checker-%: FORCE
 survivors-checker-break: $(addprefix survivors-break-,$(SURVIVOR_BREAKS)) FORCE
 	$(foreach change,$(CHECKER_BREAKS),$(call checker_proof,$(change),$(CHECKER_KIND_$(change)),different) &&) true
 
-# formal proof of the FLAGS rules at the clk-side responder
+# formal proofs: the FLAGS rules at the clk-side responder, and the AHB slave's
+# handshakes and CTRL copy across both clocks and both resets
 FORMAL := $(CHECKS)/formal
-FORMAL_FAULTS := clear_wins answer_before_edge clear_in_reset gate_without_reset
+FLAGS_FAULTS := clear_wins answer_before_edge clear_in_reset gate_without_reset
+CROSSING_FAULTS := unsynchronized_reset send_without_wait field_lags field_alone
 
-# each task gets its own sby call, because tasks started together by one call
-# were seen to stall; a run cut off by the time limit has no PASS and fails
-run_formal = { rm -rf $(FORMAL)/flags_resp_$(1); \
-  timeout 60 sby -f -j 2 --prefix $(FORMAL)/flags_resp tests/formal/flags_resp.sby $(1) > $(FORMAL)/$(1).log 2>&1; \
-  python3 tests/formal/sby_verdict.py $(FORMAL)/flags_resp_$(1) $(2); }
+# Each task gets its own sby call, because tasks started together by one call
+# were seen to stall. A run cut off by its time limit has no PASS and fails.
+# $(1) proof, $(2) task, $(3) time limit in seconds, $(4) verdict options;
+# the fault tasks read their copies from FORMAL_FAULT_DIR
+run_formal = { rm -rf $(FORMAL)/$(1)_$(2); \
+  FORMAL_FAULT_DIR=$(abspath $(FORMAL))/faults timeout $(3) sby -f -j 2 --prefix $(FORMAL)/$(1) tests/formal/$(1).sby $(2) \
+    > $(FORMAL)/$(1)_$(2).log 2>&1; \
+  python3 tests/formal/sby_verdict.py $(FORMAL)/$(1)_$(2) $(4); }
 
 formal: FORCE
 	@mkdir -p $(FORMAL)
 	@status=0; \
-	$(call run_formal,prove,) || status=1; \
-	$(call run_formal,cover,) || status=1; \
+	for task in prove cover; do $(call run_formal,flags_resp,$$task,60,) || status=1; done; \
+	for task in prove prove_short cover; do $(call run_formal,crossing,$$task,600,) || status=1; done; \
 	exit $$status
 
-# copies of the responder with one fault each, which must fail the proof on the
-# property that the copy names; the fault tasks in the .sby file read them from
-# build/checks/formal/faults
+# Copies with one fault each must fail the proof on the property that the copy
+# names, and a proof cut short of its induction length must end UNKNOWN.
 formal-selftest: FORCE
 	@mkdir -p $(FORMAL)
 	@status=0; \
-	for fault in $(FORMAL_FAULTS); do \
+	for fault in $(FLAGS_FAULTS); do \
 	  tests/formal/break_flags.sh $$fault $(FORMAL)/faults/$$fault || status=1; \
-	  $(call run_formal,$$fault,--fails $$(cat $(FORMAL)/faults/$$fault/expected)) \
-	    || { echo "formal-selftest: the proof does not fail on $$fault as it must"; status=1; }; \
+	  $(call run_formal,flags_resp,$$fault,60,--fails $$(cat $(FORMAL)/faults/$$fault/expected)) \
+	    || { echo "formal-selftest: the FLAGS proof does not fail on $$fault as it must"; status=1; }; \
 	done; \
-	if $(call run_formal,shallow,) > $(FORMAL)/shallow.verdict; then \
-	  cat $(FORMAL)/shallow.verdict; echo "formal-selftest: a proof cut short at 4 steps is taken as a pass"; status=1; \
-	elif grep -q UNKNOWN $(FORMAL)/shallow.verdict; then \
-	  cat $(FORMAL)/shallow.verdict; echo "formal-selftest: a proof cut short at 4 steps is refused, as it must be"; \
-	else \
-	  cat $(FORMAL)/shallow.verdict; echo "formal-selftest: a proof cut short at 4 steps ends other than UNKNOWN"; status=1; \
-	fi; \
+	for fault in $(CROSSING_FAULTS); do \
+	  tests/formal/break_crossing.sh $$fault $(FORMAL)/faults/$$fault || status=1; \
+	  $(call run_formal,crossing,$$fault,600,--fails $$(cat $(FORMAL)/faults/$$fault/expected)) \
+	    || { echo "formal-selftest: the crossing proof does not fail on $$fault as it must"; status=1; }; \
+	done; \
+	for proof in flags_resp crossing; do \
+	  if $(call run_formal,$${proof},shallow,600,) > $(FORMAL)/$${proof}_shallow.verdict; then \
+	    cat $(FORMAL)/$${proof}_shallow.verdict; echo "formal-selftest: a $$proof proof cut short is taken as a pass"; status=1; \
+	  elif grep -q UNKNOWN $(FORMAL)/$${proof}_shallow.verdict; then \
+	    cat $(FORMAL)/$${proof}_shallow.verdict; echo "formal-selftest: a $$proof proof cut short is refused, as it must be"; \
+	  else \
+	    cat $(FORMAL)/$${proof}_shallow.verdict; echo "formal-selftest: a $$proof proof cut short ends other than UNKNOWN"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 .PHONY: formal formal-selftest

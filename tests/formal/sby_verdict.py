@@ -58,32 +58,46 @@ for line in log:
         section = trace.group(1) or "basecase"
         failed.setdefault(section, [])
         continue
-    assertion = re.search(r"summary:\s+failed assertion \S*?\.(\w+) at ", line)
+    assertion = re.search(r"summary:\s+failed assertion (\S+) at ", line)
     if assertion:
-        failed[section].append(assertion.group(1))
+        failed[section].append(assertion.group(1).replace("\\", ""))
         continue
     cover = re.search(r"Reached cover statement in step \d+ at \S+: \S*?\.?(\w+)$", line)
     if cover:
         reached.append(cover.group(1))
 
+
+# the property's path below the check module
+def short(name):
+    return name.split("u_check.")[-1]
+
+
+def named(name, wanted):
+    return name == wanted or name.endswith("." + wanted)
+
+
+for section in failed:
+    failed[section] = sorted(set(failed[section]))
+
 if args.fails:
     if status != "FAIL":
         stop(f"{status}, where a counterexample on {args.fails} was expected")
-    if args.fails not in failed["basecase"]:
-        found = ", ".join(failed["basecase"]) or "no property"
+    hits = [name for name in failed["basecase"] if named(name, args.fails)]
+    if not hits:
+        found = ", ".join(short(name) for name in failed["basecase"]) or "no property"
         stop(f"FAIL on {found}, not on {args.fails}")
-    others = sorted(set(failed["basecase"]) - {args.fails})
+    others = sorted({short(name) for name in failed["basecase"] if name not in hits})
     also = f" (also {', '.join(others)})" if others else ""
     print(f"formal {task}: FAIL on {args.fails}{also}, as expected")
     sys.exit(0)
 
 if status != "PASS":
-    found = ", ".join(sorted(set(failed["basecase"] + failed["induction"])))
+    found = ", ".join(sorted({short(name) for name in failed["basecase"] + failed["induction"]}))
     stop(f"{status}{' on ' + found if found else ''}")
 if mode == "prove":
     if not any("successful proof by k-induction" in line for line in log):
         stop("PASS without a proof by k-induction")
-    print(f"formal {task}: PASS, proved by k-induction at depth {depth} steps ({depth // 2} clk cycles)")
+    print(f"formal {task}: PASS, proved by k-induction at depth {depth} steps")
 elif mode == "cover":
     if not reached:
         stop("PASS with no cover reached")
