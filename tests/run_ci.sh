@@ -26,6 +26,17 @@ step() {
 }
 
 
+# The proofs take about ten minutes on two threads, so they run beside the
+# other steps and are collected at the end.
+make formal formal-selftest > build/ci/formal_run.log 2>&1 &
+formal_pid=$!
+finish_formal() {
+  wait "$formal_pid"
+  local status=$?
+  cat build/ci/formal_run.log
+  return $status
+}
+
 # reference model and its vectors
 step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step vectors bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out build/ci/cases && diff -r build/ci/cases tests/cases'
@@ -47,9 +58,9 @@ step bumps make bumps-check bumps-check-selftest BUMPS_DEF=build/top/pnr/2_place
 step tile_early make tile-early
 step top_early make top-early TILE_VIEW_SOURCE=build/tile/2_place.odb
 
-# four-state reset check, the FLAGS proof, and their self-tests
+# four-state reset check, the FLAGS and crossing proofs, and their self-tests
 step xcheck make xcheck xcheck-selftest
-step formal make formal formal-selftest
+step formal finish_formal
 
 echo
 echo "ci: $passed passed, $failed failed"
