@@ -160,6 +160,39 @@ proc mean_early_arrival_except {excluded} {
   return [mean_early_arrival $pins]
 }
 
+# Removes the buffers that drive a net with no load left, and those that
+# then drive nothing, up the tree; returns how many it removed.
+proc remove_unloaded_clock_buffers {nets} {
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap net $nets {$net getName}]]
+  set removed 0
+  while {[llength $names]} {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[[$driver findITerm A] getNet] getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend names $input
+    incr removed
+  }
+  return $removed
+}
+
 # the buffer macro that the registers behind an issue clock gate write
 proc issue_macro {gate} {
   if {[regexp {gen_lane\\?\[(\d+)\\?\]\.u_gate_([ab])\.} $gate -> lane side]} {

@@ -143,13 +143,18 @@ while {[least_lead $tapped] < $top_buffer_lead_aim} {
 }
 puts "register tree delayed by $delays buffers"
 
-# the issue clock gates leave the register tree for the macro taps
+# The issue clock gates leave the register tree for the macro taps. Tree
+# buffers that fed only them are removed.
+set left_nets {}
 foreach gate $issue_gates {
   set macro [$block findInst [issue_macro [$gate getName]]]
   set clock [$gate findITerm CLK]
+  lappend left_nets [$clock getNet]
   $clock disconnect
   $clock connect [[$macro findITerm [lindex $top_buffer_clock_pins 1]] getNet]
 }
+set removed [remove_unloaded_clock_buffers $left_nets]
+puts "issue clock gates moved to the macro taps, $removed tree buffers left without loads removed"
 estimate_parasitics -placement
 
 # The tiles launch the east ports, whose paths are the tightest of the top,
