@@ -259,39 +259,123 @@ path of pass 1 is the buffer read in the row above.
 Size
 ----
 
-The tile's outline follows from its synthesized area. Synthesis gives 1,741 um2
-of cells; scan flops, taps, port buffers and placement repair bring it to
-1,950 um2, and the clock tree and repair after it add about 4% more. A die of
-122.04 x 30.51 um (4:1, 2200 sites of 54 nm by 109 rows of 270 nm, side
-margins of 1.62 um and 0.54 um at top and bottom) holds it at 58% of the core
-once routed. The top's die follows from the tile: eight tile pitches of
-38.88 um (30.51 um and an 8.37 um channel) plus the north and south strips give
-328.3 um, and 1.70 times that width leaves 192.7 um for the macro column, the
-logic column and the tile column.
+The Upington-VFA requirements estimate 23,000 cells a tile and 13,000 of the
+top's own, about 197,000 placed cells in all. The design as built places
+142,063 cells (8 x 15,637 + 16,967, run R023), 28% under the estimate, with
+every unit of the block structure built. The planned size is therefore the
+measured one: about 15,600 placed cells a tile, and about 15,200 cells of the
+top's own logic before hold repair and 17,000 after it.
 
-========= ========= ============= ============== ===============================
-level     estimate  synthesized   placed (R007)  main parts
-========= ========= ============= ============== ===============================
-tile      23,000    13,755        15,585         adder, convert unit at
-                                                 ``CVT_WIDTH``, compare and
-                                                 min-max, operand and stage
-                                                 registers, result select
-top       13,000    6,672         20,995         issue registers, operation-
-                                                 field queue, fold muxes,
-                                                 sequencer and shadow pipeline,
-                                                 credits, AHB and crossings,
-                                                 port buffers
-all       197,000   116,712       145,675        eight tiles and the top, with
-                                                 17 macros
-========= ========= ============= ============== ===============================
+========= ========= ============ ==============
+level     estimate  synthesized  routed (R023)
+========= ========= ============ ==============
+tile      23,000    13,776       15,637
+top       13,000    6,612        16,967
+all       197,000   116,820      142,063
+========= ========= ============ ==============
+
+Counts are of standard cells, and placed cells are counted on the routed
+layout. The 17 buffer macros, the eight tiles inside the top, taps and fill are
+not counted. Until the top's clock schedule was changed (runs R016 to R022),
+its routed netlist held 6,208 hold buffers and 21,557 cells in all, and the
+design 146,653.
 
 ``CVT_WIDTH`` was to be set after the first synthesis to bring the total
 nearest 197,000 placed cells. Its largest accepted value, 64, already gives the
-largest tile, so it stays at 64, and the design is about 26% under the
-estimate. No logic is added to reach a size. The convert unit is built only at
-64: the half-rate mode that smaller widths need (a 64-bit convert holding the
-read for one more cycle) is not implemented, and the RTL stops elaboration for
-any other value.
+largest tile, so it stays at 64. No logic is added to reach the estimate, and
+none is cut. The convert unit is built only at 64. The half-rate mode that
+smaller widths need (a 64-bit convert holding the read for one more cycle) is
+not implemented, and the RTL stops elaboration for any other value.
+
+Size by unit
+~~~~~~~~~~~~
+
+The share of each unit comes from a synthesis of each level with its units
+kept whole (``make size-units``), with the libraries, constraints and settings
+of the flow. The flow's own netlists are flat. Since no logic is shared across
+the borders of kept units, the tile comes out 3% larger than flat (14,189
+against 13,776 cells). The top is built with the tile as a black box and comes
+out 1% larger than flat (6,675 against 6,612 cells).
+
+=============================================== ======== ===========
+tile unit                                       cells    area (um2)
+=============================================== ======== ===========
+adder slot 0 (64 bits)                          2,707    329.6
+adder slot 2 (32 bits)                          1,317    160.8
+adder slots 1 and 3 (16 bits each)              1,547    182.5
+adder control and stage registers               282      42.0
+compare and min-max (``vfa_cmp``)               1,675    218.6
+convert unit at ``CVT_WIDTH`` 64 (``vfa_cvt``)  5,643    689.1
+operation decode (``vfa_tile_decode``)          38       3.4
+operand registers, result select and writeback  980      131.8
+gating
+all, units kept whole                           14,189   1,757.7
+all, flat                                       13,776   1,741.6
+=============================================== ======== ===========
+
+=============================================== ======== ===========
+top unit                                        cells    area (um2)
+=============================================== ======== ===========
+issue registers and credits (``vfa_issue``)     2,297    384.2
+operation-field queue and pointers              2,665    616.6
+(``vfa_queue``)
+legality decode (``vfa_decode``)                57       5.0
+sequencer and shadow pipeline (``vfa_seq``)     1,032    160.8
+fold muxes, four (``vfa_fold_mux``)             288      33.2
+AHB slave (``vfa_ahb``)                         159      21.2
+CTRL copy (``vfa_ctrl_copy``)                   22       3.0
+FLAGS responder (``vfa_flags_resp``)            60       8.2
+synchronizers, five (``vfa_sync``)              28       4.7
+buffer wrappers, 17 (``vfa_regfile``)           0        0
+top level                                       67       4.6
+all, units kept whole                           6,675    1,241.6
+all, flat                                       6,612    1,239.4
+=============================================== ======== ===========
+
+The convert unit and the 64-bit adder slot make up more than half of the tile.
+In the top, the issue registers and the operation-field queue hold most of the
+3,199 flip-flops. The 17 macros add 3,898.5 um2 (229.3 um2 each).
+
+Growth in layout
+~~~~~~~~~~~~~~~~
+
+Layout adds cells at each stage (run R023):
+
+========================================= ========= =========
+stage                                     tile      top
+========================================= ========= =========
+synthesis                                 13,776    6,612
+port buffers                              +376      +1,789
+tie cells                                 +11       +1,411
+placement repair and scan-in buffers      +799      +3,836
+after placement                           14,962    13,648
+clock tree                                +133      +263
+hold repair                               +652      +1,746
+repair after the clock tree and routing   -110      +1,310
+routed                                    15,637    16,967
+========================================= ========= =========
+
+Scan replaces each flip-flop by its scan twin in place, which adds area but no
+cells (0.3645 um2 against 0.2916 um2 a flop). The tie cells of the top drive the
+1,088 write-mask pins of the macros high and the fold inputs of lanes 4 to 7
+low. The top's clock tree counts its own buffers, the macros' branch and the
+delay buffers of the register branches and of the issue clock gates. Taps are
+placed but not counted. Hold repair in the top uses the kit's delay cells
+(Clocking), and about half of them sit on shift paths between registers
+clocked apart.
+
+Outlines
+~~~~~~~~
+
+The tile's outline follows from its synthesized area. Synthesis gives 1,741 um2
+of cells. Scan flops, taps, port buffers and placement repair bring it to
+1,950 um2, and the clock tree and repair after it add about 4% more. A die of
+122.04 x 30.51 um (4:1, 2200 sites of 54 nm by 109 rows of 270 nm, side
+margins of 1.62 um and 0.54 um at top and bottom) holds it at 58% of the core
+once routed. The top's die follows from the tile. Eight tile pitches of
+38.88 um (30.51 um and an 8.37 um channel) plus the north and south strips give
+a height of 328.3 um, and at 1.70 to 1 the width is 192.7 um, for the macro
+column, the logic column and the tile column.
 
 RTL freeze
 ----------

@@ -173,3 +173,80 @@ named. Area is standard-cell area in um2.
      - 0
      - 2783 (top), 2022 (tile)
      - r015_final_clean.rst
+   * - R016
+     - 5ecb2c8
+     - tile, top
+     - sign-off level by level from an empty build: tile SIGNOFF PASS, top all checks but levels and record
+     - +44.6 (top), +37.9 (tile)
+     - 0
+     - +6.5 (FF, top), +9.0 (FF, tile)
+     - 0
+     - 0
+     - 2785 (top)
+     - r016_clock_schedule.rst
+   * - R017
+     - 5ecb2c8 and the flow changes of the record
+     - top
+     - routed; sign-off slack: issue registers ahead, others 4 branch buffers late
+     - -21.4
+     - -31.5
+     - +8.8 (FF)
+     - 0
+     - \-
+     - \-
+     - r016_clock_schedule.rst
+   * - R018
+     - as R017
+     - top
+     - routed; hold with delay cells
+     - -23.9 (route stage)
+     - \-
+     - \-
+     - 0
+     - \-
+     - 2683
+     - r016_clock_schedule.rst
+   * - R019
+     - as R017
+     - top
+     - routed; sign-off slack, chains by clock group
+     - -9.0
+     - -15.7
+     - +2.3 (FF)
+     - 0
+     - \-
+     - 2678
+     - r016_clock_schedule.rst
+   * - R020
+     - as R017
+     - top
+     - routed; sign-off slack, lag of two branch buffers
+     - +3.0
+     - 0
+     - -7.3 (SS)
+     - 0
+     - \-
+     - \-
+     - r016_clock_schedule.rst
+   * - R021
+     - as R017
+     - top
+     - routed; sign-off slack, 60 ps advance
+     - -10.3
+     - -10.3
+     - \-
+     - 0
+     - \-
+     - \-
+     - r016_clock_schedule.rst
+   * - R022
+     - f8355fb
+     - top
+     - routed; every sign-off check without the bench, DRC and LVS
+     - +25.4
+     - 0
+     - +8.8 (FF)
+     - 0
+     - \-
+     - 2388
+     - r016_clock_schedule.rst

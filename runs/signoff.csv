@@ -6,19 +6,19 @@ vfa_tile,bench_latency_horizontal_fp16,21
 vfa_tile,bench_latency_horizontal_fp32,17
 vfa_tile,bench_latency_horizontal_fp64,13
 vfa_tile,bench_latency_horizontal_fp8,25
-vfa_tile,cell_area_um2,2022.22
+vfa_tile,cell_area_um2,2025.57
 vfa_tile,core_area_um2,3496.28
 vfa_tile,die_area_um2,3723.44
 vfa_tile,excepted_endpoints,0
 vfa_tile,exceptions,2
-vfa_tile,hold_slack_ns,0.008988
+vfa_tile,hold_slack_ns,0.009148
 vfa_tile,period_ns,1.176
-vfa_tile,power_mw,4.84639
-vfa_tile,setup_slack_ns,0.037891
-vfa_tile,synth_cells,13755
+vfa_tile,power_mw,4.77985
+vfa_tile,setup_slack_ns,0.05256
+vfa_tile,synth_cells,13776
 vfa_tile,tile_aspect,4
 vfa_tile,timed_endpoints,6678
-vfa_tile,wire_length_um,107457
+vfa_tile,wire_length_um,106184
 vfa_top,bench_adds_per_cycle,1
 vfa_top,bench_latency_elementwise,5
 vfa_top,bench_latency_horizontal_bf16,21
@@ -26,17 +26,17 @@ vfa_top,bench_latency_horizontal_fp16,21
 vfa_top,bench_latency_horizontal_fp32,17
 vfa_top,bench_latency_horizontal_fp64,13
 vfa_top,bench_latency_horizontal_fp8,25
-vfa_top,cell_area_um2,2783.39
+vfa_top,cell_area_um2,2369.82
 vfa_top,core_area_um2,58984.7
 vfa_top,die_area_um2,63258.1
 vfa_top,excepted_endpoints,120
 vfa_top,exceptions,11
-vfa_top,hold_slack_ns,0.009178
+vfa_top,hold_slack_ns,0.008787
 vfa_top,max_delays_ns,1.176
 vfa_top,period_ns,1.176
-vfa_top,power_mw,154.71
-vfa_top,setup_slack_ns,0.035898
-vfa_top,synth_cells,6676
-vfa_top,timed_endpoints,20054
+vfa_top,power_mw,152.586
+vfa_top,setup_slack_ns,0.024939
+vfa_top,synth_cells,6612
+vfa_top,timed_endpoints,20070
 vfa_top,top_aspect,1.70404
-vfa_top,wire_length_um,260950
+vfa_top,wire_length_um,251160

@@ -15,34 +15,38 @@ credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 ![the routed top: macro column west, logic column, eight tiles east](doc/images/vfa_top.png)
 
 **Status.** Both levels pass sign-off with the verdict SIGNOFF PASS, and the
-project's own checks pass. One `make signoff` from a clean checkout rebuilt
-both levels from the RTL and repeated every figure of the level-by-level runs
-(R014 and R015, against the tile's R008 and the top's R012). The RTL is frozen at
-ac7489a. Open items are listed at the end.
+project's own checks pass (R023, level by level; confirmed by one `make
+signoff` from a clean checkout, R024). The top's issue registers are now
+clocked ahead of the mean arrival, which took its hold cells from 6,208 to
+about 1,750. The RTL was frozen at ac7489a; since then two changes were made,
+each named with its failing test: a lone subnormal partial of a reduction is
+flushed under CTRL.FZ, and the FLAGS and CTRL handshakes wait eight `hclk`
+edges after a fabric reset. Open items are listed at the end.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +37.9 ps, top +35.9 ps | R008, R012 |
-| hold at FF | 8 ps uncertainty | tile +9.0 ps, top +9.2 ps | R008, R012 |
-| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R012 |
-| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R012 |
-| sustained rate | 1.0 add a cycle | 1.0 | R004, R008 |
-| element-wise latency | at most 8 | 5 | R004 |
-| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25 | R004 |
-| fold loop timed flat, every lane pair | met | setup +169.5 ps (SS), hold +161.1 ps (FF), worst pair | R011 |
-| skew across all tiles | 100 ps | 14.2 ps (SS), 11.9 ps (FF) | R011 |
-| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R008 |
+| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +52.6 ps, top +24.9 ps | R023 |
+| hold at FF | 8 ps uncertainty | tile +9.1 ps, top +8.8 ps | R023 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R023 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R023 |
+| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R023 |
+| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R023 |
+| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R023 |
+| fold loop timed flat, every lane pair | met | setup +152.7 ps (SS), worst pair 1 to 0 | R023 |
+| skew across all tiles | 100 ps | 12.6 ps (tile means), 15.9 ps (fold-loop registers), SS | R023 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R023 |
+| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R023 |
 | tile utilization, routed | 58% | 58.21% | R007 |
-| tile routing | M1 to M5 | M1 to M5, M5 straps | R008 |
-| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R012 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R023 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R023 |
 | top channels between tiles | at most 10 um | 8.37 um | R011 |
-| top routing | signals to M7, power M8 and M9 | as specified | R012 |
-| static IR drop | tile 1%, top 2% of 3% | tile 0.16%, top 1.66% (VDD), 1.34% (VSS) | R008, R012 |
-| SLVT share | at most 28% a level | 0%, 0% | R011 |
-| scan chains | at most 600, each tile alone | tile 4 x 399; top 8 x 395 on clk, 1 x 39 on hclk | R011 |
-| placed cells, all levels | about 197,000 | 146,217 (8 x 15,585 + 21,537), 26% under | R011 |
+| top routing | signals to M7, power M8 and M9 | as specified | R023 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.67% (VDD), 1.33% (VSS) | R023 |
+| SLVT share | at most 28% a level | 0%, 0% | R023 |
+| scan chains | at most 600, each tile alone | tile 4 x 399; top 8 x 400 on clk, 1 x 39 on hclk | R023 |
+| placed cells, all levels | about 197,000 | 142,063 (8 x 15,637 + 16,967), 28% under | R023 |
 
 Figures come from the runs in `runs/`, each of which names its commit. Paths
 through the buffer macros rest on the macro's typical-only timing view and are
@@ -71,41 +75,49 @@ the committed files.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks on both levels, the tile through global placement with its equivalence and floorplan checks, early sign-off of both levels, the input and bump-table checks on the placed levels, and the four-state reset check |
+| `make ci` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks on both levels, the tile through global placement with its equivalence and floorplan checks, early sign-off of both levels, the input and bump-table checks on the placed levels, the four-state reset check, and the FLAGS and crossing proofs |
 | `make tile` | tile synthesis, floorplan, placement, views, checks |
 | `make top-place` | the top through placement |
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
 | `make signoff` | every level to GDS, the full sign-off runs (tile, then top) and the own checks |
 | `make handoff` | the hand-off views of the routed top in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), described in the integration notes |
 | `make flat` | flat timing of the fold loop and the size and Vt checks |
+| `make latency` | the testbench's latencies and rate on the RTL and on the routed netlists of both levels, against the plan and the bounds |
+| `make formal` | the FLAGS responder proof and the crossing proof of both clock domains and resets, with `make formal-selftest` |
+| `make top-clock-report` | the routed top's clock schedule at SS and FF: register groups against the mean arrival, macro and tile clock pins, hold cells by path |
+| `make size-units` | cells and area by unit, from a synthesis with the units kept whole |
 | `make inputs` | every cell, macro and tile input driven, on the routed levels (`INPUTS_STAGE=2_place` for the placed ones), and its self-test as `make inputs-selftest` |
 | `make bumps-check` | the bump table in the top's sign-off configuration against `flow/top/bumps.py` on the routed top (`BUMPS_DEF` for another DEF), and its self-test as `make bumps-check-selftest` |
 
 ## Open items
 
-* The placed design is about 26% under the 197,000 cells of the estimate.
-  `CVT_WIDTH` is at 64, its largest value, and no logic is added to reach a
-  size. Widths below 64 are not built: the half-rate convert mode they need is
-  not implemented, and the RTL stops elaboration for them.
-* Three mutants survive sign-off's draw (a constant of the illegal operation's
-  format, and the container size of narrowing converts in tiles 2 and 7).
-  `make survivors` proves that none changes an output, by induction with open
-  tools, since the equivalence checker gave no answer on them
-  (`make survivors-checker`, a listed miss). Mutant 13's two proofs are joined
-  by a written argument, and the survivor proofs do not run in CI.
+* The placed design is 28% under the 197,000 cells of the estimate (142,063,
+  R023). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
+  reach a size. Widths below 64 are not built: the half-rate convert mode they
+  need is not implemented, and the RTL stops elaboration for them.
+* Mutants survive sign-off's draw at both levels. At the top: 13 (a constant
+  of the illegal operation's format) and 90 and 102 (the container size of
+  narrowing converts in tiles 2 and 7), which `make survivors` proves change
+  no output, by induction with open tools, since the equivalence checker gave
+  no answer on them (`make survivors-checker`, a listed miss). Mutant 13's two
+  proofs are joined by a written argument, and the survivor proofs do not run
+  in CI. At the tile: 7, 11 and 15 (the writeback bit of the operand register,
+  a bit of the convert's low-bit test, a leading-zero count bit of the 64-bit
+  adder slot) and 102 (the container size again).
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
-* The top holds about 6,200 hold buffers, most on the 1,088 issue inputs,
-  whose hold budget at the mean clock arrival is 0 ps.
-* The top's registers are clocked about 60 ps after the tiles' on purpose,
-  which departs from a balanced tree (plan, "Clocking").
+* The top still holds about 1,750 hold cells (R023). About half sit on shift
+  paths between registers clocked apart, and the rest on the predicate and
+  field inputs and on paths out of the predicate macro, which is clocked
+  about 190 ps ahead of the sequencer that reads it (run record R016 to R022).
+* The top's registers are clocked on purpose around the mean arrival: the
+  operand slices of the issue stage ahead of it (listed under
+  `[[timing.offset]]`), the others after the tiles (plan, "Clocking").
 * The routed netlists are proved equal to the RTL only by sign-off's own
   equivalence check; `make tile-equiv` proves the placed tile.
 * What the testbench does not cover is listed in the verification plan
   ("Not covered").
 * `vfa_top.sv` repeats its tile and macro instance blocks where generate
   loops would do. The RTL freeze keeps them.
-* The top's flow swaps RVT XOR and XNOR cells for their LVT twins, meant to
-  avoid a mismatch of their timing arcs between corners. The swap was later
-  found not to be needed, and it stays because the signed-off layout was made
-  with it.
+* The top's power figure moved between runs of the same kind of layout (116 mW
+  in R016, 152.6 mW in R023); the cause was not traced.
