@@ -326,6 +326,16 @@ module vfa_tb;
     segment_results++;
   endfunction
 
+  // bytes whose enable is clear are zero in every cycle, with or without a result
+  function automatic void check_idle_bytes();
+    logic [511:0] masked = wb_data;
+    for (int j = 0; j < 64; j++)
+      if (wb_be[j] !== 1'b1) masked[8*j +: 8] = 8'h00;
+    if (masked !== wb_data)
+      fail($sformatf("no result in this cycle, yet wb_data is not zero in bytes without an enable (wb_be %016h):%s",
+                     wb_be, lane_differences(masked, wb_data)));
+  endfunction
+
   function automatic void core_reset_edge();
     await_read.delete();
     await_result.delete();
@@ -353,6 +363,7 @@ module vfa_tb;
       else begin
         if (crd_return === 1'b1) take_credit();
         if (wb_valid === 1'b1) take_result();
+        else check_idle_bytes();
         if (overrun_edge == clk_edge) flags_raise(6'h10);
       end
     end

@@ -535,6 +535,76 @@ def leading_zero_converts():
     return operations
 
 
+# float-to-integer converts at the ends of the integer range
+
+def integer_range_ends():
+    rng = random.Random(1013)
+    operations = []
+    for fmt, dst_fmt in m.CONVERT_PAIRS:
+        if dst_fmt not in m.INTEGER_FORMATS:
+            continue
+        precision = m.FLOAT_FORMATS[fmt].mantissa_bits + 1
+        limit = Fraction(1 << (m.format_width(dst_fmt) - 1))
+        magnitudes = (limit, limit * (1 - Fraction(1, 1 << precision)), limit * (1 + Fraction(1, 1 << (precision - 1))))
+        values = []
+        for magnitude in magnitudes:
+            values += [encode(fmt, -magnitude), encode(fmt, magnitude)]
+        for rm in range(4):
+            for operation in splat_ops(fmt, dst_fmt, values, rng):
+                operation.rm = rm
+                operations.append(operation)
+    return operations
+
+
+# adds whose difference normalizes by every leading-zero count
+
+def cancelling_pair(rng, fmt, exponent, shift, difference):
+    """Operands of equal or adjacent exponents whose significands differ by ``difference`` units in the last place of the smaller."""
+    form = m.FLOAT_FORMATS[fmt]
+    top = 1 << form.mantissa_bits
+    if shift == 0:
+        big = rng.randint(top + difference, 2 * top - 1)
+        small = big - difference
+    else:
+        big = rng.randint(max(top, (top + difference + 1) // 2), (2 * top - 1 + difference) // 2)
+        small = 2 * big - difference
+    sign = rng.getrandbits(1) << (form.width - 1)
+    a = sign | (exponent << form.mantissa_bits) | (big - top)
+    b = sign | ((exponent - shift) << form.mantissa_bits) | (small - top)
+    return (a, b) if rng.getrandbits(1) else (b, a)
+
+
+def cancelling_adds():
+    rng = random.Random(1014)
+    operations = []
+    for fmt in ADDS:
+        form = m.FLOAT_FORMATS[fmt]
+        precision = form.mantissa_bits + 1
+        top = 1 << form.mantissa_bits
+        pairs = []
+        for shift in (0, 1):
+            for length in range(1, precision + shift):
+                for _ in range(2):
+                    difference = rng.randint(1 << (length - 1), (1 << length) - 1)
+                    exponent = rng.randint(precision + 2, form.exponent_all_ones - 2)
+                    pairs.append(cancelling_pair(rng, fmt, exponent, shift, difference))
+
+        # small exponents, where the left shift stops at the subnormal range
+        for exponent in range(1, precision + 3):
+            for difference in (1, rng.randint(2, top // 2)):
+                shift = rng.getrandbits(1) if exponent > 1 else 0
+                pairs.append(cancelling_pair(rng, fmt, exponent, shift, difference))
+
+        count = 512 // form.width
+        for index, start in enumerate(range(0, len(pairs), count)):
+            op = (m.SUB, m.ADD)[index & 1]
+            chunk = pairs[start:start + count]
+            if op == m.ADD:
+                chunk = [(a, negate(fmt, b)) for a, b in chunk]
+            operations += vector_ops(op, fmt, chunk, rm=index % 4)
+    return operations
+
+
 # narrowing converts with predicate bits off the container's lowest byte
 
 def narrowing_predicates():
@@ -1146,6 +1216,8 @@ GENERATORS = (
     ("special.hex", (
         (None, special),
         ("narrowing converts, byte enables of the whole container", narrowing_enables),
+        ("float-to-integer converts at the ends of the integer range", integer_range_ends),
+        ("adds whose difference normalizes by every leading-zero count", cancelling_adds),
     )),
     ("reduce.hex", (
         (None, reduce_cases),
