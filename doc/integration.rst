@@ -5,50 +5,70 @@ Integration notes
 level of the CPU. It holds the eight hardened lane tiles and the 17 operand
 buffer macros, and it is closed at 850 MHz on ``clk`` and 500 MHz on ``hclk``.
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
-top, with a list of their checksums (``SHA256SUMS``).
+top, with a list of their checksums (``SHA256SUMS``). Every figure in these
+notes names the run that it comes from, and run R023 is the final build.
 
 Views
 -----
 
-==================== ==============================================================
-file                 contents
-==================== ==============================================================
-``vfa_top.gds``      the layout, with the tiles merged in; the buffer macros are
-                     placed as the kit's abstract cells
-``vfa_top.lef``      abstract: pins on M6 and M7 at the die edge, VDD and VSS on
-                     M9, every layer from M1 to M9 blocked over the die
-``vfa_top.ss.lib``,  timing models at the slow, typical and fast corners, each
-``.tt.lib``,         written in a session with that corner alone
+====================== ==============================================================
+file                   contents
+====================== ==============================================================
+``vfa_top.gds``        the layout, with the tiles merged in and the buffer macros
+                       placed as the kit's abstract cells
+``vfa_top.lef``        the abstract, with pins on M6 and M7 at the die edge, VDD
+                       and VSS on M9, and every layer from M1 to M9 blocked over
+                       the die
+``vfa_top.ss.lib``,    timing models at the slow, typical and fast corners, each
+``.tt.lib``,           written with that corner alone loaded
 ``.ff.lib``
-``vfa_top.v``        the routed netlist, with ``vfa_tile`` and
-                     ``fakeregfile_64x64`` as instances
-``vfa_tile.v``       the routed tile netlist, for gate-level simulation and flat
-                     timing
-``vfa_top.spef``,    extracted parasitics of the top's own nets and of one tile,
-``vfa_tile.spef``    which serves all eight copies (read with ``read_spef -path``)
-``vfa_top.func.sdc`` the constraints the top was closed to, functional mode
-``vfa_top.shift.sdc`` the same, scan shift mode
-==================== ==============================================================
+``vfa_top.v``          the routed netlist, with ``vfa_tile`` and
+                       ``fakeregfile_64x64`` as instances
+``vfa_tile.v``         the routed tile netlist, for gate-level simulation and flat
+                       timing
+``vfa_top.spef``,      extracted parasitics of the top's own nets and of one tile,
+``vfa_tile.spef``      which serves all eight copies (read with ``read_spef -path``)
+``vfa_top.func.sdc``   the constraints the top was closed to, functional mode
+``vfa_top.shift.sdc``  the same, scan shift mode
+====================== ==============================================================
 
 The timing models hold the clocks and the buffer macro's derate only. Port
 delays, drivers, loads, uncertainty and on-chip variation are the integrating
-level's. The buffer macro has a typical-only view, derated by 10% both ways at
-every corner, so every arc through it is an estimate.
+level's. The clocks are propagated when the models are written, so every
+setup, hold and clock-to-output arc counts from the clock pin and includes the
+insertion delay given under "Clocks".
 
-Placement and routing
----------------------
+Pins
+----
 
-Pins lie on all four edges, on M6 and M7 at two-track spacing:
+Signal pins lie on all four edges at two-track spacing. The west and east
+edges use M6 only and the north and south edges M7 only. Heights are measured
+from the south edge and distances along the north and south edges from the
+west edge. The counts are those of the final DEF of run R023.
 
-====== ====== ===============================================================
-edge   pins   ports
-====== ====== ===============================================================
-west   1116   ``iss_*``, ``crd_return``, ``clk`` and ``rst_n``, at the height
-              of the lane that each operand slice feeds
-east   589    ``wb_*``, at the height of each tile, ``wb_flags`` at mid-height
-north  88     ``ahb_*``, ``hclk`` and ``ahb_hresetn``
-south  83     ``scan_*``
-====== ====== ===============================================================
+====== ===== ================= ===== ============================================
+edge   layer group             pins  placement
+====== ===== ================= ===== ============================================
+west   M6    issue (``iss_*``) 1113  each lane's 128 operand pins within its
+                                     tile's height, lane 0 at the north (278.7 to
+                                     298.6 um) and lane 7 at the south (6.5 to
+                                     26.5 um), with the predicate and operation
+                                     fields from 148.5 to 167.3 um
+west   M6    credit            1     ``crd_return`` at 173.7 um
+west   M6    clock and reset   2     ``clk`` at 157.8 um, ``rst_n`` at 154.5 um
+east   M6    writeback         589   each lane's ``wb_data`` and ``wb_be`` within
+             (``wb_*``)              its tile's height, ``wb_flags`` at 154.3 to
+                                     154.6 um, ``wb_valid`` and ``wb_tag`` at
+                                     170.4 to 171.4 um
+north  M7    AHB (``ahb_h*``)  86    1.2 to 123.9 um
+north  M7    clock and reset   2     ``ahb_hresetn`` at 59.3 um, ``hclk`` at
+                                     59.4 um
+south  M7    scan (``scan_*``) 83    1.2 to 68.6 um
+====== ===== ================= ===== ============================================
+
+That gives 1116 pins on the west edge, 589 on the east edge, 88 on the north
+edge and 83 on the south edge, 1876 in all, with no pin on M7 at the west or
+east edge and none on M6 at the north or south edge.
 
 Nothing may be routed over the macro. Its signal wires use M1 to M7, and M8
 and M9 carry its power mesh. The issue ports are driven straight from the
@@ -56,48 +76,225 @@ scheduler's registers, and the writeback ports go straight to the register
 file's, so the macro is best placed with its west edge towards the scheduler
 and its east edge towards the register file.
 
-Power
------
-
-The supplies are VDD and VSS, with no other domain. The M9 straps are the
-power pins and must be fed from above at least at the points that sign-off
-assumed: 40 VDD and 45 VSS bumps on a 40 um pitch with 16 um pads, the VSS
-grid offset by half a pitch, as ``flow/top/bumps.py`` places them. With those
-feed points the static drop is 1.66% on VDD and 1.34% on VSS inside the top,
-plus 0.16% inside a tile, against the 3% limit (run R012).
-
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` (1176 ps) and ``hclk`` (2000 ps) are asynchronous to each other, and
 every crossing between them is synchronized inside. Each clock enters on one
-pin and has its own tree inside the macro, and the timing models give the
-insertion delay in their arcs. Both resets are synchronous and active low:
-``rst_n`` with ``clk`` and ``ahb_hresetn`` with ``hclk``. They may be asserted
-independently, with the effects given in the interface specification
-("Resets").
+pin and has its own tree inside the macro. The insertion delay below runs from
+the clock pin to the mean arrival at the top's own registers, midway between
+early and late, and leaves out the buffer macros' clock pins and the tiles'
+internal registers.
 
-The ports were closed to these budgets, against the mean arrival of each clock
-at the macro's registers:
+======== ========================= ================= =================
+clock    pin                       insertion at SS   insertion at FF
+======== ========================= ================= =================
+``clk``  west edge, M6, 157.8 um   451.1 ps          235.7 ps
+``hclk`` north edge, M7, 59.4 um   94.7 ps           48.1 ps
+======== ========================= ================= =================
 
-================================= ======= ============ ============
-ports                             clock   input delay  output delay
-================================= ======= ============ ============
-``iss_*``, ``rst_n``, ``scan_en`` ``clk`` 530 ps       \-
-``crd_return``                    ``clk`` \-           470 ps
-``wb_*``                          ``clk`` \-           590 ps
-``ahb_*``                         ``hclk`` 900 ps      900 ps
-================================= ======= ============ ============
+These are sign-off's figures of run R023 (``clock_arrival_clk_func_SS_ns``,
+``clock_arrival_clk_func_FF_ns`` and their ``hclk`` twins). The port budgets
+below count from this mean arrival, which the constraints take from sign-off's
+``at_mean_arrival`` procedure (the reference is the register whose arrival lies
+nearest the mean at every corner). The chip's clock must therefore reach each
+clock pin earlier, by the insertion delay of the corner, than it reaches the
+registers that drive and take the ports. The timing models carry the
+insertion delay in their arcs, so chip-level timing with them needs no
+further setting.
 
-The minimum delays are 0 ps on every port, so an input must hold until the
-mean clock arrival at the macro's registers, and an output may change from
-that arrival on.
+The 1,024 operand slice registers of the issue stage, which take
+``iss_src_a`` and ``iss_src_b``, are clocked ahead of the mean on purpose
+(specification, "Clocking"). Their clock gates hang on the buffer macros' clock
+taps, so that the inputs' 0 ps hold budget costs little delay. In run R023
+they lead the mean by 65.8 ps on average at SS (33.4 to 93.7 ps) and by
+41.2 ps at FF (22.0 to 56.4 ps), and the other ``clk`` registers lag it by
+31.6 ps at SS and 19.8 ps at FF. The timing models already contain this, as
+the setup and hold arcs of the ``iss_src_*`` pins.
+
+Port budgets
+------------
+
+The ports were closed to these budgets against the mean arrival of their
+clock, with the worst setup slack at SS and the worst hold slack at FF of
+run R023:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - delay
+     - setup at SS
+     - hold at FF
+   * - issue operands (``iss_src_a``, ``iss_src_b``)
+     - ``clk``
+     - input 530 ps
+     - +338.8 ps, ``iss_src_b[243]`` to ``u_issue.gen_lane[3].slice_b[51]``
+     - +8.8 ps, ``iss_src_a[79]`` to ``u_issue.gen_lane[1].slice_a[15]``
+   * - issue predicate (``iss_pred``)
+     - ``clk``
+     - input 530 ps
+     - +306.8 ps, ``iss_pred[31]`` to ``u_issue.issue_pred[31]``
+     - +17.8 ps, ``iss_pred[62]`` to ``u_issue.issue_pred[62]``
+   * - issue fields (``iss_valid`` to ``iss_tag``)
+     - ``clk``
+     - input 530 ps
+     - +158.8 ps, ``iss_valid`` to the enable of the clock gate
+       ``u_issue.gen_lane[2].u_gate_b``
+     - +8.8 ps, ``iss_valid`` to the enable of the clock gate
+       ``u_issue.u_gate_pred``
+   * - credit (``crd_return``)
+     - ``clk``
+     - output 470 ps
+     - +459.4 ps, from ``u_issue.crd_return``
+     - +72.3 ps, from ``u_issue.crd_return``
+   * - writeback (``wb_valid``, ``wb_tag``, ``wb_data``, ``wb_be``)
+     - ``clk``
+     - output 590 ps
+     - +75.8 ps, ``u_tile_4/res_data[31]`` to ``wb_data[287]``
+     - +59.7 ps, ``u_seq.wb_valid`` to ``wb_valid``
+   * - writeback flags (``wb_flags``)
+     - ``clk``
+     - output 590 ps
+     - +60.7 ps, ``u_tile_5/res_flags[0]`` to ``wb_flags[0]``
+     - +67.5 ps, ``u_seq.wb_valid`` to ``wb_flags[2]``
+   * - core reset (``rst_n``)
+     - ``clk``
+     - input 530 ps
+     - +24.9 ps, to the enable of the clock gate
+       ``u_flags_resp.u_gate_flags``
+     - +79.8 ps, to ``u_seq.lane_src[6]``
+   * - AHB inputs (``ahb_hsel`` to ``ahb_hwdata``)
+     - ``hclk``
+     - input 900 ps
+     - +750.2 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
+     - +9.6 ps, ``ahb_hwdata[3]`` to ``u_ahb.ctrl[3]``
+   * - AHB outputs (``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``)
+     - ``hclk``
+     - output 900 ps
+     - +607.8 ps, ``u_ahb.flags_state[1]`` to ``ahb_hrdata[0]``
+     - +64.5 ps, ``u_ahb.flags_read[5]`` to ``ahb_hrdata[5]``
+   * - fabric reset (``ahb_hresetn``)
+     - ``hclk``
+     - input 900 ps
+     - +44.0 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
+     - +14.9 ps, to ``u_ahb.flags_state[2]``
+   * - scan inputs (``scan_in[39:0]``)
+     - ``clk``
+     - input 530 ps
+     - +52.9 ps, ``scan_in[2]`` to ``u_tile_0/scan_in[2]``
+     - +16.7 ps, ``scan_in[32]`` to ``u_issue.gen_lane[7].slice_a[4]``
+   * - scan outputs (``scan_out[39:0]``)
+     - ``clk``
+     - output 470 ps
+     - +160.6 ps, ``u_tile_2/scan_out[2]`` to ``scan_out[10]``
+     - +100.7 ps, ``u_tile_6/scan_out[3]`` to ``scan_out[27]``
+   * - ``hclk`` chain (``scan_in[40]``, ``scan_out[40]``)
+     - ``hclk``
+     - input 530 ps, output 470 ps
+     - +767.4 ps, ``u_ahb.flags_mask[4]`` to ``scan_out[40]``
+     - +194.8 ps, ``scan_in[40]`` to ``u_ahb.u_sync.meta[1]``
+
+The slacks are read from sign-off's timing of the functional mode, which
+lists the worst path of each endpoint. A port's own path is hidden where the
+same endpoint has a worse path from elsewhere (the credit counter's worst
+path starts at ``rst_n``, for one), so an interface's figure is the worst of
+the paths listed for it. ``scan_en`` has no timed path, because each mode
+holds it constant.
+
+Each reset also reaches the other clock's domain through a synchronizer. That
+path is bounded at 1176 ps from the clock edge with clock latency left out,
+and it gives ``ahb_hresetn`` its worst setup slack. ``rst_n`` has the least
+margin of all the ports. Its worst path ends at the enable of a clock gate,
+which opens while the reset is asserted so that the reset reaches the
+registers behind it.
+
+The minimum delays are 0 ps on every port. An input must therefore hold until
+the mean clock arrival at the top's registers, and an output can change from
+that arrival on. The hold slacks above are counted against that 0 ps budget.
+
+Resets
+------
+
+Both resets are synchronous and active low, so the clock of each must run
+while it is asserted. They can be asserted independently, and the interface
+specification ("Resets") gives what each does alone and both together.
+
+``rst_n`` with ``clk`` clears the operand queue, the credit count (back to
+64), every operation in flight and FLAGS, and keeps CTRL. While it is
+asserted the issue port accepts nothing, ``crd_return`` and ``wb_valid`` are
+0, and a FLAGS access ends in an ERROR response, while CTRL and STATUS
+accesses complete as usual. An operation sampled at the first edge after the
+reset is accepted.
+
+``ahb_hresetn`` with ``hclk`` returns CTRL to 0, and its ``clk``-side copy
+within three ``clk`` edges, and clears the slave's state and any FLAGS access in flight. FLAGS and the
+operations in flight are kept. While it is asserted ``ahb_hreadyout`` is 1
+with an OKAY response, and no transfer is accepted. A transfer whose address
+phase is sampled at the first edge after the reset is served. For eight
+``hclk`` edges after the reset ends neither the FLAGS nor the CTRL handshake
+starts, so a FLAGS access in that window waits and a CTRL write completes but
+stays pending.
 
 Test
 ----
 
-``scan_en`` at 1 shifts 41 chains between ``scan_in`` and ``scan_out``: four
-chains through each tile (``scan_in[4i+k]`` for tile i, chain k), eight on the
-top's ``clk`` registers and one on its ``hclk`` registers (bit 40). Shift runs
-both clocks at 10 ns. In functional mode ``scan_en`` must be held at 0, since
-it is also the test enable of every clock gate.
+``scan_en`` at 1 shifts 41 chains between ``scan_in`` and ``scan_out``. Run
+R023 stitched them as follows:
+
+=============== ============ ======== ======================================
+chains          bits         clock    flip-flops
+=============== ============ ======== ======================================
+tile i, 4 each  4i to 4i+3   ``clk``  398, 399, 399 and 399 in every tile
+top             32 to 39     ``clk``  394 and 395 in turn (3,156 in all)
+top             40           ``hclk`` 43
+=============== ============ ======== ======================================
+
+Shift runs both clocks at 10 ns (100 MHz), with ``rst_n`` and
+``ahb_hresetn`` held high. The shift constraints give every port 3000 ps of
+input or output delay against the mean arrival of its clock, with chain 40 and
+the AHB ports on ``hclk``. In functional mode ``scan_en`` must be held at 0,
+since it is also the test enable of every clock gate. Neither mode times a
+path from ``scan_en``, so it should change only while both clocks are
+stopped.
+
+Power
+-----
+
+The supplies are VDD and VSS, with no other domain. The power pins are the
+M9 straps, 24 of each net, 1.6 um wide and running the height of the die,
+with VDD and VSS alternating every 4 um. They must be fed from above at
+least at the points that sign-off assumed, as ``flow/top/bumps.py`` places
+them:
+
+========== ===== ================================================================
+net        bumps placement
+========== ===== ================================================================
+VDD        40    a 40 um grid of 5 columns (x of 22 to 182 um) and 8 rows (y of
+                 24.2 to 304.2 um), the first column over the macro column
+VSS        45    the VDD grid moved by half a pitch both ways (28 bumps), one
+                 column at x of 8 um over the predicate slice (7), and one row
+                 along each of the south and north edges (10)
+========== ===== ================================================================
+
+Each pad is 16 um square and feeds the straps of its net under it at three
+points each. With ideal supplies at those points, the static drop inside the
+top is 1.67% on VDD and 1.33% on VSS against its 2% share (run R023), and
+inside a tile 0.16% on VDD and 0.17% on VSS against its 1% share (run R023).
+The drops add, so at most 1.83% on VDD and 1.50% on VSS of the 3% limit is
+spent inside the macro. Any drop between the supply and the feed points comes
+on top of that.
+
+Estimates
+---------
+
+The buffer macro has a typical-only timing view, derated by 10% both ways at
+every corner, so every arc through it is an estimate. That covers the issue
+registers and queue control into its write pins, its read data into the
+tiles' operand inputs and the sequencer, and the early clock at its pins. No
+port budget and no port arc of the timing models passes through it. The worst
+of its paths in run R023 are +188.3 ps of setup at SS (the queue's write
+address into ``u_buf_a_7``) and +40.9 ps of hold at SS (read data of
+``u_buf_b_5`` into ``u_tile_5/op_b[55]``), and +58.6 ps of hold at FF at its
+write data pins.

@@ -125,7 +125,7 @@ other registers             the register tree, whose          the tiles launch t
 Moving the issue registers ahead moves the mean ahead by a third of their
 advance, so the other registers wait longer for the same mean. Their setup into
 the tiles and the east ports' setup then share what is left, and the lag is
-set where both keep margin (run R017). The issue registers lie outside sign-off's
+set where both keep margin (runs R016 to R022). The issue registers lie outside sign-off's
 port-skew window of 5% of the period, which is listed with its reason. Hold is
 repaired with the kit's delay cells (HB1 to HB4), each worth two or three of the
 smallest buffers. ``hclk`` has its own small tree in the north strip. ``clk`` and
@@ -385,4 +385,8 @@ then the testbench passed all its runs with coverage over 90% of lines and
 branches, the mutant bars were met, both levels were routed, and no sign-off
 report asked for an RTL change. After the freeze an RTL change needs a reason
 from a sign-off report, a review finding or a failing test, named in its
-commit message.
+commit message. Two such changes were made: the adder slots and the compare
+unit flush a lone subnormal partial of a reduction under CTRL.FZ (the reduce
+run's lone-partial vectors), and the AHB slave holds its FLAGS and CTRL
+handshakes for eight ``hclk`` edges after ``ahb_hresetn`` (the
+``reset_fabric`` run's cut sweep and the crossing proof's one-edge task).
