@@ -34,7 +34,9 @@ latency         every latency class, asserted equal to the plan's figures
 special         every operation and format over special values, rounding in
                 every mode, flush-to-zero and default NaN, converts with
                 every leading-zero count, narrowing converts under each
-                predicate pattern
+                predicate pattern, float-to-integer converts at the ends of
+                the integer range in each element alone, and adds that
+                normalize by every leading-zero count
 reduce          the testbench's own reductions, then ``reduce.hex``: sparse
                 and empty reductions, flags raised in one pass only, trap
                 vectors for pairings outside a pass, horizontal results
@@ -55,6 +57,9 @@ ctrl_write      CTRL writes in quick succession, changing RM, FZ, DN and SAT
                 alone and together, each value checked by add and FP8 convert
                 probes issued every cycle
 =============== ==========================================================
+
+In every cycle outside ``rst_n`` without a result, every run checks that the
+bytes of ``wb_data`` without an enable are zero.
 
 The ``reset_fabric`` run cuts a FLAGS read and a FLAGS clear with
 ``ahb_hresetn`` first sampled low 0 to 9 ``hclk`` edges after the access's
@@ -172,5 +177,12 @@ Not covered
 * Under flush-to-zero a lone subnormal is flushed at the first pass where it
   stands alone, and every later pass sees a zero, so a fault that drops the
   flush in a later pass only is not seen at the ports.
+* The interface specification does not say what ``wb_flags`` and ``wb_be``
+  show in a cycle without a result, so the testbench checks only
+  ``wb_data`` there, and not at all while ``rst_n`` is asserted.
+* Vectors that pack many values into one operation hide a fault that only
+  adds a flag in one element behind the OR of ``wb_flags``. The groups that
+  put a value in each element alone cover the ends of the integer range and
+  the leading-zero counts, not every such case.
 * The routed netlists are proved equal to the RTL only by sign-off's own
   equivalence check. ``tile-equiv`` proves the placed tile.
