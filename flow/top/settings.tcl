@@ -44,7 +44,7 @@ set top_sync_first_stage {sync[^.]*\.meta}
 set top_core_clock clk
 set top_tile_master vfa_tile
 set top_tile_clock_pin clk
-set top_register_lag 60
+set top_register_lag 55
 set top_clock_max_skew 30
 set top_buffer_master fakeregfile_64x64
 set top_buffer_clock_pins {rclk wclk}
