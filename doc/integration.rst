@@ -6,7 +6,7 @@ level of the CPU. It holds the eight hardened lane tiles and the 17 operand
 buffer macros, and it is closed at 850 MHz on ``clk`` and 500 MHz on ``hclk``.
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
 top, with a list of their checksums (``SHA256SUMS``). Every figure in these
-notes names the run that it comes from, and run R023 is the final build.
+notes names the run that it comes from, and run R024 is the final build.
 
 Views
 -----
@@ -44,7 +44,7 @@ Pins
 Signal pins lie on all four edges at two-track spacing. The west and east
 edges use M6 only and the north and south edges M7 only. Heights are measured
 from the south edge and distances along the north and south edges from the
-west edge. The counts are those of the final DEF of run R023.
+west edge. The counts are those of the final DEF of run R024.
 
 ====== ===== ================= ===== ============================================
 edge   layer group             pins  placement
@@ -89,11 +89,11 @@ internal registers.
 ======== ========================= ================= =================
 clock    pin                       insertion at SS   insertion at FF
 ======== ========================= ================= =================
-``clk``  west edge, M6, 157.8 um   451.1 ps          235.7 ps
-``hclk`` north edge, M7, 59.4 um   94.7 ps           48.1 ps
+``clk``  west edge, M6, 157.8 um   468.4 ps          244.4 ps
+``hclk`` north edge, M7, 59.4 um   93.8 ps           47.7 ps
 ======== ========================= ================= =================
 
-These are sign-off's figures of run R023 (``clock_arrival_clk_func_SS_ns``,
+These are sign-off's figures of run R024 (``clock_arrival_clk_func_SS_ns``,
 ``clock_arrival_clk_func_FF_ns`` and their ``hclk`` twins). The port budgets
 below count from this mean arrival, which the constraints take from sign-off's
 ``at_mean_arrival`` procedure (the reference is the register whose arrival lies
@@ -106,10 +106,10 @@ further setting.
 The 1,024 operand slice registers of the issue stage, which take
 ``iss_src_a`` and ``iss_src_b``, are clocked ahead of the mean on purpose
 (specification, "Clocking"). Their clock gates hang on the buffer macros' clock
-taps, so that the inputs' 0 ps hold budget costs little delay. In run R023
-they lead the mean by 65.8 ps on average at SS (33.4 to 93.7 ps) and by
-41.2 ps at FF (22.0 to 56.4 ps), and the other ``clk`` registers lag it by
-31.6 ps at SS and 19.8 ps at FF. The timing models already contain this, as
+taps, so that the inputs' 0 ps hold budget costs little delay. In run R024
+they lead the mean by 75.6 ps on average at SS (49.1 to 92.2 ps) and by
+46.2 ps at FF (29.8 to 57.7 ps), and the other ``clk`` registers lag it by
+36.3 ps at SS and 22.2 ps at FF. The timing models already contain this, as
 the setup and hold arcs of the ``iss_src_*`` pins.
 
 Port budgets
@@ -117,7 +117,7 @@ Port budgets
 
 The ports were closed to these budgets against the mean arrival of their
 clock, with the worst setup slack at SS and the worst hold slack at FF of
-run R023:
+run R024:
 
 .. list-table::
    :header-rows: 1
@@ -130,85 +130,83 @@ run R023:
    * - issue operands (``iss_src_a``, ``iss_src_b``)
      - ``clk``
      - input 530 ps
-     - +338.8 ps, ``iss_src_b[243]`` to ``u_issue.gen_lane[3].slice_b[51]``
-     - +8.8 ps, ``iss_src_a[79]`` to ``u_issue.gen_lane[1].slice_a[15]``
+     - +336.2 ps, ``iss_src_b[243]`` to ``u_issue.gen_lane[3].slice_b[51]``
+     - +11.3 ps, ``iss_src_b[38]`` to ``u_issue.gen_lane[0].slice_b[38]``
    * - issue predicate (``iss_pred``)
      - ``clk``
      - input 530 ps
-     - +306.8 ps, ``iss_pred[31]`` to ``u_issue.issue_pred[31]``
-     - +17.8 ps, ``iss_pred[62]`` to ``u_issue.issue_pred[62]``
+     - +285.0 ps, ``iss_pred[40]`` to ``u_issue.issue_pred[40]``
+     - +19.2 ps, ``iss_pred[22]`` to ``u_issue.issue_pred[22]``
    * - issue fields (``iss_valid`` to ``iss_tag``)
      - ``clk``
      - input 530 ps
-     - +158.8 ps, ``iss_valid`` to the enable of the clock gate
-       ``u_issue.gen_lane[2].u_gate_b``
-     - +8.8 ps, ``iss_valid`` to the enable of the clock gate
+     - +97.2 ps, ``iss_valid`` to the enable of the clock gate
+       ``u_flags_resp.u_gate_flags``
+     - +10.9 ps, ``iss_valid`` to the enable of the clock gate
        ``u_issue.u_gate_pred``
    * - credit (``crd_return``)
      - ``clk``
      - output 470 ps
-     - +459.4 ps, from ``u_issue.crd_return``
-     - +72.3 ps, from ``u_issue.crd_return``
+     - +446.8 ps, from ``u_issue.crd_return``
+     - +80.5 ps, from ``u_issue.crd_return``
    * - writeback (``wb_valid``, ``wb_tag``, ``wb_data``, ``wb_be``)
      - ``clk``
      - output 590 ps
-     - +75.8 ps, ``u_tile_4/res_data[31]`` to ``wb_data[287]``
-     - +59.7 ps, ``u_seq.wb_valid`` to ``wb_valid``
+     - +62.7 ps, ``u_tile_6/res_data[29]`` to ``wb_data[413]``
+     - +59.4 ps, ``u_seq.wb_valid`` to ``wb_valid``
    * - writeback flags (``wb_flags``)
      - ``clk``
      - output 590 ps
-     - +60.7 ps, ``u_tile_5/res_flags[0]`` to ``wb_flags[0]``
-     - +67.5 ps, ``u_seq.wb_valid`` to ``wb_flags[2]``
+     - +62.0 ps, ``u_tile_6/res_flags[0]`` to ``wb_flags[0]``
+     - +70.7 ps, ``u_seq.wb_valid`` to ``wb_flags[2]``
    * - core reset (``rst_n``)
      - ``clk``
      - input 530 ps
-     - +24.9 ps, to the enable of the clock gate
-       ``u_flags_resp.u_gate_flags``
-     - +79.8 ps, to ``u_seq.lane_src[6]``
+     - +19.6 ps, to ``u_tile_2/rst_n``
+     - +25.5 ps, to ``u_seq.opr_result``
    * - AHB inputs (``ahb_hsel`` to ``ahb_hwdata``)
      - ``hclk``
      - input 900 ps
-     - +750.2 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
-     - +9.6 ps, ``ahb_hwdata[3]`` to ``u_ahb.ctrl[3]``
+     - +750.6 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
+     - +9.7 ps, ``ahb_hwdata[4]`` to ``u_ahb.ctrl[4]``
    * - AHB outputs (``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``)
      - ``hclk``
      - output 900 ps
-     - +607.8 ps, ``u_ahb.flags_state[1]`` to ``ahb_hrdata[0]``
-     - +64.5 ps, ``u_ahb.flags_read[5]`` to ``ahb_hrdata[5]``
+     - +596.6 ps, ``u_ahb.flags_state[1]`` to ``ahb_hrdata[1]``
+     - +66.0 ps, ``u_ahb.flags_read[5]`` to ``ahb_hrdata[5]``
    * - fabric reset (``ahb_hresetn``)
      - ``hclk``
      - input 900 ps
-     - +44.0 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
-     - +14.9 ps, to ``u_ahb.flags_state[2]``
+     - +56.4 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
+     - +16.0 ps, to ``u_ahb.flags_state[2]``
    * - scan inputs (``scan_in[39:0]``)
      - ``clk``
      - input 530 ps
-     - +52.9 ps, ``scan_in[2]`` to ``u_tile_0/scan_in[2]``
-     - +16.7 ps, ``scan_in[32]`` to ``u_issue.gen_lane[7].slice_a[4]``
+     - +19.3 ps, ``scan_in[11]`` to ``u_tile_2/scan_in[3]``
+     - +20.4 ps, ``scan_in[36]`` to ``u_queue.gen_entry[14].stored[19]``
    * - scan outputs (``scan_out[39:0]``)
      - ``clk``
      - output 470 ps
-     - +160.6 ps, ``u_tile_2/scan_out[2]`` to ``scan_out[10]``
-     - +100.7 ps, ``u_tile_6/scan_out[3]`` to ``scan_out[27]``
+     - +166.5 ps, ``u_tile_1/scan_out[1]`` to ``scan_out[5]``
+     - +106.7 ps, ``u_tile_7/scan_out[3]`` to ``scan_out[31]``
    * - ``hclk`` chain (``scan_in[40]``, ``scan_out[40]``)
      - ``hclk``
      - input 530 ps, output 470 ps
-     - +767.4 ps, ``u_ahb.flags_mask[4]`` to ``scan_out[40]``
-     - +194.8 ps, ``scan_in[40]`` to ``u_ahb.u_sync.meta[1]``
+     - +683.5 ps, ``u_ahb.flags_mask[4]`` to ``scan_out[40]``
+     - +196.0 ps, ``scan_in[40]`` to ``u_ahb.u_sync.meta[1]``
 
 The slacks are read from sign-off's timing of the functional mode, which
 lists the worst path of each endpoint. A port's own path is hidden where the
 same endpoint has a worse path from elsewhere (the credit counter's worst
-path starts at ``rst_n``, for one), so an interface's figure is the worst of
-the paths listed for it. ``scan_en`` has no timed path, because each mode
-holds it constant.
+setup path starts at ``iss_valid`` and its worst hold path at ``rst_n``, for
+one), so an interface's figure is the worst of the paths listed for it.
+``scan_en`` has no timed path, because each mode holds it constant.
 
 Each reset also reaches the other clock's domain through a synchronizer. That
 path is bounded at 1176 ps from the clock edge with clock latency left out,
-and it gives ``ahb_hresetn`` its worst setup slack. ``rst_n`` has the least
-margin of all the ports. Its worst path ends at the enable of a clock gate,
-which opens while the reset is asserted so that the reset reaches the
-registers behind it.
+and it gives ``ahb_hresetn`` its worst setup slack. ``rst_n`` and the scan
+inputs have the least margin of all the ports, and the worst path of each
+ends at an input of ``u_tile_2``.
 
 The minimum delays are 0 ps on every port. An input must therefore hold until
 the mean clock arrival at the top's registers, and an output can change from
@@ -241,7 +239,7 @@ Test
 ----
 
 ``scan_en`` at 1 shifts 41 chains between ``scan_in`` and ``scan_out``. Run
-R023 stitched them as follows:
+R024 stitched them as follows:
 
 =============== ============ ======== ======================================
 chains          bits         clock    flip-flops
@@ -280,9 +278,9 @@ VSS        45    the VDD grid moved by half a pitch both ways (28 bumps), one
 
 Each pad is 16 um square and feeds the straps of its net under it at three
 points each. With ideal supplies at those points, the static drop inside the
-top is 1.67% on VDD and 1.33% on VSS against its 2% share (run R023), and
-inside a tile 0.16% on VDD and 0.17% on VSS against its 1% share (run R023).
-The drops add, so at most 1.83% on VDD and 1.50% on VSS of the 3% limit is
+top is 1.68% on VDD and 1.33% on VSS against its 2% share (run R024), and
+inside a tile 0.16% on VDD and 0.17% on VSS against its 1% share (run R024).
+The drops add, so at most 1.84% on VDD and 1.50% on VSS of the 3% limit is
 spent inside the macro. Any drop between the supply and the feed points comes
 on top of that.
 
@@ -291,10 +289,10 @@ Estimates
 
 The buffer macro has a typical-only timing view, derated by 10% both ways at
 every corner, so every arc through it is an estimate. That covers the issue
-registers and queue control into its write pins, its read data into the
+registers and queue control into its input pins, its read data into the
 tiles' operand inputs and the sequencer, and the early clock at its pins. No
 port budget and no port arc of the timing models passes through it. The worst
-of its paths in run R023 are +188.3 ps of setup at SS (the queue's write
-address into ``u_buf_a_7``) and +40.9 ps of hold at SS (read data of
-``u_buf_b_5`` into ``u_tile_5/op_b[55]``), and +58.6 ps of hold at FF at its
+of its paths in run R024 are +203.3 ps of setup at SS (the queue's read
+enable into ``u_buf_a_5``) and +39.9 ps of hold at SS (read data of
+``u_buf_b_5`` into ``u_tile_5/op_b[55]``), and +58.0 ps of hold at FF at its
 write data pins.

@@ -122,7 +122,10 @@ port skew (listed aside)    15.3 ps      42.4 ps
 =========================== ============ ============
 
 The power figures of R016 and R022 (116 and 114 mW) lie far below those of
-R015 (154.7 mW) and R023 (152.6 mW), which have the same kind of layout. Nearly
-all of the figure is the Liberty power of the tiles and buffer macros, and the
-cause of the difference was not traced. The final figures of this schedule
-are those of R023 and of the clean run that follows it.
+R015 (154.7 mW) and R023 (152.6 mW). Nearly all of the figure is the tiles'
+and buffer macros' power. Sign-off counts each tile with the power of the
+tile's own run where that run judged the GDS in use ("each vfa_tile counts
+with the 4.78 mW of its own run", R024), and with its Liberty view alone
+otherwise. In R016 the tile had been rebuilt after its run, and R022 ran
+without one, which accounts for the difference. The final figures of this
+schedule are those of R023 and of the clean run that follows it.

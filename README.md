@@ -119,5 +119,3 @@ the committed files.
   ("Not covered").
 * `vfa_top.sv` repeats its tile and macro instance blocks where generate
   loops would do. The RTL freeze keeps them.
-* The top's power figure moved between runs of the same kind of layout (116 mW
-  in R016, 152.6 mW in R023); the cause was not traced.
