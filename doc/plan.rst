@@ -256,22 +256,67 @@ into 0). The tile's fold budgets in its constraints (``fold_out`` 390 ps,
 ``fold_in`` 841 ps) therefore count two pitches of wire, and the four-pitch
 path of pass 1 is the buffer read in the row above.
 
+Fold loop and latency, as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat`` times every lane pair of the fold loop flat across the hierarchy,
+the top's netlist with each tile's own netlist and both levels' extracted
+parasitics from sign-off, at SS for setup and at FF for hold, one corner a
+session (run R025):
+
+========== ============= ============= ==========================================
+pair       setup at SS   hold at FF    worst setup path
+========== ============= ============= ==========================================
+4 to 0     {S40}         {H40}         {P40}
+5 to 1     {S51}         {H51}         {P51}
+6 to 2     {S62}         {H62}         {P62}
+7 to 3     {S73}         {H73}         {P73}
+2 to 0     {S20}         {H20}         {P20}
+3 to 1     {S31}         {H31}         {P31}
+1 to 0     {S10}         {H10}         {P10}
+========== ============= ============= ==========================================
+
+The first four pairs are pass 1, whose A(i+4) comes from the buffer read; the
+last three leave a tile's S3 and return through the fold mux. The means of the
+eight tiles' register clocks lie within {SKT} ps of each other at SS ({SKTF} at
+FF), and the fold-loop registers within {SKF} ps ({SKFF} at FF), against the
+100 ps limit.
+
+``make latency`` runs the testbench's latency and workload runs on the RTL, on
+the top's RTL around the routed tile netlist, and on the routed top netlist
+with the tile's inside (run R025):
+
+===================== ====== ====== ====== ============= =============
+class                 bound  plan   RTL    tile netlist  full netlist
+===================== ====== ====== ====== ============= =============
+element-wise          8      5      5      5             5
+horizontal FP64       16     13     13     13            13
+horizontal FP32       20     17     17     17            17
+horizontal FP16       24     21     21     21            21
+horizontal BF16       24     21     21     21            21
+horizontal FP8        28     25     25     25            25
+adds a cycle          1.0    1.0    1.0    1.0           1.0
+===================== ====== ====== ====== ============= =============
+
+Sign-off reads the RTL's figures as ``bench_max_latency_*`` and
+``bench_adds_per_cycle``, with the same values.
+
 Size
 ----
 
 The Upington-VFA requirements estimate 23,000 cells a tile and 13,000 of the
 top's own, about 197,000 placed cells in all. The design as built places
-142,063 cells (8 x 15,637 + 16,967, run R023), 28% under the estimate, with
+143,000 cells (8 x 15,637 + 17,901, run R024), 27% under the estimate, with
 every unit of the block structure built. The planned size is therefore the
-measured one: about 15,600 placed cells a tile, and about 15,200 cells of the
-top's own logic before hold repair and 17,000 after it.
+measured one: about 15,600 placed cells a tile, and about 16,000 cells of the
+top's own logic before hold repair and 17,900 after it.
 
 ========= ========= ============ ==============
-level     estimate  synthesized  routed (R023)
+level     estimate  synthesized  routed (R024)
 ========= ========= ============ ==============
 tile      23,000    13,776       15,637
-top       13,000    6,612        16,967
-all       197,000   116,820      142,063
+top       13,000    6,612        17,901
+all       197,000   116,820      143,000
 ========= ========= ============ ==============
 
 Counts are of standard cells, and placed cells are counted on the routed
@@ -339,7 +384,7 @@ In the top, the issue registers and the operation-field queue hold most of the
 Growth in layout
 ~~~~~~~~~~~~~~~~
 
-Layout adds cells at each stage (run R023):
+Layout adds cells at each stage (run R024):
 
 ========================================= ========= =========
 stage                                     tile      top
@@ -349,10 +394,10 @@ port buffers                              +376      +1,789
 tie cells                                 +11       +1,411
 placement repair and scan-in buffers      +799      +3,836
 after placement                           14,962    13,648
-clock tree                                +133      +263
-hold repair                               +652      +1,746
-repair after the clock tree and routing   -110      +1,310
-routed                                    15,637    16,967
+clock tree                                +133      +248
+hold repair                               +652      +1,924
+repair after the clock tree and routing   -110      +2,081
+routed                                    15,637    17,901
 ========================================= ========= =========
 
 Scan replaces each flip-flop by its scan twin in place, which adds area but no
