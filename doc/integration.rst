@@ -6,7 +6,8 @@ level of the CPU. It holds the eight hardened lane tiles and the 17 operand
 buffer macros, and it is closed at 850 MHz on ``clk`` and 500 MHz on ``hclk``.
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
 top, with a list of their checksums (``SHA256SUMS``). Every figure in these
-notes names the run that it comes from, and run R024 is the final build.
+notes names the run that it comes from. Run R025 is the final build, and it
+reuses the tile of run R024 unchanged.
 
 Views
 -----
@@ -44,7 +45,7 @@ Pins
 Signal pins lie on all four edges at two-track spacing. The west and east
 edges use M6 only and the north and south edges M7 only. Heights are measured
 from the south edge and distances along the north and south edges from the
-west edge. The counts are those of the final DEF of run R024.
+west edge. The counts are those of the final DEF of run R025.
 
 ====== ===== ================= ===== ============================================
 edge   layer group             pins  placement
@@ -89,11 +90,11 @@ internal registers.
 ======== ========================= ================= =================
 clock    pin                       insertion at SS   insertion at FF
 ======== ========================= ================= =================
-``clk``  west edge, M6, 157.8 um   468.4 ps          244.4 ps
-``hclk`` north edge, M7, 59.4 um   93.8 ps           47.7 ps
+``clk``  west edge, M6, 157.8 um   446.4 ps          233.3 ps
+``hclk`` north edge, M7, 59.4 um   94.0 ps           47.7 ps
 ======== ========================= ================= =================
 
-These are sign-off's figures of run R024 (``clock_arrival_clk_func_SS_ns``,
+These are sign-off's figures of run R025 (``clock_arrival_clk_func_SS_ns``,
 ``clock_arrival_clk_func_FF_ns`` and their ``hclk`` twins). The port budgets
 below count from this mean arrival, which the constraints take from sign-off's
 ``at_mean_arrival`` procedure (the reference is the register whose arrival lies
@@ -106,10 +107,10 @@ further setting.
 The 1,024 operand slice registers of the issue stage, which take
 ``iss_src_a`` and ``iss_src_b``, are clocked ahead of the mean on purpose
 (specification, "Clocking"). Their clock gates hang on the buffer macros' clock
-taps, so that the inputs' 0 ps hold budget costs little delay. In run R024
-they lead the mean by 75.6 ps on average at SS (49.1 to 92.2 ps) and by
-46.2 ps at FF (29.8 to 57.7 ps), and the other ``clk`` registers lag it by
-36.3 ps at SS and 22.2 ps at FF. The timing models already contain this, as
+taps, so that the inputs' 0 ps hold budget costs little delay. In run R025
+they lead the mean by 63.0 ps on average at SS (25.5 to 90.4 ps) and by
+39.6 ps at FF (16.5 to 57.3 ps), and the other ``clk`` registers lag it by
+30.2 ps at SS and 19.0 ps at FF. The timing models already contain this, as
 the setup and hold arcs of the ``iss_src_*`` pins.
 
 Port budgets
@@ -117,7 +118,7 @@ Port budgets
 
 The ports were closed to these budgets against the mean arrival of their
 clock, with the worst setup slack at SS and the worst hold slack at FF of
-run R024:
+run R025:
 
 .. list-table::
    :header-rows: 1
@@ -130,83 +131,84 @@ run R024:
    * - issue operands (``iss_src_a``, ``iss_src_b``)
      - ``clk``
      - input 530 ps
-     - +336.2 ps, ``iss_src_b[243]`` to ``u_issue.gen_lane[3].slice_b[51]``
-     - +11.3 ps, ``iss_src_b[38]`` to ``u_issue.gen_lane[0].slice_b[38]``
+     - +342.6 ps, ``iss_src_a[279]`` to ``u_issue.gen_lane[4].slice_a[23]``
+     - +4.3 ps, ``iss_src_b[9]`` to ``u_issue.gen_lane[0].slice_b[9]``
    * - issue predicate (``iss_pred``)
      - ``clk``
      - input 530 ps
-     - +285.0 ps, ``iss_pred[40]`` to ``u_issue.issue_pred[40]``
-     - +19.2 ps, ``iss_pred[22]`` to ``u_issue.issue_pred[22]``
+     - +291.7 ps, ``iss_pred[27]`` to ``u_issue.issue_pred[27]``
+     - +21.5 ps, ``iss_pred[3]`` to ``u_issue.issue_pred[3]``
    * - issue fields (``iss_valid`` to ``iss_tag``)
      - ``clk``
      - input 530 ps
-     - +97.2 ps, ``iss_valid`` to the enable of the clock gate
-       ``u_flags_resp.u_gate_flags``
-     - +10.9 ps, ``iss_valid`` to the enable of the clock gate
+     - +140.1 ps, ``iss_valid`` to ``u_issue.credits[3]``
+     - +10.3 ps, ``iss_valid`` to the enable of the clock gate
        ``u_issue.u_gate_pred``
    * - credit (``crd_return``)
      - ``clk``
      - output 470 ps
-     - +446.8 ps, from ``u_issue.crd_return``
-     - +80.5 ps, from ``u_issue.crd_return``
+     - +468.8 ps, from ``u_issue.crd_return``
+     - +70.9 ps, from ``u_issue.crd_return``
    * - writeback (``wb_valid``, ``wb_tag``, ``wb_data``, ``wb_be``)
      - ``clk``
      - output 590 ps
-     - +62.7 ps, ``u_tile_6/res_data[29]`` to ``wb_data[413]``
-     - +59.4 ps, ``u_seq.wb_valid`` to ``wb_valid``
+     - +80.4 ps, ``u_tile_5/res_data[32]`` to ``wb_data[352]``
+     - +63.0 ps, ``u_seq.wb_valid`` to ``wb_valid``
    * - writeback flags (``wb_flags``)
      - ``clk``
      - output 590 ps
-     - +62.0 ps, ``u_tile_6/res_flags[0]`` to ``wb_flags[0]``
-     - +70.7 ps, ``u_seq.wb_valid`` to ``wb_flags[2]``
+     - +61.0 ps, ``u_tile_0/res_flags[0]`` to ``wb_flags[0]``
+     - +71.2 ps, ``u_seq.wb_valid`` to ``wb_flags[2]``
    * - core reset (``rst_n``)
      - ``clk``
      - input 530 ps
-     - +19.6 ps, to ``u_tile_2/rst_n``
-     - +25.5 ps, to ``u_seq.opr_result``
+     - +14.8 ps, to the enable of the clock gate ``u_flags_resp.u_gate_flags``
+     - +41.9 ps, to ``u_seq.seq_active``
    * - AHB inputs (``ahb_hsel`` to ``ahb_hwdata``)
      - ``hclk``
      - input 900 ps
-     - +750.6 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
-     - +9.7 ps, ``ahb_hwdata[4]`` to ``u_ahb.ctrl[4]``
+     - +744.6 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
+     - +9.5 ps, ``ahb_hwdata[3]`` to ``u_ahb.ctrl[3]``
    * - AHB outputs (``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``)
      - ``hclk``
      - output 900 ps
-     - +596.6 ps, ``u_ahb.flags_state[1]`` to ``ahb_hrdata[1]``
-     - +66.0 ps, ``u_ahb.flags_read[5]`` to ``ahb_hrdata[5]``
+     - +604.0 ps, ``u_ahb.flags_state[1]`` to ``ahb_hrdata[1]``
+     - +64.1 ps, ``u_ahb.flags_read[5]`` to ``ahb_hrdata[5]``
    * - fabric reset (``ahb_hresetn``)
      - ``hclk``
      - input 900 ps
-     - +56.4 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
-     - +16.0 ps, to ``u_ahb.flags_state[2]``
+     - +45.1 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
+     - +14.8 ps, to ``u_ahb.flags_state[2]``
    * - scan inputs (``scan_in[39:0]``)
      - ``clk``
      - input 530 ps
-     - +19.3 ps, ``scan_in[11]`` to ``u_tile_2/scan_in[3]``
-     - +20.4 ps, ``scan_in[36]`` to ``u_queue.gen_entry[14].stored[19]``
+     - +62.2 ps, ``scan_in[6]`` to ``u_tile_1/scan_in[2]``
+     - +14.0 ps, ``scan_in[32]`` to ``u_issue.gen_lane[7].slice_a[4]``
    * - scan outputs (``scan_out[39:0]``)
      - ``clk``
      - output 470 ps
-     - +166.5 ps, ``u_tile_1/scan_out[1]`` to ``scan_out[5]``
-     - +106.7 ps, ``u_tile_7/scan_out[3]`` to ``scan_out[31]``
+     - +101.0 ps, ``u_tile_0/scan_out[2]`` to ``scan_out[2]``
+     - +92.1 ps, ``u_tile_7/scan_out[3]`` to ``scan_out[31]``
    * - ``hclk`` chain (``scan_in[40]``, ``scan_out[40]``)
      - ``hclk``
      - input 530 ps, output 470 ps
-     - +683.5 ps, ``u_ahb.flags_mask[4]`` to ``scan_out[40]``
-     - +196.0 ps, ``scan_in[40]`` to ``u_ahb.u_sync.meta[1]``
+     - +745.5 ps, ``u_ahb.flags_mask[4]`` to ``scan_out[40]``
+     - +213.5 ps, ``scan_in[40]`` to ``u_ahb.u_sync.meta[1]``
 
 The slacks are read from sign-off's timing of the functional mode, which
 lists the worst path of each endpoint. A port's own path is hidden where the
-same endpoint has a worse path from elsewhere (the credit counter's worst
-setup path starts at ``iss_valid`` and its worst hold path at ``rst_n``, for
-one), so an interface's figure is the worst of the paths listed for it.
+same endpoint has a worse path from elsewhere, so an interface's figure is the
+worst of the paths listed for it. The credit counter's worst setup path starts
+at ``iss_valid`` and its worst hold path at ``rst_n``, for one, and the path
+from ``iss_valid`` to the enable of ``u_flags_resp.u_gate_flags`` is hidden
+behind the one from ``rst_n``.
 ``scan_en`` has no timed path, because each mode holds it constant.
 
 Each reset also reaches the other clock's domain through a synchronizer. That
 path is bounded at 1176 ps from the clock edge with clock latency left out,
-and it gives ``ahb_hresetn`` its worst setup slack. ``rst_n`` and the scan
-inputs have the least margin of all the ports, and the worst path of each
-ends at an input of ``u_tile_2``.
+and it gives ``ahb_hresetn`` its worst setup slack. ``rst_n`` has the least
+setup margin of all the ports, at the enable of ``u_flags_resp.u_gate_flags``,
+and its path to ``u_tile_2/rst_n`` follows at +21.3 ps.
 
 The minimum delays are 0 ps on every port. An input must therefore hold until
 the mean clock arrival at the top's registers, and an output can change from
@@ -238,8 +240,8 @@ stays pending.
 Test
 ----
 
-``scan_en`` at 1 shifts 41 chains between ``scan_in`` and ``scan_out``. Run
-R024 stitched them as follows:
+``scan_en`` at 1 shifts 41 chains between ``scan_in`` and ``scan_out``. They
+are stitched as follows, in the tiles by run R024 and in the top by run R025:
 
 =============== ============ ======== ======================================
 chains          bits         clock    flip-flops
@@ -278,9 +280,9 @@ VSS        45    the VDD grid moved by half a pitch both ways (28 bumps), one
 
 Each pad is 16 um square and feeds the straps of its net under it at three
 points each. With ideal supplies at those points, the static drop inside the
-top is 1.68% on VDD and 1.33% on VSS against its 2% share (run R024), and
+top is 1.66% on VDD and 1.33% on VSS against its 2% share (run R025), and
 inside a tile 0.16% on VDD and 0.17% on VSS against its 1% share (run R024).
-The drops add, so at most 1.84% on VDD and 1.50% on VSS of the 3% limit is
+The drops add, so at most 1.82% on VDD and 1.50% on VSS of the 3% limit is
 spent inside the macro. Any drop between the supply and the feed points comes
 on top of that.
 
@@ -292,7 +294,7 @@ every corner, so every arc through it is an estimate. That covers the issue
 registers and queue control into its input pins, its read data into the
 tiles' operand inputs and the sequencer, and the early clock at its pins. No
 port budget and no port arc of the timing models passes through it. The worst
-of its paths in run R024 are +203.3 ps of setup at SS (the queue's read
-enable into ``u_buf_a_5``) and +39.9 ps of hold at SS (read data of
+of its paths in run R025 are +211.7 ps of setup at SS (the queue's read
+enable into ``u_buf_a_7``) and +45.3 ps of hold at SS (read data of
 ``u_buf_b_5`` into ``u_tile_5/op_b[55]``), and +58.0 ps of hold at FF at its
 write data pins.

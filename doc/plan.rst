@@ -267,20 +267,22 @@ session (run R025):
 ========== ============= ============= ==========================================
 pair       setup at SS   hold at FF    worst setup path
 ========== ============= ============= ==========================================
-4 to 0     {S40}         {H40}         {P40}
-5 to 1     {S51}         {H51}         {P51}
-6 to 2     {S62}         {H62}         {P62}
-7 to 3     {S73}         {H73}         {P73}
-2 to 0     {S20}         {H20}         {P20}
-3 to 1     {S31}         {H31}         {P31}
-1 to 0     {S10}         {H10}         {P10}
+4 to 0     +394.8 ps         +239.8 ps         macro read data into ``opr_b[58]``
+5 to 1     +332.3 ps         +241.3 ps         macro read data into ``opr_b[20]``
+6 to 2     +413.6 ps         +240.6 ps         macro read data into ``opr_b[4]``
+7 to 3     +418.3 ps         +238.2 ps         macro read data into ``opr_b[9]``
+2 to 0     +236.1 ps         +175.9 ps         S3 unit select to ``opr_b[41]``
+3 to 1     +216.6 ps         +191.8 ps         S3 unit select to ``opr_b[41]``
+1 to 0     +175.0 ps         +179.5 ps         S3 unit select to ``opr_b[46]``
 ========== ============= ============= ==========================================
 
 The first four pairs are pass 1, whose A(i+4) comes from the buffer read; the
 last three leave a tile's S3 and return through the fold mux. The means of the
-eight tiles' register clocks lie within {SKT} ps of each other at SS ({SKTF} at
-FF), and the fold-loop registers within {SKF} ps ({SKFF} at FF), against the
-100 ps limit.
+eight tiles' register clocks lie within 12.4 ps of each other at SS (14.7 at
+FF), and the fold-loop registers within 10.6 ps (14.0 at FF), against the
+100 ps limit. The same run finds no path between registers short of
+setup or hold across the hierarchy (+16.7 ps and +8.3 ps at the worst), which
+it reports without judging.
 
 ``make latency`` runs the testbench's latency and workload runs on the RTL, on
 the top's RTL around the routed tile netlist, and on the routed top netlist
@@ -306,17 +308,17 @@ Size
 
 The Upington-VFA requirements estimate 23,000 cells a tile and 13,000 of the
 top's own, about 197,000 placed cells in all. The design as built places
-143,000 cells (8 x 15,637 + 17,901, run R024), 27% under the estimate, with
+142,173 cells (8 x 15,637 + 17,077, run R025), 28% under the estimate, with
 every unit of the block structure built. The planned size is therefore the
-measured one: about 15,600 placed cells a tile, and about 16,000 cells of the
-top's own logic before hold repair and 17,900 after it.
+measured one: about 15,600 placed cells a tile, and about 15,200 cells of the
+top's own logic before hold repair and 17,100 after it.
 
 ========= ========= ============ ==============
-level     estimate  synthesized  routed (R024)
+level     estimate  synthesized  routed (R025)
 ========= ========= ============ ==============
 tile      23,000    13,776       15,637
-top       13,000    6,612        17,901
-all       197,000   116,820      143,000
+top       13,000    6,612        17,077
+all       197,000   116,820      142,173
 ========= ========= ============ ==============
 
 Counts are of standard cells, and placed cells are counted on the routed
@@ -384,7 +386,7 @@ In the top, the issue registers and the operation-field queue hold most of the
 Growth in layout
 ~~~~~~~~~~~~~~~~
 
-Layout adds cells at each stage (run R024):
+Layout adds cells at each stage (run R025):
 
 ========================================= ========= =========
 stage                                     tile      top
@@ -394,10 +396,10 @@ port buffers                              +376      +1,789
 tie cells                                 +11       +1,411
 placement repair and scan-in buffers      +799      +3,836
 after placement                           14,962    13,648
-clock tree                                +133      +248
-hold repair                               +652      +1,924
-repair after the clock tree and routing   -110      +2,081
-routed                                    15,637    17,901
+clock tree                                +133      +240
+hold repair                               +652      +1,859
+repair after the clock tree and routing   -110      +1,330
+routed                                    15,637    17,077
 ========================================= ========= =========
 
 Scan replaces each flip-flop by its scan twin in place, which adds area but no

@@ -250,3 +250,36 @@ named. Area is standard-cell area in um2.
      - \-
      - 2388
      - r016_clock_schedule.rst
+   * - R023
+     - 2ada315
+     - tile, top
+     - sign-off level by level, figures recorded: SIGNOFF PASS on both
+     - +24.9 (top), +52.6 (tile)
+     - 0
+     - +8.8 (FF, top), +9.1 (FF, tile)
+     - 0
+     - 0
+     - 2370 (top), 2026 (tile)
+     - r024_release.rst
+   * - R024
+     - 2e1fbc3
+     - tile, top
+     - make signoff from a clean checkout: tile SIGNOFF PASS, top all checks but record
+     - +11.5 (top), +52.6 (tile)
+     - 0
+     - +8.6 (FF, top), +9.1 (FF, tile)
+     - 0
+     - 0
+     - 2471 (top), 2026 (tile)
+     - r024_release.rst
+   * - R025
+     - 34461a4
+     - top
+     - relaid in R024's checkout with the final lag, figures recorded: SIGNOFF PASS; own checks
+     - +14.8
+     - 0
+     - +4.3 (FF), +3.5 (SS)
+     - 0
+     - 0
+     - 2370
+     - r024_release.rst

@@ -15,38 +15,40 @@ credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 ![the routed top: macro column west, logic column, eight tiles east](doc/images/vfa_top.png)
 
 **Status.** Both levels pass sign-off with the verdict SIGNOFF PASS, and the
-project's own checks pass (R023, level by level; confirmed by one `make
-signoff` from a clean checkout, R024). The top's issue registers are now
-clocked ahead of the mean arrival, which took its hold cells from 6,208 to
-about 1,750. The RTL was frozen at ac7489a; since then two changes were made,
-each named with its failing test: a lone subnormal partial of a reduction is
-flushed under CTRL.FZ, and the FLAGS and CTRL handshakes wait eight `hclk`
-edges after a fabric reset. Open items are listed at the end.
+project's own checks pass. `make signoff` from a clean checkout (R024) rebuilt
+both levels; the top was then relaid there with its final clock lag and signed
+off again (R025), and `signoff run --release` judged both levels on that build
+(R026). The top's operand issue registers are clocked ahead of the mean
+arrival, which took its hold cells from 6,208 to 1,859. The RTL was frozen at
+ac7489a; since then two changes were made, each named with its failing test:
+a lone subnormal partial of a reduction is flushed under CTRL.FZ, and the
+FLAGS and CTRL handshakes wait eight `hclk` edges after a fabric reset. Open
+items are listed at the end.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +52.6 ps, top +24.9 ps | R023 |
-| hold at FF | 8 ps uncertainty | tile +9.1 ps, top +8.8 ps | R023 |
-| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R023 |
-| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R023 |
-| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R023 |
-| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R023 |
-| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R023 |
-| fold loop timed flat, every lane pair | met | setup +152.7 ps (SS), worst pair 1 to 0 | R023 |
-| skew across all tiles | 100 ps | 12.6 ps (tile means), 15.9 ps (fold-loop registers), SS | R023 |
-| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R023 |
-| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R023 |
+| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +52.6 ps, top +14.8 ps | R024, R025 |
+| hold at FF (and SS) | 8 ps uncertainty | tile +9.1 ps, top +4.3 ps (+3.5 ps at SS) | R024, R025 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R025 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R025 |
+| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R025 |
+| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R025 |
+| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R025 |
+| fold loop timed flat, every lane pair | met | setup +175.0 ps (SS, pair 1 to 0), hold +175.9 ps (FF, pair 2 to 0) | R025 |
+| skew across all tiles | 100 ps | 12.4 ps (SS), 14.7 ps (FF); fold-loop registers 10.6 / 14.0 ps | R025 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R024 |
+| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R024, R025 |
 | tile utilization, routed | 58% | 58.21% | R007 |
-| tile routing | M1 to M5 | M1 to M5, M5 straps | R023 |
-| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R023 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R024 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R025 |
 | top channels between tiles | at most 10 um | 8.37 um | R011 |
-| top routing | signals to M7, power M8 and M9 | as specified | R023 |
-| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.67% (VDD), 1.33% (VSS) | R023 |
-| SLVT share | at most 28% a level | 0%, 0% | R023 |
-| scan chains | at most 600, each tile alone | tile 4 x 399; top 8 x 400 on clk, 1 x 39 on hclk | R023 |
-| placed cells, all levels | about 197,000 | 142,063 (8 x 15,637 + 16,967), 28% under | R023 |
+| top routing | signals to M7, power M8 and M9 | as specified | R025 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.66% (VDD), 1.33% (VSS) | R024, R025 |
+| SLVT share | at most 28% a level | 0%, 0% | R025 |
+| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 395 on clk (8), 43 on hclk | R025 |
+| placed cells, all levels | about 197,000 | 142,173 (8 x 15,637 + 17,077), 28% under | R025 |
 
 Figures come from the runs in `runs/`, each of which names its commit. Paths
 through the buffer macros rest on the macro's typical-only timing view and are
@@ -91,8 +93,8 @@ the committed files.
 
 ## Open items
 
-* The placed design is 28% under the 197,000 cells of the estimate (142,063,
-  R023). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
+* The placed design is 28% under the 197,000 cells of the estimate (142,173,
+  R025). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
   reach a size. Widths below 64 are not built: the half-rate convert mode they
   need is not implemented, and the RTL stops elaboration for them.
 * Mutants survive sign-off's draw at both levels. At the top: 13 (a constant
@@ -101,18 +103,21 @@ the committed files.
   no output, by induction with open tools, since the equivalence checker gave
   no answer on them (`make survivors-checker`, a listed miss). Mutant 13's two
   proofs are joined by a written argument, and the survivor proofs do not run
-  in CI. At the tile: 7, 11 and 15 (the writeback bit of the operand register,
-  a bit of the convert's low-bit test, a leading-zero count bit of the 64-bit
-  adder slot) and 102 (the container size again).
+  in CI. At the tile only 102 survives (the container size again); three
+  more that survived before (7, 11 and 15) are now caught by new tests.
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
-* The top still holds about 1,750 hold cells (R023). About half sit on shift
+* The top still holds 1,859 hold cells (R025). About half sit on shift
   paths between registers clocked apart, and the rest on the predicate and
   field inputs and on paths out of the predicate macro, which is clocked
   about 190 ps ahead of the sequencer that reads it (run record R016 to R022).
 * The top's registers are clocked on purpose around the mean arrival: the
   operand slices of the issue stage ahead of it (listed under
   `[[timing.offset]]`), the others after the tiles (plan, "Clocking").
+* The top's margins are thin: setup +14.8 ps at SS (`rst_n` into the FLAGS
+  responder's clock gate), hold +3.5 ps at SS and +4.3 ps at FF (operand
+  inputs of lane 0, whose macros are the latest of the column), and port skew
+  50.2 ps against sign-off's 58.8 ps window for the registers not listed.
 * The routed netlists are proved equal to the RTL only by sign-off's own
   equivalence check; `make tile-equiv` proves the placed tile.
 * What the testbench does not cover is listed in the verification plan
