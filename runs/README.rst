@@ -283,3 +283,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2370
      - r024_release.rst
+   * - R026
+     - 3696421
+     - tile, top
+     - signoff run --release on R025's layout: SIGNOFF PASS on both
+     - +14.8 (top), +52.6 (tile)
+     - 0
+     - +4.3 (FF, top), +9.1 (FF, tile)
+     - 0
+     - 0
+     - 2370 (top), 2026 (tile)
+     - r024_release.rst
