@@ -12,7 +12,10 @@ of the hardened 64-bit lane tile `vfa_tile` and the top `vfa_top`, which holds
 the 64-entry operand buffer in 17 two-port 64x64 macros, the fold muxes, the
 credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 
-![the routed top: macro column west, logic column, eight tiles east](doc/images/vfa_top.png)
+![the routed top of run R025: macro column west, logic column, eight tiles east](doc/images/vfa_top.png)
+
+The picture of run R025 is drawn by `make build/top/pnr/4_route.png` and
+reduced to two thirds and 64 colours.
 
 **Status.** Both levels pass sign-off with the verdict SIGNOFF PASS, and the
 project's own checks pass. `make signoff` from a clean checkout (R024) rebuilt
