@@ -108,9 +108,12 @@ The 1,024 operand slice registers of the issue stage, which take
 ``iss_src_a`` and ``iss_src_b``, are clocked ahead of the mean on purpose
 (specification, "Clocking"). Their clock gates hang on the buffer macros' clock
 taps, so that the inputs' 0 ps hold budget costs little delay. In run R025
-they lead the mean by 63.0 ps on average at SS (25.5 to 90.4 ps) and by
-39.6 ps at FF (16.5 to 57.3 ps), and the other ``clk`` registers lag it by
-30.2 ps at SS and 19.0 ps at FF. The timing models already contain this, as
+(``make top-clock-report``, arrivals midway between early and late) they
+lead the mean arrival of all ``clk`` registers by 62.3 ps on average at SS
+(27.5 to 89.3 ps) and by 39.1 ps at FF (18.6 to 56.2 ps), and the other
+``clk`` registers lag that mean by 31.8 ps at SS and 19.7 ps at FF, so the
+issue registers lead the other registers by 94.1 ps at SS and 58.8 ps at
+FF. The timing models already contain this, as
 the setup and hold arcs of the ``iss_src_*`` pins.
 
 Port budgets

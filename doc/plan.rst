@@ -111,16 +111,25 @@ buffer macros (17)          a branch of their own from the    the macro needs 50
 issue registers (the 1,024  their 16 clock gates hang on the  the ``iss_src_*`` inputs have a
 operand slice registers)    tap of the macro that their       hold budget of 0 ps at the mean;
                             slice writes, behind delay        clocked at the mean, the early
-                            buffers, so that they come 60 ps  and late derates over the tree
-                            ahead of the other registers at   asked for about 50 ps of delay
-                            FF and their macro stays 70 ps    on each input
-                            ahead of them
+                            buffers, so that they come ahead  and late derates over the tree
+                            of the other registers (see       asked for about 50 ps of delay
+                            below), and every macro clock     on each input
+                            comes at least 39 ps before
+                            them at FF
 other registers             the register tree, whose          the tiles launch the east ports,
                             branches wait until the mean      and ``wb_flags`` crosses half the
                             arrival of all the top's          column to the flag OR; balanced
                             registers is 60 ps after the      to the tiles it missed by 49 ps
                             tiles' internal registers at SS
 =========================== ================================= ==================================
+
+In run R025 (``make top-clock-report``, arrivals midway between early and
+late) the issue registers come ahead of the mean arrival of all ``clk``
+registers by 39.1 ps on average at FF (18.6 to 56.2 ps) and 62.3 ps at SS
+(27.5 to 89.3 ps); the other registers come after that mean by 19.7 ps at FF
+and 31.8 ps at SS on average, so the issue registers lead them by 58.8 ps at
+FF and 94.1 ps at SS. The latest macro clock (-95.7 ps at FF) still leads the
+earliest issue register (-56.2 ps) by 39.5 ps.
 
 Moving the issue registers ahead moves the mean ahead by a third of their
 advance, so the other registers wait longer for the same mean. Their setup into
