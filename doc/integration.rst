@@ -7,7 +7,9 @@ buffer macros, and it is closed at 850 MHz on ``clk`` and 500 MHz on ``hclk``.
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
 top, with a list of their checksums (``SHA256SUMS``). Every figure in these
 notes names the run that it comes from. Run R025 is the final build, and it
-reuses the tile of run R024 unchanged.
+reuses the tile of run R024 unchanged. Release 1.0's run R027 rebuilt both
+levels from a clean checkout of 046472c, and its views have the same
+checksums as R025's.
 
 Views
 -----

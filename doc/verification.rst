@@ -21,6 +21,11 @@ model, with fixed seeds, and CI regenerates them and compares byte for byte.
 Testbench runs
 --------------
 
+The testbench is locked from release 1.0 on: sign-off's lock check compares
+``tb/`` with the locked copy, whose pending list has the single row ``*``, so
+the project's own pending rows stand. A fault found in the testbench from then
+on is listed as a pending item with its reason, and the bench is left as it is.
+
 The testbench (``tb/``) drives the ports only, obeys the credits, compares
 ``wb_data``, ``wb_be`` and ``wb_flags`` of every result bit-exactly in issue
 order, keeps its own model of the sticky FLAGS and reads them over AHB.

@@ -294,3 +294,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2370 (top), 2026 (tile)
      - r024_release.rst
+   * - R027
+     - 046472c
+     - tile, top
+     - release 1.0: make signoff from a clean checkout, SIGNOFF PASS on both; signoff run --release on both; make handoff
+     - +14.8 (top), +52.6 (tile)
+     - 0
+     - +4.3 (FF, top), +3.5 (SS, top), +9.1 (FF, tile)
+     - 0
+     - 0
+     - 2370 (top), 2026 (tile)
+     - r027_release_1_0.rst

@@ -17,41 +17,41 @@ credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 The picture of run R025 is drawn by `make build/top/pnr/4_route.png` and
 reduced to two thirds and 64 colours.
 
-**Status.** Both levels pass sign-off with the verdict SIGNOFF PASS, and the
-project's own checks pass. `make signoff` from a clean checkout (R024) rebuilt
-both levels; the top was then relaid there with its final clock lag and signed
-off again (R025), and `signoff run --release` judged both levels on that build
-(R026). The top's operand issue registers are clocked ahead of the mean
-arrival, which took its hold cells from 6,208 to 1,859. The RTL was frozen at
-ac7489a; since then two changes were made, each named with its failing test:
-a lone subnormal partial of a reduction is flushed under CTRL.FZ, and the
-FLAGS and CTRL handshakes wait eight `hclk` edges after a fabric reset. Open
-items are listed at the end.
+**Status.** Release 1.0 is built from commit 046472c. In run R027 a clean
+checkout of that commit rebuilt both levels with `make signoff`, and both
+passed sign-off (SIGNOFF PASS) together with every own check; `signoff run
+--release` then passed on both levels in the same checkout. The release note
+is `doc/release.rst`, and the run's record `runs/r027_release_1_0.rst`. The
+commit after the run changes documents only. The RTL was frozen at ac7489a;
+since then two changes were made, each named with its failing test: a lone
+subnormal partial of a reduction is flushed under CTRL.FZ, and the FLAGS and
+CTRL handshakes wait eight `hclk` edges after a fabric reset. Open items are
+listed at the end.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +52.6 ps, top +14.8 ps | R024, R025 |
-| hold at FF (and SS) | 8 ps uncertainty | tile +9.1 ps, top +4.3 ps (+3.5 ps at SS) | R024, R025 |
-| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R025 |
-| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R025 |
-| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R025 |
-| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R025 |
-| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R025 |
-| fold loop timed flat, every lane pair | met | setup +175.0 ps (SS, pair 1 to 0), hold +175.9 ps (FF, pair 2 to 0) | R025 |
-| skew across all tiles | 100 ps | 12.4 ps (SS), 14.7 ps (FF); fold-loop registers 10.6 / 14.0 ps | R025 |
-| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R024 |
-| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R024, R025 |
-| tile utilization, routed | 58% | 58.21% | R007 |
-| tile routing | M1 to M5 | M1 to M5, M5 straps | R024 |
-| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R025 |
+| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +52.6 ps, top +14.8 ps | R027 |
+| hold at FF (and SS) | 8 ps uncertainty | tile +9.1 ps, top +4.3 ps (+3.5 ps at SS) | R027 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R027 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R027 |
+| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R027 |
+| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R027 |
+| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R027 |
+| fold loop timed flat, every lane pair | met | setup +175.0 ps (SS, pair 1 to 0), hold +175.9 ps (FF, pair 2 to 0) | R027 |
+| skew across all tiles | 100 ps | 12.4 ps (SS), 14.7 ps (FF); fold-loop registers 10.6 / 14.0 ps | R027 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R027 |
+| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R027 |
+| tile utilization, routed | 58% | 58.30% (sign-off's figure) | R027 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R027 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R027 |
 | top channels between tiles | at most 10 um | 8.37 um | R011 |
-| top routing | signals to M7, power M8 and M9 | as specified | R025 |
-| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.66% (VDD), 1.33% (VSS) | R024, R025 |
-| SLVT share | at most 28% a level | 0%, 0% | R025 |
-| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 395 on clk (8), 43 on hclk | R025 |
-| placed cells, all levels | about 197,000 | 142,173 (8 x 15,637 + 17,077), 28% under | R025 |
+| top routing | signals to M7, power M8 and M9 | as specified | R027 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.66% (VDD), 1.33% (VSS) | R027 |
+| SLVT share | at most 28% a level | 0%, 0% | R027 |
+| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 395 on clk (8), 43 on hclk | R027 |
+| placed cells, all levels | about 197,000 | 142,173 (8 x 15,637 + 17,077), 28% under | R027 |
 
 Figures come from the runs in `runs/`, each of which names its commit. Paths
 through the buffer macros rest on the macro's typical-only timing view and are
@@ -67,7 +67,7 @@ estimates.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree and routing scripts by level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table, the verification plan and the integration notes |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table, the verification plan, the integration notes and the release notes (`release.rst`) |
 | `runs/` | the run table and the records of deciding runs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -97,7 +97,7 @@ the committed files.
 ## Open items
 
 * The placed design is 28% under the 197,000 cells of the estimate (142,173,
-  R025). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
+  R027). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
   reach a size. Widths below 64 are not built: the half-rate convert mode they
   need is not implemented, and the RTL stops elaboration for them.
 * Mutants survive sign-off's draw at both levels. At the top: 13 (a constant
@@ -110,7 +110,7 @@ the committed files.
   more that survived before (7, 11 and 15) are now caught by new tests.
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
-* The top still holds 1,859 hold cells (R025). About half sit on shift
+* The top still holds 1,859 hold cells (R027). About half sit on shift
   paths between registers clocked apart, and the rest on the predicate and
   field inputs and on paths out of the predicate macro, which is clocked
   about 190 ps ahead of the sequencer that reads it (run record R016 to R022).
