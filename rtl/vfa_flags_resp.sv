@@ -1,7 +1,6 @@
 module vfa_flags_resp (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_en,
   input  logic       fabric_rst_n,
 
   input  logic [3:0] result_flags,
@@ -28,7 +27,6 @@ module vfa_flags_resp (
   assign take = fabric_rst_n && req_sync && !flags_ack;
 
   // sticky flags, a flag raised at the clearing edge stays set
-  logic       clk_flags;
   logic [5:0] flags;
   logic [5:0] raised;
   logic [5:0] cleared;
@@ -38,14 +36,11 @@ module vfa_flags_resp (
   assign cleared = take && rst_n && flags_write ? flags_mask : '0;
   assign flags_next = (flags & ~cleared) | raised;
 
-  vfa_clock_gate u_gate_flags (
-    .clk     (clk),
-    .en      (raised != '0 || cleared != '0 || !rst_n),
-    .test_en (scan_en),
-    .gclk    (clk_flags)
-  );
-
-  always_ff @(posedge clk_flags) begin
+  // The six flags take clk itself, with no clock gate. A gate sits a leaf
+  // of the tree ahead of its registers, and its enable would carry rst_n,
+  // which arrives from the port late in the cycle and crosses half the die
+  // to the FLAGS responder (run R025: the top's worst setup path, +14.8 ps).
+  always_ff @(posedge clk) begin
     flags <= rst_n ? flags_next : '0;
   end
 

@@ -742,7 +742,6 @@ module vfa_top
   vfa_flags_resp u_flags_resp (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .fabric_rst_n   (fabric_rst_n),
     .result_flags   (result_flags),
     .result_illegal (result_illegal),

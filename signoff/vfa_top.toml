@@ -167,7 +167,7 @@ reason = "CTRL value held on hclk from the request until the acknowledge; the cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.flags_mask", "u_ahb.flags_write"]
-to = ["u_flags_resp.flags", "u_flags_resp.flags_answer", "u_flags_resp.u_gate_flags.u_icg.ENA"]
+to = ["u_flags_resp.flags", "u_flags_resp.flags_answer"]
 reason = "FLAGS access held on hclk from the request until the acknowledge; the responder acts on it when the synchronized request toggles"
 
 [[crossing]]

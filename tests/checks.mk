@@ -23,7 +23,7 @@ xcheck: FORCE
 
 # copies of the RTL with one reset taken out, each of which must fail the
 # check on the output that the copy names
-XCHECK_BREAKS := ctrl_gate copy_gate flags_gate wb_valid
+XCHECK_BREAKS := ctrl_gate copy_gate flags_reset wb_valid
 
 xcheck-selftest: $(addprefix xcheck-broken-,$(XCHECK_BREAKS))
 
@@ -303,7 +303,7 @@ survivors-checker-break: $(addprefix survivors-break-,$(SURVIVOR_BREAKS)) FORCE
 # formal proofs: the FLAGS rules at the clk-side responder, and the AHB slave's
 # handshakes and CTRL copy across both clocks and both resets
 FORMAL := $(CHECKS)/formal
-FLAGS_FAULTS := clear_wins answer_before_edge clear_in_reset gate_without_reset
+FLAGS_FAULTS := clear_wins answer_before_edge clear_in_reset reset_ignored
 CROSSING_FAULTS := unsynchronized_reset send_without_wait field_lags field_alone
 
 # Each task gets its own sby call, because tasks started together by one call

@@ -20,8 +20,8 @@ case $name in
     edit='s/assign cleared = take \&\& rst_n \&\& flags_write/assign cleared = take \&\& flags_write/'
     property=no_clear_in_reset
     ;;
-  gate_without_reset)
-    edit="s/cleared != '0 || !rst_n)/cleared != '0)/"
+  reset_ignored)
+    edit="s/flags <= rst_n ? flags_next : '0;/flags <= flags_next;/"
     property=flags_reset
     ;;
   *)

@@ -120,7 +120,6 @@ module vfa_crossing_check #(
   vfa_flags_resp u_flags_resp (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
     .fabric_rst_n   (fabric_rst_n),
     .result_flags   (result_flags),
     .result_illegal (result_illegal),

@@ -23,7 +23,6 @@ module vfa_flags_resp_formal (
   vfa_flags_resp u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
     .fabric_rst_n   (fabric_rst_n),
     .result_flags   (result_flags),
     .result_illegal (result_illegal),

@@ -18,9 +18,9 @@ case $name in
     edit="s/(take || !fabric_rst_n)/(take)/"
     signal=wb_data
     ;;
-  flags_gate)
+  flags_reset)
     file=rtl/vfa_flags_resp.sv
-    edit="s/ || !rst_n)/)/"
+    edit="s/flags <= rst_n ? flags_next : '0;/flags <= flags_next;/"
     signal=ahb_hrdata
     ;;
   wb_valid)
