@@ -103,6 +103,34 @@ foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $starts] {
   puts $out [format "  %-32s %6d" $group $count]
 }
 
+# hold buffers by the end of their paths: a buffer that reaches a scan
+# input counts as ending at one, whatever else it also reaches
+set at_scan 0
+set only_scan 0
+set total_hold 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  incr total_hold
+  set scan 0
+  set other 0
+  foreach end [get_fanout -from [get_pins [$inst getName]/Y] -endpoints_only -flat] {
+    if {[regexp {/SI$} [get_full_name $end]]} {
+      incr scan
+    } else {
+      incr other
+    }
+  }
+  if {$scan} {
+    incr at_scan
+    if {!$other} {
+      incr only_scan
+    }
+  }
+}
+puts $out "hold buffers ending at a scan input: $at_scan of $total_hold ($only_scan at scan inputs alone)"
+
 set issue_inputs [get_ports {iss_src_* iss_pred*}]
 set issue_hold 0
 set reached [get_fanout -from $issue_inputs -only_cells -flat]

@@ -224,6 +224,51 @@ puts [format "register branches delayed by %d buffers: registers %.1f ps, tiles 
   $waits [mean_register_arrival] [expr {[latest_tile_arrival] + $internal}] $internal]
 puts [format "issue clock gates delayed by %d buffers: issue registers %.1f ps, other registers %.1f ps, fast corner" \
   $issue_delays [mean_early_arrival $issue_pins] [mean_early_arrival_except $issue_pins]]
+
+# The predicate macro hangs on the root of the macro branch, so it came
+# about 190 ps ahead of the registers that write it and of the sequencer
+# registers that take its read data, whose hold then needed delay cells.
+# It waits, one delay buffer at a time, until it leads the registers that
+# write it by top_buffer_lead_aim at the fast corner, and no more.
+set predicate_name [$predicate getName]
+set predicate_tap [$block findInst ${predicate_name}_clock_tap]
+set predicate_delays 0
+while {[least_lead [list $predicate_name]] > $top_buffer_lead_aim} {
+  if {$predicate_delays == $top_clock_delay_max} {
+    error "the predicate macro still leads by more than $top_buffer_lead_aim ps after $predicate_delays delay buffers"
+  }
+  lassign [$predicate_tap getLocation] x y
+  insert_buffer -buffer_cell $top_clock_delay_cell -load_pins [get_pins ${predicate_name}_clock_tap/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name predicate_clock_delay -net_name predicate_clock_delay
+  estimate_parasitics -placement
+  if {[least_lead [list $predicate_name]] < $top_buffer_lead_aim} {
+    # one buffer too many: the tap takes the net ahead of it again
+    set tap_input [$predicate_tap findITerm A]
+    set buffer [driver_inst [$tap_input getNet]]
+    set ahead [[$buffer findITerm A] getNet]
+    set behind [$tap_input getNet]
+    $tap_input disconnect
+    $tap_input connect $ahead
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $behind
+    estimate_parasitics -placement
+    break
+  }
+  incr predicate_delays
+}
+puts [format "predicate macro delayed by %d buffers: %.1f ps ahead of the registers that write it, fast corner" \
+  $predicate_delays [least_lead [list $predicate_name]]]
+
+# The chains were stitched by place before the tree. Now that each flop's
+# leaf of the tree is known, they are stitched again with the flops of a
+# leaf together, and the buffers that fed only scan inputs are removed.
+set top_scan_by_leaf 1
+source flow/top/scan_stitch.tcl
+set removed [remove_unloaded_clock_buffers $::scan_old_nets]
+puts "scan chains stitched again by clock leaf, $removed buffers that fed only scan inputs removed"
+estimate_parasitics -placement
+
 detailed_placement
 global_connect
 

@@ -40,6 +40,37 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $net setDoNotTouch 1
   }
 }
+
+# The first stage of the hclk synchronizer of rst_n (STATUS.CORE_RESET)
+# takes the port's input 530 ps into the clk cycle, and its bound of one clk
+# period leaves about 120 ps for the wire from the port at the middle of the
+# west edge. Placed by its logic, halfway to the AHB slave in the north
+# strip, it needed all of that. It goes beside the port's buffer instead;
+# the synchronizer's second stage stays with the slave, on hclk's 2000 ps.
+foreach {pattern port} $top_near_port {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set buffer NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    error "$port has no input buffer"
+  }
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [$buffer getLocation] x y
+      $inst setLocation $x $y
+      incr found
+    }
+  }
+  if {$found != 1} {
+    error "$pattern matches $found instances"
+  }
+}
+
 repair_design
 repair_timing -setup
 detailed_placement

@@ -189,3 +189,10 @@ $(TOP_PNR)/reports/clock_schedule.%.txt: $(CLOCK_REPORT_STAGE) flow/top/clock_re
 	  REPORT_INPUT='$(CLOCK_REPORT_INPUT)',flow/top/clock_report.tcl,$(TOP_PNR)/logs/clock_report.$*.log,$(PNR_CHECKS_VIEWS))
 
 .PHONY: top-clock-report
+
+# worst setup at SS and hold at FF of each interface, from the top's full
+# sign-off run, for the port budget table of the integration notes
+top-port-slacks: FORCE
+	python3 flow/top/port_slacks.py $(B)/signoff/vfa_top
+
+.PHONY: top-port-slacks

@@ -89,7 +89,8 @@ the committed files.
 | `make flat` | flat timing of the fold loop and the size and Vt checks |
 | `make latency` | the testbench's latencies and rate on the RTL and on the routed netlists of both levels, against the plan and the bounds |
 | `make formal` | the FLAGS responder proof and the crossing proof of both clock domains and resets, with `make formal-selftest` |
-| `make top-clock-report` | the routed top's clock schedule at SS and FF: register groups against the mean arrival, macro and tile clock pins, hold cells by path |
+| `make top-clock-report` | the routed top's clock schedule at SS and FF: register groups against the mean arrival, macro and tile clock pins, hold cells by path start and those ending at scan inputs |
+| `make top-port-slacks` | the worst setup slack at SS and hold slack at FF of each interface of the top, from its full sign-off run |
 | `make size-units` | cells and area by unit, from a synthesis with the units kept whole |
 | `make inputs` | every cell, macro and tile input driven, on the routed levels (`INPUTS_STAGE=2_place` for the placed ones), and its self-test as `make inputs-selftest` |
 | `make bumps-check` | the bump table in the top's sign-off configuration against `flow/top/bumps.py` on the routed top (`BUMPS_DEF` for another DEF), and its self-test as `make bumps-check-selftest` |
