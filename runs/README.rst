@@ -305,3 +305,102 @@ named. Area is standard-cell area in um2.
      - 0
      - 2370 (top), 2026 (tile)
      - r027_release_1_0.rst
+   * - R028
+     - on R027's netlist
+     - top
+     - predicate macro led by 70 ps; chains stitched again by clock leaf; sign-off slack and clocks
+     - +16.2
+     - 0
+     - +7.2 (FF), +8.1 (SS)
+     - \-
+     - \-
+     - \-
+     - r028_release_1_1.rst
+   * - R029
+     - f7666f0's RTL
+     - top
+     - and the FLAGS responder without a clock gate, hold margin 7 ps; sign-off slack
+     - +33.9
+     - 0
+     - +7.7 (FF), +17.8 (SS)
+     - \-
+     - \-
+     - \-
+     - r028_release_1_1.rst
+   * - R030
+     - f7666f0's RTL
+     - top
+     - and macro branch repeaters every 64 um, tree skew bound 20 ps; sign-off slack
+     - +30.8
+     - 0
+     - +7.6 (FF), +19.5 (SS)
+     - \-
+     - \-
+     - \-
+     - r028_release_1_1.rst
+   * - R031
+     - f7666f0's RTL
+     - top
+     - and hold margin 9 ps; sign-off slack
+     - -13.6
+     - -13.6
+     - +9.9 (FF), +21.6 (SS)
+     - \-
+     - \-
+     - \-
+     - r028_release_1_1.rst
+   * - R032
+     - f7666f0's RTL
+     - top
+     - R030 with the issue registers 45 ps ahead; clock schedule only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r028_release_1_1.rst
+   * - R033
+     - f7666f0's RTL
+     - top
+     - R031 with the port registers' leaves sized up; clock schedule only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r028_release_1_1.rst
+   * - R034
+     - f7666f0's RTL
+     - top
+     - R031 and the rst_n synchronizer beside its port; sign-off slack, clocks, power
+     - +33.9
+     - 0
+     - +9.1 (FF), +30.4 (SS)
+     - \-
+     - \-
+     - 2320
+     - r028_release_1_1.rst
+   * - R035
+     - f7666f0's RTL
+     - top
+     - R034 and power recovery at the tree stage (no change); sign-off slack, power
+     - +30.8
+     - 0
+     - +9.6 (FF)
+     - \-
+     - \-
+     - 2318
+     - r028_release_1_1.rst
+   * - R036
+     - a8196b9
+     - top
+     - R034 and the nearest flop next within a leaf; full sign-off with --record, all checks but levels (tile run of R027)
+     - +36.1
+     - 0
+     - +12.5 (FF), +28.1 (SS)
+     - 0
+     - 0
+     - 2302
+     - r028_release_1_1.rst

@@ -26,17 +26,17 @@ vfa_top,bench_latency_horizontal_fp16,21
 vfa_top,bench_latency_horizontal_fp32,17
 vfa_top,bench_latency_horizontal_fp64,13
 vfa_top,bench_latency_horizontal_fp8,25
-vfa_top,cell_area_um2,2370.33
+vfa_top,cell_area_um2,2302.36
 vfa_top,core_area_um2,58984.7
 vfa_top,die_area_um2,63258.1
-vfa_top,excepted_endpoints,120
+vfa_top,excepted_endpoints,116
 vfa_top,exceptions,11
-vfa_top,hold_slack_ns,0.003475
+vfa_top,hold_slack_ns,0.012502
 vfa_top,max_delays_ns,1.176
 vfa_top,period_ns,1.176
 vfa_top,power_mw,152.541
-vfa_top,setup_slack_ns,0.01481
-vfa_top,synth_cells,6612
-vfa_top,timed_endpoints,20070
+vfa_top,setup_slack_ns,0.036059
+vfa_top,synth_cells,6594
+vfa_top,timed_endpoints,20068
 vfa_top,top_aspect,1.70404
-vfa_top,wire_length_um,251093
+vfa_top,wire_length_um,250835

@@ -27,7 +27,7 @@ lib = { slow = "build/tile/vfa_tile.ss.lib", typical = "build/tile/vfa_tile.tt.l
 # issue registers clocked ahead of the mean on purpose (specification, Clocking)
 [[timing.offset]]
 name = ["u_issue.gen_lane*"]
-reason = "the 1,024 operand slice registers of the issue stage capture the iss_src inputs, whose hold budget is 0 ps at the mean arrival; their 16 clock gates hang on the buffer macros' taps so that they are clocked ahead of the mean arrival of all clk registers by 39.1 ps on average at the fast corner (18.6 to 56.2 ps) and by 62.3 ps at the slow one (27.5 to 89.3 ps), and ahead of the mean of the other clk registers by 58.8 and 94.1 ps (make top-clock-report, run R025), so that most of the inputs need no hold delay; the 530 ps input budget still leaves over 300 ps of setup slack on them"
+reason = "the 1,024 operand slice registers of the issue stage capture the iss_src inputs, whose hold budget is 0 ps at the mean arrival; their 16 clock gates hang on the buffer macros' taps so that they are clocked ahead of the mean arrival of all clk registers by 45.1 ps on average at the fast corner (27.7 to 60.3 ps) and by 80.2 ps at the slow one (51.9 to 107.6 ps), and ahead of the mean of the other clk registers by 67.7 and 120.6 ps (make top-clock-report, run R036), so that most of the inputs need no hold delay; the 530 ps input budget still leaves over 300 ps of setup slack on them"
 
 [[inserted]]
 hold = { scan_en = 0 }
