@@ -68,7 +68,8 @@ was not changed.
        the same way.
      - serious
      - Every clock gate in front of registers with a reset value is enabled
-       while that reset is asserted.
+       while that reset is asserted. From release 1.1 the FLAGS register has
+       no gate, and its reset acts at every edge.
      - testbench runs ``reset_core`` and ``reset_fabric``; the four-state
        reset check (``make xcheck``), which fails on a copy without CTRL's
        gate reset enable (R011)

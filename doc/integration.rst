@@ -6,10 +6,10 @@ level of the CPU. It holds the eight hardened lane tiles and the 17 operand
 buffer macros, and it is closed at 850 MHz on ``clk`` and 500 MHz on ``hclk``.
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
 top, with a list of their checksums (``SHA256SUMS``). Every figure in these
-notes names the run that it comes from. Run R025 is the final build, and it
-reuses the tile of run R024 unchanged. Release 1.0's run R027 rebuilt both
-levels from a clean checkout of 046472c, and its views have the same
-checksums as R025's.
+notes names the run that it comes from. Run R037 is the build of release
+1.1, from a clean checkout; its tile is bit for bit 1.0's. Release 1.0's run
+R027 rebuilt both levels from a clean checkout of 046472c, and its views have
+the same checksums as R025's; the release notes give what 1.1 changed.
 
 Views
 -----
@@ -47,7 +47,7 @@ Pins
 Signal pins lie on all four edges at two-track spacing. The west and east
 edges use M6 only and the north and south edges M7 only. Heights are measured
 from the south edge and distances along the north and south edges from the
-west edge. The counts are those of the final DEF of run R025.
+west edge. The counts are those of the final DEF of run R037.
 
 ====== ===== ================= ===== ============================================
 edge   layer group             pins  placement
@@ -92,12 +92,15 @@ internal registers.
 ======== ========================= ================= =================
 clock    pin                       insertion at SS   insertion at FF
 ======== ========================= ================= =================
-``clk``  west edge, M6, 157.8 um   446.4 ps          233.3 ps
-``hclk`` north edge, M7, 59.4 um   94.0 ps           47.7 ps
+``clk``  west edge, M6, 157.8 um   455.2 ps          234.5 ps
+``hclk`` north edge, M7, 59.4 um   174.3 ps          92.0 ps
 ======== ========================= ================= =================
 
-These are sign-off's figures of run R025 (``clock_arrival_clk_func_SS_ns``,
-``clock_arrival_clk_func_FF_ns`` and their ``hclk`` twins). The port budgets
+These are sign-off's figures of run R037 (``clock_arrival_clk_func_SS_ns``,
+``clock_arrival_clk_func_FF_ns`` and their ``hclk`` twins). ``hclk``'s
+insertion is about 80 ps (SS) longer than in 1.0, since its tree now also
+reaches the first stage of ``rst_n``'s synchronizer beside the ``rst_n`` pin
+on the west edge. The port budgets
 below count from this mean arrival, which the constraints take from sign-off's
 ``at_mean_arrival`` procedure (the reference is the register whose arrival lies
 nearest the mean at every corner). The chip's clock must therefore reach each
@@ -109,12 +112,12 @@ further setting.
 The 1,024 operand slice registers of the issue stage, which take
 ``iss_src_a`` and ``iss_src_b``, are clocked ahead of the mean on purpose
 (specification, "Clocking"). Their clock gates hang on the buffer macros' clock
-taps, so that the inputs' 0 ps hold budget costs little delay. In run R025
+taps, so that the inputs' 0 ps hold budget costs little delay. In run R037
 (``make top-clock-report``, arrivals midway between early and late) they
-lead the mean arrival of all ``clk`` registers by 62.3 ps on average at SS
-(27.5 to 89.3 ps) and by 39.1 ps at FF (18.6 to 56.2 ps), and the other
-``clk`` registers lag that mean by 31.8 ps at SS and 19.7 ps at FF, so the
-issue registers lead the other registers by 94.1 ps at SS and 58.8 ps at
+lead the mean arrival of all ``clk`` registers by 80.2 ps on average at SS
+(51.9 to 107.6 ps) and by 45.1 ps at FF (27.7 to 60.3 ps), and the other
+``clk`` registers lag that mean by 40.4 ps at SS and 22.6 ps at FF, so the
+issue registers lead the other registers by 120.6 ps at SS and 67.7 ps at
 FF. The timing models already contain this, as
 the setup and hold arcs of the ``iss_src_*`` pins.
 
@@ -123,7 +126,7 @@ Port budgets
 
 The ports were closed to these budgets against the mean arrival of their
 clock, with the worst setup slack at SS and the worst hold slack at FF of
-run R025:
+run R037 (``make top-port-slacks``):
 
 .. list-table::
    :header-rows: 1
@@ -136,84 +139,84 @@ run R025:
    * - issue operands (``iss_src_a``, ``iss_src_b``)
      - ``clk``
      - input 530 ps
-     - +342.6 ps, ``iss_src_a[279]`` to ``u_issue.gen_lane[4].slice_a[23]``
-     - +4.3 ps, ``iss_src_b[9]`` to ``u_issue.gen_lane[0].slice_b[9]``
+     - +341.7 ps, ``iss_src_a[248]`` to ``u_issue.gen_lane[3].slice_a[56]``
+     - +13.0 ps, ``iss_src_a[25]`` to ``u_issue.gen_lane[0].slice_a[25]``
    * - issue predicate (``iss_pred``)
      - ``clk``
      - input 530 ps
-     - +291.7 ps, ``iss_pred[27]`` to ``u_issue.issue_pred[27]``
-     - +21.5 ps, ``iss_pred[3]`` to ``u_issue.issue_pred[3]``
+     - +287.8 ps, ``iss_pred[23]`` to ``u_issue.issue_pred[23]``
+     - +30.9 ps, ``iss_pred[54]`` to ``u_issue.issue_pred[54]``
    * - issue fields (``iss_valid`` to ``iss_tag``)
      - ``clk``
      - input 530 ps
-     - +140.1 ps, ``iss_valid`` to ``u_issue.credits[3]``
-     - +10.3 ps, ``iss_valid`` to the enable of the clock gate
+     - +128.3 ps, ``iss_valid`` to ``u_issue.credits[3]``
+     - +30.7 ps, ``iss_valid`` to the enable of the clock gate
        ``u_issue.u_gate_pred``
    * - credit (``crd_return``)
      - ``clk``
      - output 470 ps
-     - +468.8 ps, from ``u_issue.crd_return``
-     - +70.9 ps, from ``u_issue.crd_return``
+     - +377.3 ps, from ``u_issue.crd_return``
+     - +105.5 ps, from ``u_issue.crd_return``
    * - writeback (``wb_valid``, ``wb_tag``, ``wb_data``, ``wb_be``)
      - ``clk``
      - output 590 ps
-     - +80.4 ps, ``u_tile_5/res_data[32]`` to ``wb_data[352]``
-     - +63.0 ps, ``u_seq.wb_valid`` to ``wb_valid``
+     - +99.0 ps, ``u_tile_2/res_data[35]`` to ``wb_data[163]``
+     - +90.9 ps, ``u_seq.wb_be[46]`` to ``wb_be[46]``
    * - writeback flags (``wb_flags``)
      - ``clk``
      - output 590 ps
-     - +61.0 ps, ``u_tile_0/res_flags[0]`` to ``wb_flags[0]``
-     - +71.2 ps, ``u_seq.wb_valid`` to ``wb_flags[2]``
+     - +52.8 ps, ``u_tile_3/res_flags[0]`` to ``wb_flags[0]``
+     - +109.0 ps, ``u_seq.wb_valid`` to ``wb_flags[2]``
    * - core reset (``rst_n``)
      - ``clk``
      - input 530 ps
-     - +14.8 ps, to the enable of the clock gate ``u_flags_resp.u_gate_flags``
-     - +41.9 ps, to ``u_seq.seq_active``
+     - +36.1 ps, to ``u_tile_0/rst_n``
+     - +37.4 ps, to ``u_seq.s1_result``
    * - AHB inputs (``ahb_hsel`` to ``ahb_hwdata``)
      - ``hclk``
      - input 900 ps
-     - +744.6 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
-     - +9.5 ps, ``ahb_hwdata[3]`` to ``u_ahb.ctrl[3]``
+     - +719.7 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
+     - +13.0 ps, ``ahb_hwdata[2]`` to ``u_ahb.ctrl[2]``
    * - AHB outputs (``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``)
      - ``hclk``
      - output 900 ps
-     - +604.0 ps, ``u_ahb.flags_state[1]`` to ``ahb_hrdata[1]``
-     - +64.1 ps, ``u_ahb.flags_read[5]`` to ``ahb_hrdata[5]``
+     - +609.0 ps, ``u_ahb.data_reg[1]`` to ``ahb_hrdata[1]``
+     - +57.5 ps, ``u_ahb.ctrl[4]`` to ``ahb_hrdata[4]``
    * - fabric reset (``ahb_hresetn``)
      - ``hclk``
      - input 900 ps
-     - +45.1 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
-     - +14.8 ps, to ``u_ahb.flags_state[2]``
+     - +45.2 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
+     - +17.2 ps, to ``u_ahb.hold_count[3]``
    * - scan inputs (``scan_in[39:0]``)
      - ``clk``
      - input 530 ps
-     - +62.2 ps, ``scan_in[6]`` to ``u_tile_1/scan_in[2]``
-     - +14.0 ps, ``scan_in[32]`` to ``u_issue.gen_lane[7].slice_a[4]``
+     - +67.6 ps, ``scan_in[5]`` to ``u_tile_1/scan_in[1]``
+     - +13.2 ps, ``scan_in[33]`` to ``u_issue.gen_lane[7].slice_a[18]``
    * - scan outputs (``scan_out[39:0]``)
      - ``clk``
      - output 470 ps
-     - +101.0 ps, ``u_tile_0/scan_out[2]`` to ``scan_out[2]``
-     - +92.1 ps, ``u_tile_7/scan_out[3]`` to ``scan_out[31]``
+     - +165.2 ps, ``u_tile_1/scan_out[1]`` to ``scan_out[5]``
+     - +96.5 ps, ``u_tile_6/scan_out[3]`` to ``scan_out[27]``
    * - ``hclk`` chain (``scan_in[40]``, ``scan_out[40]``)
      - ``hclk``
      - input 530 ps, output 470 ps
-     - +745.5 ps, ``u_ahb.flags_mask[4]`` to ``scan_out[40]``
-     - +213.5 ps, ``scan_in[40]`` to ``u_ahb.u_sync.meta[1]``
+     - +636.8 ps, ``u_ahb.flags_read[5]`` to ``scan_out[40]``
+     - +65.9 ps, ``scan_in[40]`` to ``u_ahb.u_sync.meta[0]``
 
 The slacks are read from sign-off's timing of the functional mode, which
 lists the worst path of each endpoint. A port's own path is hidden where the
 same endpoint has a worse path from elsewhere, so an interface's figure is the
 worst of the paths listed for it. The credit counter's worst setup path starts
-at ``iss_valid`` and its worst hold path at ``rst_n``, for one, and the path
-from ``iss_valid`` to the enable of ``u_flags_resp.u_gate_flags`` is hidden
-behind the one from ``rst_n``.
+at ``iss_valid``, for one.
 ``scan_en`` has no timed path, because each mode holds it constant.
 
 Each reset also reaches the other clock's domain through a synchronizer. That
 path is bounded at 1176 ps from the clock edge with clock latency left out,
-and it gives ``ahb_hresetn`` its worst setup slack. ``rst_n`` has the least
-setup margin of all the ports, at the enable of ``u_flags_resp.u_gate_flags``,
-and its path to ``u_tile_2/rst_n`` follows at +21.3 ps.
+and it gives ``ahb_hresetn`` its worst setup slack. The first stage of
+``rst_n``'s synchronizer sits beside the ``rst_n`` pin, so that its bound
+leaves that path far from the worst; ``rst_n``'s worst setup path now runs to
+``u_tile_0/rst_n`` (+36.1 ps). Release 1.0's worst, into the enable of the
+FLAGS register's clock gate (+14.8 ps), is gone with that gate.
 
 The minimum delays are 0 ps on every port. An input must therefore hold until
 the mean clock arrival at the top's registers, and an output can change from
@@ -246,7 +249,9 @@ Test
 ----
 
 ``scan_en`` at 1 shifts 41 chains between ``scan_in`` and ``scan_out``. They
-are stitched as follows, in the tiles by run R024 and in the top by run R025:
+are stitched as follows, in the tiles by run R037 (as in 1.0) and in the top
+by run R037, whose chains are stitched again after the clock tree with each
+leaf's flip-flops together:
 
 =============== ============ ======== ======================================
 chains          bits         clock    flip-flops
@@ -285,9 +290,9 @@ VSS        45    the VDD grid moved by half a pitch both ways (28 bumps), one
 
 Each pad is 16 um square and feeds the straps of its net under it at three
 points each. With ideal supplies at those points, the static drop inside the
-top is 1.66% on VDD and 1.33% on VSS against its 2% share (run R025), and
-inside a tile 0.16% on VDD and 0.17% on VSS against its 1% share (run R024).
-The drops add, so at most 1.82% on VDD and 1.50% on VSS of the 3% limit is
+top is 1.68% on VDD and 1.33% on VSS against its 2% share (run R037), and
+inside a tile 0.16% on VDD and 0.17% on VSS against its 1% share (run R037).
+The drops add, so at most 1.84% on VDD and 1.50% on VSS of the 3% limit is
 spent inside the macro. Any drop between the supply and the feed points comes
 on top of that.
 
@@ -299,7 +304,11 @@ every corner, so every arc through it is an estimate. That covers the issue
 registers and queue control into its input pins, its read data into the
 tiles' operand inputs and the sequencer, and the early clock at its pins. No
 port budget and no port arc of the timing models passes through it. The worst
-of its paths in run R025 are +211.7 ps of setup at SS (the queue's read
-enable into ``u_buf_a_7``) and +45.3 ps of hold at SS (read data of
-``u_buf_b_5`` into ``u_tile_5/op_b[55]``), and +58.0 ps of hold at FF at its
-write data pins.
+of its paths in run R037 are +179.4 ps of setup at SS (read data of the
+predicate slice ``u_buf_p`` into ``u_tile_0/fold_in_act[3]``), +58.2 ps of
+hold at SS (read data of ``u_buf_b_2`` into ``u_tile_2/op_b[48]``), and
++39.4 ps of hold at FF at its write data pins (``u_issue.issue_pred[52]``
+into ``u_buf_p``). The predicate slice's clock now leads its writers by
+70 ps rather than about 190 ps, so its read path became the worst setup
+through the macros (1.0: +211.7 ps, the queue's read enable into
+``u_buf_a_7``) and its write pins the worst hold (1.0: +58.0 ps).

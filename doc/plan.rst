@@ -105,16 +105,19 @@ group                       clocked                           because
 =========================== ================================= ==================================
 buffer macros (17)          a branch of their own from the    the macro needs 50 ps of hold at
                             clock port, one branch for each   its write pins; a lead of at
-                            pair of lanes and a tap buffer    least 60 ps over every register
-                            for each macro                    that writes it, at FF, covers it
-                                                              without delay chains
+                            pair of lanes with a repeater     least 60 ps over every register
+                            every 64 um and a tap buffer for  that writes it, at FF, covers it
+                            each macro; the predicate macro's without delay chains; a larger
+                            tap waits behind delay buffers    lead only sends the read data
+                            until it leads the registers that early to the registers that take
+                            write it by 70 ps at FF           it, which then need hold delay
 issue registers (the 1,024  their 16 clock gates hang on the  the ``iss_src_*`` inputs have a
 operand slice registers)    tap of the macro that their       hold budget of 0 ps at the mean;
                             slice writes, behind delay        clocked at the mean, the early
                             buffers, so that they come ahead  and late derates over the tree
                             of the other registers (see       asked for about 50 ps of delay
                             below), and every macro clock     on each input
-                            comes at least 39 ps before
+                            comes at least 44 ps before
                             them at FF
 other registers             the register tree, whose          the tiles launch the east ports,
                             branches wait until the mean      and ``wb_flags`` crosses half the
@@ -123,13 +126,15 @@ other registers             the register tree, whose          the tiles launch t
                             tiles' internal registers at SS
 =========================== ================================= ==================================
 
-In run R025 (``make top-clock-report``, arrivals midway between early and
-late) the issue registers come ahead of the mean arrival of all ``clk``
-registers by 39.1 ps on average at FF (18.6 to 56.2 ps) and 62.3 ps at SS
-(27.5 to 89.3 ps); the other registers come after that mean by 19.7 ps at FF
-and 31.8 ps at SS on average, so the issue registers lead them by 58.8 ps at
-FF and 94.1 ps at SS. The latest macro clock (-95.7 ps at FF) still leads the
-earliest issue register (-56.2 ps) by 39.5 ps.
+In run R037, release 1.1 (``make top-clock-report``, arrivals midway between
+early and late), the issue registers come ahead of the mean arrival of all
+``clk`` registers by 45.1 ps on average at FF (27.7 to 60.3 ps) and 80.2 ps at
+SS (51.9 to 107.6 ps); the other registers come after that mean by 22.6 ps at
+FF and 40.4 ps at SS on average, so the issue registers lead them by 67.7 ps
+at FF and 120.6 ps at SS. The latest operand macro clock (-104.6 ps at FF)
+still leads the earliest issue register (-60.3 ps) by 44.3 ps, and the
+predicate macro (-67.5 ps) leads the predicate and field registers by about
+70 ps. Release 1.0 (run R027) had 39.1 and 62.3 ps, and 19.7 and 31.8 ps.
 
 Moving the issue registers ahead moves the mean ahead by a third of their
 advance, so the other registers wait longer for the same mean. Their setup into
@@ -145,7 +150,14 @@ Clock gating is by pipeline stage valid in the tiles, by entry write in the
 operation-field queue and by write in the registers, each through
 ``vfa_clock_gate`` (the kit's ICG cell, whose test enable is ``scan_en``).
 Every gate in front of registers that have a reset value is enabled while that
-reset is asserted, so that a synchronous reset reaches them.
+reset is asserted, so that a synchronous reset reaches them. The six sticky
+FLAGS bits are not gated (from release 1.1): a gate sits a leaf of the tree
+ahead of its registers, and its enable would carry ``rst_n``, which arrives
+late in the cycle from the middle of the west edge and crosses half the die to
+the FLAGS responder (the top's worst setup path in 1.0, +14.8 ps). The first
+stage of ``rst_n``'s ``hclk`` synchronizer sits beside the port's buffer, for
+the same reason: its bound of one ``clk`` period leaves about 120 ps of wire
+after the input budget.
 
 Both resets are synchronous, because no ASAP7 scan flip-flop has an asynchronous
 reset, and only control state is reset.
@@ -231,7 +243,12 @@ Full scan, with chains of at most 600 flip-flops. Each tile is stitched alone
 with four chains. The top's ``clk`` flip-flops and its ``hclk`` flip-flops have
 chains of their own (eight and one), so no chain changes clock, and none ends on
 a synchronizer's first stage. Every chain runs straight to its own ``scan_in``
-and ``scan_out`` pins, and ``scan_en`` gets a buffer tree at both levels. Scan
+and ``scan_out`` pins, and ``scan_en`` gets a buffer tree at both levels. The
+top's chains are stitched again once its clock tree is built (from release
+1.1): the flops of each leaf of the tree stay together, each next the nearest
+one left, since a shift between two leaves takes the early and late derates
+over the clock paths that they do not share and needs hold delay, and one
+within a leaf does not. Scan
 shift runs both clocks at 10 ns with ``scan_en`` at 1.
 
 Budgets

@@ -130,3 +130,109 @@ compares it with the locked copy, whose pending list has the single row ``*``,
 so the project's own pending rows stand. A fault found in the testbench from
 now on is listed as a pending item with its reason, and the bench is left
 unchanged.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit 3548148. Run R037 rebuilt it in one
+clean checkout of that commit, as 1.0 was, and both levels passed sign-off
+there; its record is ``runs/r037_release_1_1.rst``, and the runs that led to
+it (R028 to R036) are recorded in ``runs/r028_release_1_1.rst``. Release 1.0
+stays buildable from 046472c.
+
+1.1 recovers the top's hold cells and widens its margins at 1.0's outline.
+The tile is not touched: its layout, its views and its sign-off figures are
+those of 1.0.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* **FLAGS responder without a clock gate** (RTL, ``vfa_flags_resp``). 1.0's
+  worst setup path (+14.8 ps) ran from ``rst_n``, 530 ps into the cycle at
+  the middle of the west edge, across half the die to the enable of the
+  FLAGS register's clock gate, which is clocked a leaf ahead of its registers
+  and needs 61 ps of setup. The six flags now take ``clk`` itself; with the
+  gate closed they held their value, as ``flags_next`` does, so the function
+  is unchanged. The FLAGS proof passes and fails on a copy without the
+  flags' reset; the four-state reset check passes and fails on the same
+  copy.
+* **Predicate macro led by 70 ps.** Its clock tap hung on the root of the
+  macro branch, about 190 ps ahead of its writers at FF, which sent its read
+  data that early to the sequencer: 294 hold cells started there. It now
+  waits behind delay buffers until it leads its writers by 70 ps.
+* **Scan chains stitched by clock leaf.** After the clock tree the top's
+  chains are stitched again with each leaf's flops together, nearest flop
+  next. In 1.0, 939 hold cells sat on shift paths, all of them between two
+  leaves, whose clock paths take the early and late derates apart.
+* **Macro branches every 64 um.** Lanes 0 and 1, the farthest from the root,
+  had the latest macros and so the latest issue registers, with the least
+  hold margin on their operand inputs.
+* **``rst_n``'s ``hclk`` synchronizer beside its port.** The bound of one
+  ``clk`` period on that crossing leaves about 120 ps of wire after the input
+  budget; placed by its logic, halfway to the north strip, it used all of
+  it.
+* **Repair settings.** Hold margin 9 ps (was 5), tree skew bound 20 ps (was
+  30).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own targets for 1.1, measured by its scripts and by sign-off
+on the release runs of each version:
+
+=================================== ================ ================ ============== ==========
+figure                              1.0 (R027)       1.1 (R037)       1.1 target     verdict
+=================================== ================ ================ ============== ==========
+hold cells at the top               1,859            823              at most 900    met
+those ending at a scan input        939              111              at most 150    met
+top setup WNS at SS                 +14.8 ps         +36.1 ps         at least 30 ps met
+top hold WNS at FF / at SS          +4.3 / +3.5 ps   +12.5 / +28.1 ps at least 8 ps  met
+port skew (registers not offset)    50.2 ps          50.0 ps          at most 40 ps  missed
+top cell area (sign-off)            2,370.3 um2      2,302.4 um2      lower          met
+top power (sign-off)                152.541 mW       152.541 mW       lower          missed
+=================================== ================ ================ ============== ==========
+
+Sign-off's power counts the tiles and the buffer macros with the top's own
+cells; the top's own cells draw 8.25 mW in both releases. Other figures that
+moved: 141,236 placed cells in all (142,173), the top's 16,140 (17,077);
+flat fold-loop setup +203.4 ps at SS (+175.0) and hold +183.8 ps at FF
+(+175.9); skew across the tiles 6.4 ps at SS (12.4); IR drop at the top
+1.68% on VDD (1.66%); ``hclk`` insertion 174.3 ps at SS (94.0), since its tree
+now reaches the ``rst_n`` synchronizer's first stage beside the west edge's
+``rst_n`` pin.
+
+Unchanged, as the release asked: the tile, both outlines (the locked die-area
+goals pass), the port budgets at SS and FF, the fold loop timed flat for every
+lane pair, the measured latencies and the rate, the IR drop within its share,
+the SLVT share at 0%, and chains of at most 600 flops with each tile
+stitched alone.
+
+Still open
+~~~~~~~~~~
+
+* **Port skew** (50.0 ps against 40): the 1,024 issue registers, ahead of
+  the mean on purpose so that the operand inputs need little hold delay,
+  draw the mean ahead, and the other registers lag it by about 40 ps at SS.
+  Three attempts (a tighter tree skew bound, the issue registers 15 ps less
+  ahead, larger leaves for the port registers) gave 53.8, 46.9 and 60.0 ps;
+  the second cost 117 hold cells, and reaching 40 ps that way would take most
+  of the operand inputs back to hold delay (runs R030, R032, R033).
+* **Power** (equal to 1.0's): the removed hold cells carried little of the
+  workload's activity; stitching the chains by leaf first lengthened the
+  chain wire and its slew repair (+0.07 mW, run R034), which ordering each
+  leaf by nearest flop took back (run R036). Power recovery at the tree stage
+  changed no cell (run R035).
+* The open items of 1.0 that 1.1 does not touch: the size gap to the
+  estimate, the buffer macro's typical-only view, the mutant survivors, the
+  equivalence of the routed netlists by sign-off alone, the testbench gaps of
+  the verification plan, and the repeated instance blocks of ``vfa_top.sv``
+  (README, "Open items").
+
+Rebuilding 1.1
+~~~~~~~~~~~~~~
+
+The same commands as for 1.0, in a clean checkout of 3548148. In run R037:
+``make signoff`` 51 minutes (3,054 s), ``signoff run --release`` 13.7 minutes
+for the tile (824 s) and 19.3 minutes for the top (1,160 s), ``make handoff``
+31 s, all with other runs on the machine. The tile's hand-off views have 1.0's
+checksums.

@@ -91,8 +91,9 @@ Each check is seen to fail on a bad input by its self-test.
 command             checks                             self-test input                 runs in
 =================== ================================== =============================== =========
 ``make xcheck``     four-state reset: each reset       RTL copies with one reset       CI,
-                    alone and both, from two-state     enable taken out                sign-off
-                    starts as well
+                    alone and both, from two-state     taken out: two gates' reset     sign-off
+                    starts as well                     enables, the FLAGS register's
+                                                       reset, ``wb_valid``'s reset
 ``make scan``,      a pattern shifted through every    broken chains                   sign-off
 ``scan-routed``     chain of the placed and routed
                     netlists
@@ -117,8 +118,9 @@ command             checks                             self-test input          
 ``make formal``     the FLAGS rules at the ``clk``-    copies of the responder with    CI,
                     side responder, by k-induction:    the clear winning, the answer   sign-off
                     same-edge raise and clear, reads   from before the edge, a clear
-                    after the edge, "in reset", one    in reset, the gate without
-                    answer a request                   its reset enable
+                    after the edge, "in reset", one    in reset, the flags without
+                    answer a request                   their reset (1.0: the gate
+                                                       without its reset enable)
 ``make formal``     the slave, the CTRL copy and the   copies with the fabric reset    CI,
 (crossings)         responder with both clocks and     unsynchronized, a FLAGS         sign-off
                     resets, by k-induction: no access  request raised before the
@@ -136,7 +138,8 @@ phases. A synchronizer's first flop may take the old value when its input
 changed in the 20 ps before the edge. Inputs change at edges of their own
 clock, and ``ahb_hresetn`` reaches the ``clk`` side up to 900 ps after its
 ``hclk`` edge. Scan is off, and the clock gates are modelled with their
-latch. A fabric reset may come at any phase. Every rule, including those of
+latch (from release 1.1 the FLAGS register has no gate). A fabric reset may
+come at any phase. Every rule, including those of
 the two handshakes (a responder takes each request once, and never once the
 reset has reached the ``clk`` side), is proved for resets of two edges or
 more (``prove``). The rules seen at the ports are also run for resets of one

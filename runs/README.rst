@@ -404,3 +404,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2302
      - r028_release_1_1.rst
+   * - R037
+     - 3548148
+     - tile, top
+     - release 1.1: make signoff from a clean checkout, SIGNOFF PASS on both; signoff run --release on both; make handoff
+     - +36.1 (top), +52.6 (tile)
+     - 0
+     - +12.5 (FF, top), +28.1 (SS, top), +9.1 (FF, tile)
+     - 0
+     - 0
+     - 2302 (top), 2026 (tile)
+     - r037_release_1_1.rst

@@ -52,7 +52,7 @@ R029   R028, and the FLAGS responder without a clock gate     991 (94)      +33.
 R030   R029, and macro branch repeaters every 64 um; tree     766 (90)      +30.8      +7.6 / +19.5   53.8 (a)
        skew bound 20 ps
 R031   R030, and hold margin 9 ps                             803 (94)      -13.6      +9.9 / +21.6   \-
-R032   R030, and the issue registers 45 ps ahead at FF        883 (97)      \-         \-             48.5 (a)
+R032   R030, and the issue registers 45 ps ahead at FF        883 (97)      \-         \-             46.9
        (was 60)
 R033   R031, and the leaves of port registers sized up        816 (92)      \-         \-             60.0 (a)
 R034   R031, and the synchronizer's first stage of ``rst_n``  772 (88)      +33.9      +9.1 / +30.4   51.1
@@ -88,7 +88,8 @@ What each run decided:
   the north strip) missed by 13.6 ps. That path has 1,176 ps less the mean
   arrival and the 530 ps input budget, about 120 ps of wire.
 * **R032, R033: port skew.** Moving the issue registers 15 ps later at FF
-  lowered the reading from 53.8 to 48.5 ps for 117 more hold cells; reaching
+  lowered port skew to 46.9 ps (sign-off's ``clocks`` check; the script read
+  48.5 ps) for 117 more hold cells; reaching
   40 ps this way would take most of the 1,024 operand inputs back to hold
   delay. Sizing up the port registers' leaves made it worse (60.0 ps): the
   larger leaves load the buffers above them, which clock the other registers
