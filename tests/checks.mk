@@ -315,11 +315,15 @@ run_formal = { rm -rf $(FORMAL)/$(1)_$(2); \
     > $(FORMAL)/$(1)_$(2).log 2>&1; \
   python3 tests/formal/sby_verdict.py $(FORMAL)/$(1)_$(2) $(4); }
 
+# The crossing proof's cover task searches to its full depth of 90 steps:
+# 214 s at release 1.0, 269 s at 1.1 on a quiet machine, and over 600 s in a
+# CI run beside a sign-off run, so it has 1200 s.
 formal: FORCE
 	@mkdir -p $(FORMAL)
 	@status=0; \
 	for task in prove cover; do $(call run_formal,flags_resp,$$task,60,) || status=1; done; \
-	for task in prove prove_short cover; do $(call run_formal,crossing,$$task,600,) || status=1; done; \
+	for task in prove prove_short; do $(call run_formal,crossing,$$task,600,) || status=1; done; \
+	$(call run_formal,crossing,cover,1200,) || status=1; \
 	exit $$status
 
 # Copies with one fault each must fail the proof on the property that the copy
