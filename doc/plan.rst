@@ -288,31 +288,32 @@ Fold loop and latency, as built
 ``make flat`` times every lane pair of the fold loop flat across the hierarchy,
 the top's netlist with each tile's own netlist and both levels' extracted
 parasitics from sign-off, at SS for setup and at FF for hold, one corner a
-session (run R025):
+session (run R037, release 1.1; 1.0's run R025 gave +175.0 ps of setup and
++175.9 ps of hold at the worst):
 
 ========== ============= ============= ==========================================
 pair       setup at SS   hold at FF    worst setup path
 ========== ============= ============= ==========================================
-4 to 0     +394.8 ps         +239.8 ps         macro read data into ``opr_b[58]``
-5 to 1     +332.3 ps         +241.3 ps         macro read data into ``opr_b[20]``
-6 to 2     +413.6 ps         +240.6 ps         macro read data into ``opr_b[4]``
-7 to 3     +418.3 ps         +238.2 ps         macro read data into ``opr_b[9]``
-2 to 0     +236.1 ps         +175.9 ps         S3 unit select to ``opr_b[41]``
-3 to 1     +216.6 ps         +191.8 ps         S3 unit select to ``opr_b[41]``
-1 to 0     +175.0 ps         +179.5 ps         S3 unit select to ``opr_b[46]``
+4 to 0     +382.7 ps         +240.7 ps         macro read data into ``opr_b[12]``
+5 to 1     +346.4 ps         +256.2 ps         macro read data into ``opr_b[17]``
+6 to 2     +319.4 ps         +214.2 ps         macro read data into ``opr_b[49]``
+7 to 3     +438.4 ps         +239.5 ps         macro read data into ``opr_b[2]``
+2 to 0     +226.7 ps         +183.8 ps         S3 unit select to ``opr_b[42]``
+3 to 1     +203.4 ps         +189.6 ps         S3 convert data to ``opr_b[30]``
+1 to 0     +208.6 ps         +206.2 ps         S3 unit select to ``opr_b[24]``
 ========== ============= ============= ==========================================
 
 The first four pairs are pass 1, whose A(i+4) comes from the buffer read; the
 last three leave a tile's S3 and return through the fold mux. The means of the
-eight tiles' register clocks lie within 12.4 ps of each other at SS (14.7 at
-FF), and the fold-loop registers within 10.6 ps (14.0 at FF), against the
+eight tiles' register clocks lie within 6.4 ps of each other at SS (6.9 at
+FF), and the fold-loop registers within 15.9 ps (12.4 at FF), against the
 100 ps limit. The same run finds no path between registers short of
-setup or hold across the hierarchy (+16.7 ps and +8.3 ps at the worst), which
-it reports without judging.
+setup or hold across the hierarchy (+43.4 ps and +9.1 ps at the worst, the
+latter inside a tile), which it reports without judging.
 
 ``make latency`` runs the testbench's latency and workload runs on the RTL, on
 the top's RTL around the routed tile netlist, and on the routed top netlist
-with the tile's inside (run R025):
+with the tile's inside (run R037; the same in 1.0's R025):
 
 ===================== ====== ====== ====== ============= =============
 class                 bound  plan   RTL    tile netlist  full netlist
@@ -334,17 +335,19 @@ Size
 
 The Upington-VFA requirements estimate 23,000 cells a tile and 13,000 of the
 top's own, about 197,000 placed cells in all. The design as built places
-142,173 cells (8 x 15,637 + 17,077, run R025), 28% under the estimate, with
+141,236 cells (8 x 15,637 + 16,140, run R037, release 1.1; 1.0 had 142,173,
+run R025), 28% under the estimate, with
 every unit of the block structure built. The planned size is therefore the
-measured one: about 15,600 placed cells a tile, and about 15,200 cells of the
-top's own logic before hold repair and 17,100 after it.
+measured one: about 15,600 placed cells a tile, and about 15,300 cells of the
+top's own logic before hold repair and 16,100 after it (1.0: 15,200 and
+17,100).
 
 ========= ========= ============ ==============
-level     estimate  synthesized  routed (R025)
+level     estimate  synthesized  routed (R037)
 ========= ========= ============ ==============
 tile      23,000    13,776       15,637
-top       13,000    6,612        17,077
-all       197,000   116,820      142,173
+top       13,000    6,594        16,140
+all       197,000   116,802      141,236
 ========= ========= ============ ==============
 
 Counts are of standard cells, and placed cells are counted on the routed
@@ -412,7 +415,8 @@ In the top, the issue registers and the operation-field queue hold most of the
 Growth in layout
 ~~~~~~~~~~~~~~~~
 
-Layout adds cells at each stage (run R025):
+Layout adds cells at each stage (run R025, release 1.0; in 1.1 the top's
+hold repair adds 823 cells and the top ends at 16,140):
 
 ========================================= ========= =========
 stage                                     tile      top
