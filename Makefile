@@ -140,6 +140,7 @@ tile-check: $(TILE)/2_place.odb
 include tests/checks.mk
 include tests/flat.mk
 include flow/units.mk
+include flow/eco/eco.mk
 
 all: tile top-synth top-early $(TOP_TARGETS)
 

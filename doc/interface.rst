@@ -392,7 +392,47 @@ bit  name          meaning
 ==== ============= ==========================================================
 0    CORE_RESET    ``rst_n`` is asserted, seen through a two-flop synchronizer
 1    CTRL_PENDING  a CTRL write has not yet reached the ``clk`` domain
+2    IDLE          the ``clk`` side holds no operation (from release 1.2; 0 in
+                   releases 1.0 and 1.1)
 ==== ============= ==========================================================
+
+IDLE
+  An operation is *held* from the ``clk`` edge that accepts it until the ``clk``
+  edge at which its result leaves, that is the edge at which the receiver
+  samples its ``wb_valid`` at 1; a horizontal operation is held through all its
+  passes. The ``clk`` side holds an operation while any of these holds one: the
+  issue register, the operand buffer (its count is not zero), the reduction
+  sequencer, the dispatch stage (its result and accumulate bits), the result and
+  accumulate bits of the shadow pipeline beside the lanes (OPR, S1, S2, and S3's
+  accumulate bit), and the writeback register (``wb_valid``).
+
+  IDLE is a ``clk`` register, reset to 1 by ``rst_n``, that takes at each ``clk``
+  edge whether no operation was held in the cycle before that edge. It reaches
+  ``hclk`` through a two-flop synchronizer of its own, which has no reset. The
+  read data sampled at an ``hclk`` edge show the IDLE register as the
+  synchronizer's first flop took it two ``hclk`` edges earlier; where the
+  register changed within that flop's setup and hold window, that sample may be
+  the old value or the new one.
+
+  Bounds, with no reset between. Let C be the ``clk`` edge at which the IDLE
+  register changes: the edge after the one that accepts an operation into a
+  unit that held none (IDLE falls), or the edge after the one at which the last
+  result leaves, with no operation accepted at that edge or later (IDLE rises).
+  The first flop takes the new value at the first ``hclk`` edge after C, or at
+  the second where C falls within the first one's setup and hold window, and the
+  read data show it from the next ``hclk`` edge on. So a STATUS read whose data
+  are sampled at the fourth ``hclk`` edge after C, or later, shows the new value
+  for as long as the register keeps it, and one sampled at the second ``hclk``
+  edge after C, or earlier, shows the old value. A ``clk`` cycle (1,176 ps) is
+  shorter than an ``hclk`` cycle (2,000 ps), so the fourth ``hclk`` edge after C
+  is at most the fifth after the accepting or leaving edge: IDLE falls in the
+  read data within five ``hclk`` edges after an operation is accepted, and rises
+  within five after the last result leaves. An element-wise operation issued
+  into an empty queue is held seven ``clk`` cycles (8.2 ns), so its IDLE = 0 is
+  seen by about four consecutive reads; an operation that enters and leaves between two reads
+  can be missed, since IDLE is a level. Software that must know that the unit
+  has drained stops issue, waits for its last result and reads STATUS until
+  IDLE = 1.
 
 Resets
 ------
@@ -404,7 +444,13 @@ Resets
   responder gave before the reset stands. While it is asserted the issue port accepts
   nothing, ``crd_return`` and ``wb_valid`` are 0, FLAGS accesses end in ERROR, and
   CTRL and STATUS accesses complete as usual. An operation sampled at the first
-  edge after it ends is accepted.
+  edge after it ends is accepted. The IDLE register is 1 from the first ``clk``
+  edge at which ``rst_n`` is sampled low, so once the synchronizer has passed it
+  (in the read data sampled at the third ``hclk`` edge after that ``clk`` edge,
+  or later) STATUS reads IDLE = 1, and it stays 1 until an operation is accepted
+  after the reset. A STATUS read whose address phase is sampled at the first ``hclk`` edge after ``rst_n``
+  ends, with ``rst_n`` low at a ``clk`` edge and still low at the next ``hclk``
+  edge, returns IDLE = 1.
 
 ``ahb_hresetn`` alone
   Returns CTRL to 0, and its ``clk``-side copy within three ``clk`` edges, and
@@ -419,10 +465,19 @@ Resets
   out, neither handshake starts: a FLAGS access waits (``ahb_hreadyout`` 0),
   and a CTRL write completes at once but stays pending. The reset may be as
   short as one ``hclk`` edge. Eight edges leave about 3 ns to spare at
-  850 MHz, and would serve a ``clk`` down to about 550 MHz.
+  850 MHz, and would serve a ``clk`` down to about 550 MHz. The IDLE
+  synchronizer has no reset and goes on sampling while ``hclk`` runs, so a
+  STATUS read whose address phase is sampled at the first ``hclk`` edge after
+  ``ahb_hresetn`` ends returns
+  the IDLE register's value from two ``hclk`` edges before its data are
+  sampled (or older, if ``hclk`` stopped during the reset): 0 while the ``clk``
+  side holds an operation, for example in the middle of a reduction. A reset
+  added to this synchronizer later must be to 0, never to 1.
 
 Both together
-  The union of the two.
+  The union of the two. A STATUS read whose address phase is sampled at the first ``hclk`` edge after both
+  end, with ``rst_n`` low at a ``clk`` edge and still low at the next ``hclk``
+  edge, returns IDLE = 1.
 
 Where requests meet
 -------------------
@@ -450,6 +505,15 @@ FLAGS clear followed by a read            the read returns the flags after the c
 FLAGS access during ``rst_n``             ERROR, nothing changes
 operations during ``ahb_hresetn``         carried on; those read after the copy is
                                           reset use the reset value of CTRL
+STATUS read and an accepted issue at one  the read returns the IDLE that stood before
+edge                                      the issue (1 on an empty unit): the
+                                          register falls one ``clk`` edge later, and
+                                          the read data show the synchronizer's
+                                          sample from two ``hclk`` edges earlier
+result leaving at a STATUS read's         the read returns IDLE = 0: the register
+sampling edge                             rises one ``clk`` edge after the result
+                                          leaves, later than the sample that the
+                                          read data show
 ========================================= ============================================
 
 Ports of the lane tile
