@@ -186,3 +186,41 @@ scheme = "qualified"
 from = ["u_flags_resp.flags_in_reset", "u_flags_resp.flags_answer"]
 to = ["u_ahb.flags_state", "u_ahb.flags_read"]
 reason = "the responder's answer is held on clk from the acknowledge on; the slave reads it when the synchronized acknowledge toggles"
+
+# the ECO keeps release 1.1's routed top, as make rebuilds it from the
+# unchanged layout scripts: no start cell moves, and the ports, pins, outline
+# and clock tree stay but for the new sinks
+[frozen]
+start = "build/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "to be filled"
+
+# the ECO's own targets (specification, "Release 1.2: STATUS.IDLE as a functional ECO")
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]                            # new cells, hold and scan cells included
+figure = "cells_added"
+max = 150
+
+[[goal]]                            # release 1.1's setup target at SS
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]                            # release 1.1's hold target at FF
+figure = "hold_slack_func_FF_ns"
+min = 0.008
+
+[[goal]]                            # and at SS
+figure = "hold_slack_func_SS_ns"
+min = 0.008
+
+[[goal]]                            # release 1.1's 0.05001 ns and little more
+figure = "port_skew_ns"
+max = 0.0505
+
+[[goal]]                            # release 1.1's 152.54 mW and little more
+figure = "power_mw"
+max = 153.0

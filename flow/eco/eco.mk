@@ -22,3 +22,75 @@ $(ECO_SRC)/applied: $(ECO_SRC)/src.sum
 eco-src: $(ECO_SRC)/applied
 
 .PHONY: eco-src
+
+# the patched RTL synthesised with release 1.1's top settings: the ECO's
+# reference netlist, from which the changed cones are taken
+ECO_SYNTH := $(ECO)/synth
+ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(TOP_SYNTH_RTL))
+
+$(ECO_SYNTH)/inputs.sum: $(ECO_SRC)/applied $(TILE)/vfa_tile.ss.lib FORCE
+	$(call stamp,$(ECO_SYNTH_RTL) $(TILE)/vfa_tile.ss.lib constraints/vfa_top.func.sdc flow/common/platform.mk flow/common/vt_mix.py $(TOOL_FILES),$(VT_LIST) $(DONT_USE))
+
+$(ECO_SYNTH)/vfa_top.v: $(ECO_SYNTH)/inputs.sum
+	$(call run_synth,vfa_top,$(ECO_SYNTH),constraints/vfa_top.func.sdc,$(ECO_SYNTH_RTL),$(TILE)/vfa_tile.ss.lib,rst_n ahb_hresetn)
+	python3 flow/common/vt_mix.py $@ > $(ECO_SYNTH)/vt_mix.txt
+
+eco-synth: $(ECO_SYNTH)/vfa_top.v
+
+.PHONY: eco-synth
+
+# the patch: the changed cones of the ECO's netlist, against the start's
+ECO_PNR := $(B)/top_eco/pnr
+ECO_FINAL := $(B)/top_eco
+ECO_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)
+
+$(ECO_PNR)/patch.tcl: $(ECO_SYNTH)/vfa_top.v $(TOP_FINAL)/final.v flow/eco/cones.py $(TILE_LEF)
+	@mkdir -p $(ECO_PNR)/reports
+	python3 flow/eco/cones.py --new $(ECO_SYNTH)/vfa_top.v --start $(TOP_FINAL)/final.v --lef $(ECO_LEFS) \
+	  --out $@ --report $(ECO_PNR)/reports/cones.txt
+
+# edits on release 1.1's routed top: logic, placement, clocks, scan and global
+# routes, each step saved
+ECO_ENV := $(TOP_ENV_CORNERS) ECO_DIR=$(ECO_PNR)
+
+$(ECO_PNR)/edit.sum: $(ECO_PNR)/patch.tcl $(TOP_PNR)/5_final.odb $(MACRO_LIB_FF) $(TILE_LIB_FF) FORCE
+	$(call stamp,$(ECO_PNR)/patch.tcl $(TOP_PNR)/5_final.odb $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/eco/edit.tcl flow/eco/settings.tcl,$(VT_LIST))
+
+$(ECO_PNR)/4_global_route.odb: PNR_THREADS := $(TOP_PNR_THREADS)
+$(ECO_PNR)/4_global_route.odb: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS)
+$(ECO_PNR)/4_global_route.odb: $(ECO_PNR)/edit.sum
+	$(call run_pnr,$(ECO_ENV) STAGE_IN=$(TOP_PNR)/5_final.odb ECO_PATCH=$(ECO_PNR)/patch.tcl,flow/eco/edit.tcl,$(ECO_PNR)/logs/4_edit.log,$(PNR_CHECKS_PLACE))
+
+# detailed routes of the new and touched nets
+$(ECO_PNR)/route.sum: $(ECO_PNR)/4_global_route.odb FORCE
+	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/eco/route.tcl,$(VT_LIST))
+
+$(ECO_PNR)/5_route.odb: PNR_THREADS := $(TOP_PNR_THREADS)
+$(ECO_PNR)/5_route.odb: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS) $(PNR_ALLOW_ROUTE)
+$(ECO_PNR)/5_route.odb: $(ECO_PNR)/route.sum
+	$(call run_pnr,$(ECO_ENV) STAGE_IN=$(ECO_PNR)/4_global_route.odb,flow/eco/route.tcl,$(ECO_PNR)/logs/5_route.log,$(PNR_CHECKS_ROUTE))
+
+# fill, and the final layout and netlist where sign-off reads them
+$(ECO_PNR)/final.sum: $(ECO_PNR)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_BLOCKS) $(TILE_LIB_FF) $(MACRO_LIB_FF) $(TOP_SDC) $(TOP_COMMON) flow/top/load.tcl flow/eco/finish.tcl flow/top/clock_figures.tcl flow/top/report.tcl,$(VT_LIST))
+
+$(ECO_PNR)/6_final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v &: PNR_THREADS := $(TOP_PNR_THREADS)
+$(ECO_PNR)/6_final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v &: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS) $(PNR_ALLOW_ROUTE)
+$(ECO_PNR)/6_final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v &: $(ECO_PNR)/final.sum
+	$(call run_pnr,$(ECO_ENV) STAGE_IN=$(ECO_PNR)/5_route.odb FINAL_DEF=$(ECO_FINAL)/final.def FINAL_NETLIST=$(ECO_FINAL)/final.v,flow/eco/finish.tcl,$(ECO_PNR)/logs/6_final.log,$(PNR_CHECKS_FINAL))
+
+$(ECO_PNR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF) --reference-dir $(ECO_FINAL)
+
+$(ECO_FINAL)/final.gds: $(ECO_FINAL)/final.def $(ECO_PNR)/klayout.lyt $(TOP_GDS_CELLS) $(TILE_GDS) flow/top/gds.py
+	klayout -zz -rd design_name=vfa_top -rd in_def=$(ECO_FINAL)/final.def \
+	  -rd in_files='$(TOP_GDS_CELLS) $(TILE_GDS)' -rd black_boxes=fakeregfile_64x64 \
+	  -rd tech_file=$(ECO_PNR)/klayout.lyt -rd out_file=$@ \
+	  -r flow/top/gds.py > $(ECO_PNR)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR)/logs/6_gds.log; exit 1; }
+
+eco: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds
+
+.PHONY: eco
