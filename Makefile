@@ -148,8 +148,10 @@ all: tile top-synth top-early $(TOP_TARGETS)
 TOP_CHECK = python3 flow/check_floorplan.py --limits signoff/vfa_top.limits.toml --prefix top \
   --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE)/vfa_tile.lef
 
+TOP_CHECK_DEF ?= $(TOP_PNR)/2_place.def
+
 top-check: $(TOP_PNR)/2_place.odb
-	$(TOP_CHECK) --def $(TOP_PNR)/2_place.def --settings flow/top/settings.tcl
+	$(TOP_CHECK) --def $(TOP_CHECK_DEF) --settings flow/top/settings.tcl
 
 # early sign-off of the top, on its synthesized netlist until its layout stage
 # names a placed DEF here
@@ -180,13 +182,13 @@ check-selftest: $(TILE)/2_place.odb
 top-check-selftest: $(TOP_PNR)/2_place.odb
 	@mkdir -p $(B)/ci
 	sed 's/^set top_tile_channel_max .*/set top_tile_channel_max 5.0/' flow/top/settings.tcl > $(B)/ci/top_settings_channel.tcl
-	@if $(TOP_CHECK) --def $(TOP_PNR)/2_place.def --settings $(B)/ci/top_settings_channel.tcl > $(B)/ci/top_check_channel.log 2>&1; then \
+	@if $(TOP_CHECK) --def $(TOP_CHECK_DEF) --settings $(B)/ci/top_settings_channel.tcl > $(B)/ci/top_check_channel.log 2>&1; then \
 	  echo "top-check-selftest: the floorplan check passes tile channels of 5 um at most"; exit 1; \
 	fi
 	@grep -q '^FAIL  tile channels' $(B)/ci/top_check_channel.log \
 	  || { echo "top-check-selftest: with a 5 um channel limit the check fails, but not on the tile channels"; exit 1; }
-	sed '0,/fakeregfile_64x64 + FIXED \(.*\) FN ;/s//fakeregfile_64x64 + FIXED \1 N ;/' $(TOP_PNR)/2_place.def > $(B)/ci/top_macro_r0.def
-	@if cmp -s $(TOP_PNR)/2_place.def $(B)/ci/top_macro_r0.def; then echo "top-check-selftest: no mirrored macro to turn"; exit 1; fi
+	sed '0,/fakeregfile_64x64 + FIXED \(.*\) FN ;/s//fakeregfile_64x64 + FIXED \1 N ;/' $(TOP_CHECK_DEF) > $(B)/ci/top_macro_r0.def
+	@if cmp -s $(TOP_CHECK_DEF) $(B)/ci/top_macro_r0.def; then echo "top-check-selftest: no mirrored macro to turn"; exit 1; fi
 	@if $(TOP_CHECK) --def $(B)/ci/top_macro_r0.def --settings flow/top/settings.tcl > $(B)/ci/top_check_r0.log 2>&1; then \
 	  echo "top-check-selftest: the floorplan check passes an operand buffer macro in R0"; exit 1; \
 	fi
@@ -200,23 +202,26 @@ INPUTS_STAGE ?= 5_final
 INPUTS_OPEN := u_tile_4/fold_in_data[0]
 INPUTS_UNDRIVEN := u_tile_7/fold_in_act[0]
 
-inputs: $(TILE)/$(INPUTS_STAGE).odb $(TOP_PNR)/$(INPUTS_STAGE).odb
-	$(call run_pnr,STAGE_IN=$(TILE)/$(INPUTS_STAGE).odb,flow/check_inputs.tcl,$(B)/checks/inputs/tile.log,)
-	$(call run_pnr,STAGE_IN=$(TOP_PNR)/$(INPUTS_STAGE).odb,flow/check_inputs.tcl,$(B)/checks/inputs/top.log,)
-	@grep -h '^inputs checked' $(B)/checks/inputs/tile.log $(B)/checks/inputs/top.log
+INPUTS_TOP ?= $(TOP_PNR)/$(INPUTS_STAGE).odb
+INPUTS_DIR ?= $(B)/checks/inputs
+
+inputs: $(TILE)/$(INPUTS_STAGE).odb $(INPUTS_TOP)
+	$(call run_pnr,STAGE_IN=$(TILE)/$(INPUTS_STAGE).odb,flow/check_inputs.tcl,$(INPUTS_DIR)/tile.log,)
+	$(call run_pnr,STAGE_IN=$(INPUTS_TOP),flow/check_inputs.tcl,$(INPUTS_DIR)/top.log,)
+	@grep -h '^inputs checked' $(INPUTS_DIR)/tile.log $(INPUTS_DIR)/top.log
 
 # the input check must fail on an open tile input and on a tie cell taken off
-inputs-selftest: $(TOP_PNR)/$(INPUTS_STAGE).odb
-	@mkdir -p $(B)/checks/inputs
-	@if $(call run_pnr_status,STAGE_IN=$(TOP_PNR)/$(INPUTS_STAGE).odb OPEN_PIN='$(INPUTS_OPEN)',flow/check_inputs.tcl,$(B)/checks/inputs/open.log); then \
+inputs-selftest: $(INPUTS_TOP)
+	@mkdir -p $(INPUTS_DIR)
+	@if $(call run_pnr_status,STAGE_IN=$(INPUTS_TOP) OPEN_PIN='$(INPUTS_OPEN)',flow/check_inputs.tcl,$(INPUTS_DIR)/open.log); then \
 	  echo "inputs-selftest: the input check passes an open $(INPUTS_OPEN)"; exit 1; \
 	fi
-	@grep -qF 'FAIL  open input $(INPUTS_OPEN)' $(B)/checks/inputs/open.log \
+	@grep -qF 'FAIL  open input $(INPUTS_OPEN)' $(INPUTS_DIR)/open.log \
 	  || { echo "inputs-selftest: the input check fails, but not on $(INPUTS_OPEN)"; exit 1; }
-	@if $(call run_pnr_status,STAGE_IN=$(TOP_PNR)/$(INPUTS_STAGE).odb UNDRIVE_PIN='$(INPUTS_UNDRIVEN)',flow/check_inputs.tcl,$(B)/checks/inputs/undriven.log); then \
+	@if $(call run_pnr_status,STAGE_IN=$(INPUTS_TOP) UNDRIVE_PIN='$(INPUTS_UNDRIVEN)',flow/check_inputs.tcl,$(INPUTS_DIR)/undriven.log); then \
 	  echo "inputs-selftest: the input check passes an undriven $(INPUTS_UNDRIVEN)"; exit 1; \
 	fi
-	@grep -qF 'FAIL  undriven input $(INPUTS_UNDRIVEN)' $(B)/checks/inputs/undriven.log \
+	@grep -qF 'FAIL  undriven input $(INPUTS_UNDRIVEN)' $(INPUTS_DIR)/undriven.log \
 	  || { echo "inputs-selftest: the input check fails, but not on $(INPUTS_UNDRIVEN)"; exit 1; }
 	@echo "inputs-selftest: the input check fails on an open and on an undriven tile input, as it must"
 
@@ -225,15 +230,16 @@ inputs-selftest: $(TOP_PNR)/$(INPUTS_STAGE).odb
 # the bump table pasted into the top's sign-off configuration against the
 # bumps over the layout's straps; CI reads the placed top, sign-off the routed
 BUMPS_DEF ?= $(TOP_FINAL)/final.def
+BUMPS_CONFIG ?= signoff/vfa_top.toml
 
 bumps-check: $(BUMPS_DEF)
-	python3 flow/top/bumps.py $(BUMPS_DEF) --check signoff/vfa_top.toml
+	python3 flow/top/bumps.py $(BUMPS_DEF) --check $(BUMPS_CONFIG)
 
 # the check must fail on a table with one feed point moved
 bumps-check-selftest: $(BUMPS_DEF)
 	@mkdir -p $(B)/ci
-	sed '0,/\["M9", \([0-9.]*\), \([0-9]*\.[0-9][0-9]\)[0-9]\]/s//["M9", \1, \29]/' signoff/vfa_top.toml > $(B)/ci/vfa_top_moved.toml
-	@if cmp -s signoff/vfa_top.toml $(B)/ci/vfa_top_moved.toml; then echo "bumps-check-selftest: no feed point to move"; exit 1; fi
+	sed '0,/\["M9", \([0-9.]*\), \([0-9]*\.[0-9][0-9]\)[0-9]\]/s//["M9", \1, \29]/' $(BUMPS_CONFIG) > $(B)/ci/vfa_top_moved.toml
+	@if cmp -s $(BUMPS_CONFIG) $(B)/ci/vfa_top_moved.toml; then echo "bumps-check-selftest: no feed point to move"; exit 1; fi
 	@if python3 flow/top/bumps.py $(BUMPS_DEF) --check $(B)/ci/vfa_top_moved.toml; then \
 	  echo "bumps-check-selftest: the bump check passes a moved feed point"; exit 1; \
 	fi
@@ -242,11 +248,14 @@ bumps-check-selftest: $(BUMPS_DEF)
 .PHONY: bumps-check bumps-check-selftest
 
 # every level to GDS and its whole sign-off run, the tile first since the top's
-# levels check reads the tile's verdict, then the project's own checks
+# levels check reads the tile's verdict, then release 1.1's top, which is the
+# ECO's start, and the ECO's top; the project's own checks judge the ECO's top
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) checks scan-routed latency latency-selftest flat flat-selftest top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest formal formal-selftest
+	$(MAKE) eco-signoff
+	$(MAKE) scan scan-selftest scan-routed-tile formal formal-selftest
+	$(MAKE) eco-checks
 
 .PHONY: signoff
 

@@ -193,8 +193,8 @@ reason = "the responder's answer is held on clk from the acknowledge on; the sla
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled"
+except = ["_08568_", "u_ahb.u_sync_idle.meta$_DFF_P_", "u_ahb.u_sync_idle.q$_DFF_P_", "u_seq.idle$_SDFF_PP1_"]
+reason = "_08568_ was the gate that drove ahb_hrdata[2] through its port buffer; the ECO's copy of that output's cone, which adds STATUS.IDLE, drives the buffer now, and the old gate, left without a load, is removed. The IDLE register and the two flops of its synchronizer are the new clock sinks, each on an existing leaf with no clock gate above it: the register on a leaf of the clk register tree, the synchronizer on a leaf of the existing hclk synchronizer"
 
 # the ECO's own targets (specification, "Release 1.2: STATUS.IDLE as a functional ECO")
 [[goal]]

@@ -14,12 +14,20 @@ XCHECK := $(CHECKS)/xcheck
 XCHECK_TESTS := both core_first fabric_first core_alone fabric_alone
 XCHECK_MODELS := rtl/models/fakeregfile_64x64.sv $(ICG_MODEL)
 
+# the RTL and bench that the checks read, and the routed top they check;
+# the ECO's checks name its own
+CHECK_RTL ?= $(TOP_RTL)
+CHECK_RTL_ROOT ?=
+CHECK_SYNTH_RTL ?= $(TOP_SYNTH_RTL)
+CHECK_DESIGN ?= design.json
+ROUTED_TOP_NETLIST ?= $(B)/top/final.v
+
 run_xcheck = python3 tests/xcheck/run_xcheck.py --sim '$(XCHECK_SIM)' \
   --start-options '$(XCHECK_START_OPTIONS)' $(addprefix --start=,$(XCHECK_STARTS)) --variant=+history=busy \
   $(addprefix --test ,$(1)) --out $(2) -- $(3) tests/xcheck/vfa_xcheck_tb.sv
 
 xcheck: FORCE
-	$(call run_xcheck,$(XCHECK_TESTS),$(XCHECK),$(TOP_RTL) $(XCHECK_MODELS))
+	$(call run_xcheck,$(XCHECK_TESTS),$(XCHECK),$(CHECK_RTL) $(XCHECK_MODELS))
 
 # copies of the RTL with one reset taken out, each of which must fail the
 # check on the output that the copy names
@@ -28,7 +36,7 @@ XCHECK_BREAKS := ctrl_gate copy_gate flags_reset wb_valid
 xcheck-selftest: $(addprefix xcheck-broken-,$(XCHECK_BREAKS))
 
 $(addprefix xcheck-broken-,$(XCHECK_BREAKS)): xcheck-broken-%: FORCE
-	tests/xcheck/break_reset.sh $* $(XCHECK)/broken_$* $(TOP_RTL) rtl/models/fakeregfile_64x64.sv
+	RTL_ROOT=$(CHECK_RTL_ROOT) tests/xcheck/break_reset.sh $* $(XCHECK)/broken_$* $(CHECK_RTL) rtl/models/fakeregfile_64x64.sv
 	@if $(call run_xcheck,$(XCHECK_TESTS),$(XCHECK)/broken_$*/run,-f $(XCHECK)/broken_$*/files.f $(ICG_MODEL)) \
 	    > $(XCHECK)/broken_$*/result.txt; then \
 	  cat $(XCHECK)/broken_$*/result.txt; \
@@ -100,7 +108,7 @@ scan-routed-tile: $(SCAN)/cells.v FORCE
 	@$(call scan_check,$(SCAN)/tile_routed,vfa_tile,$(TILE)/final.v,$(SCAN_TILE_OPTIONS),)
 
 scan-routed-top: $(SCAN)/cells.v FORCE
-	@$(call scan_check,$(SCAN)/top_routed,vfa_top,$(B)/top/final.v $(TILE)/final.v,$(SCAN_TOP_OPTIONS),rtl/models/fakeregfile_64x64.sv)
+	@$(call scan_check,$(SCAN)/top_routed,vfa_top,$(ROUTED_TOP_NETLIST) $(TILE)/final.v,$(SCAN_TOP_OPTIONS),rtl/models/fakeregfile_64x64.sv)
 
 .PHONY: scan-routed scan-routed-tile scan-routed-top
 
@@ -111,12 +119,12 @@ LATENCY := $(CHECKS)/latency
 LATENCY_TESTS := latency workload
 LATENCY_WALL := 900
 LATENCY_MODEL := rtl/models/fakeregfile_64x64.sv
-LATENCY_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+LATENCY_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN))
 LATENCY_TILE_NETLIST ?= $(TILE)/final.v
-LATENCY_TOP_NETLIST ?= $(B)/top/final.v
+LATENCY_TOP_NETLIST ?= $(ROUTED_TOP_NETLIST)
 
-LATENCY_RTL = $(TOP_RTL) $(LATENCY_MODEL) $(ICG_MODEL)
-LATENCY_TILE = $(SCAN)/cells.v $(LATENCY_TILE_NETLIST) $(TOP_SYNTH_RTL) $(LATENCY_MODEL)
+LATENCY_RTL = $(CHECK_RTL) $(LATENCY_MODEL) $(ICG_MODEL)
+LATENCY_TILE = $(SCAN)/cells.v $(LATENCY_TILE_NETLIST) $(CHECK_SYNTH_RTL) $(LATENCY_MODEL)
 LATENCY_FULL = $(SCAN)/cells.v $(LATENCY_TOP_NETLIST) $(LATENCY_TILE_NETLIST) $(LATENCY_MODEL)
 
 # $(1) folder, $(2) tests, $(3) levels, each as --level NAME SOURCES

@@ -45,6 +45,9 @@ step vectors bash -c 'rm -rf build/ci/cases && python3 tests/gen_cases.py --out 
 step signoff_top signoff run signoff/vfa_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.top
 step signoff_tile signoff run signoff/vfa_tile.toml --only lock,design,bench,mutants --out build/signoff/ci.tile
 
+# release 1.2's top: the patched copies of the RTL and testbench
+step eco_top bash -c 'make eco-src && signoff run signoff/vfa_top_eco.toml --only lock,design,bench --out build/signoff/ci.top_eco'
+
 # tile flow through global placement, its equivalence with the RTL, and its floorplan and scan targets
 step tile_place make tile-place
 step tile_equiv make tile-equiv tile-equiv-selftest

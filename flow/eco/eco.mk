@@ -94,3 +94,51 @@ $(ECO_FINAL)/final.gds: $(ECO_FINAL)/final.def $(ECO_PNR)/klayout.lyt $(TOP_GDS_
 eco: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds
 
 .PHONY: eco
+
+# sign-off of the ECO's top, after the tile's and the start's
+eco-signoff: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds $(ECO_SRC)/applied $(ECO_SYNTH)/vfa_top.v $(TOP_FINAL)/final.def $(TILE_VIEWS) $(TILE_GDS)
+	signoff run signoff/vfa_top_eco.toml --out $(B)/signoff/vfa_top_eco
+
+.PHONY: eco-signoff
+
+# the project's own checks on the ECO's top: the patched RTL and bench, the
+# routed netlist, layout and sign-off run
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_CHECKS := $(B)/checks/eco
+ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) CHECK_RTL='$(ECO_RTL)' CHECK_RTL_ROOT=$(ECO_SRC)/ \
+  CHECK_SYNTH_RTL='$(ECO_SYNTH_RTL)' CHECK_DESIGN=designs/vfa_top_eco.json ROUTED_TOP_NETLIST=$(ECO_FINAL)/final.v \
+  FLAT=$(ECO_CHECKS)/flat FLAT_SIGNOFF_TOP=$(B)/signoff/vfa_top_eco FLAT_TOP_DEF=$(ECO_FINAL)/final.def \
+  TOP_CHECK_DEF=$(ECO_FINAL)/final.def INPUTS_TOP=$(ECO_PNR)/6_final.odb INPUTS_DIR=$(ECO_CHECKS)/inputs \
+  BUMPS_DEF=$(ECO_FINAL)/final.def BUMPS_CONFIG=signoff/vfa_top_eco.toml
+
+eco-checks: $(ECO_SRC)/applied $(ECO_FINAL)/final.def
+	$(MAKE) xcheck xcheck-selftest scan-routed-top latency latency-selftest flat flat-selftest \
+	  top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest $(ECO_CHECK_VARS)
+
+.PHONY: eco-checks
+
+# hand-off views of the ECO's top; the tile's are the same files as 1.1's
+handoff: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds
+	$(MAKE) handoff-start HANDOFF=$(B)/handoff TOP_VIEW_SOURCE=$(ECO_PNR)/6_final.odb HANDOFF_TOP=$(ECO_FINAL)
+
+.PHONY: handoff
+
+# pictures: the whole top, and the ECO's cells highlighted in the logic column
+$(ECO_PNR)/eco_top.png: $(ECO_FINAL)/final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=900 \
+	  $(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(ECO_PNR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR)/logs/picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+ECO_PICTURE_AREA := 35 190 85 330
+
+$(ECO_PNR)/eco_cells.png: $(ECO_FINAL)/final.def flow/eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=500 \
+	  PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_CELLS='eco_* u_seq.idle* u_ahb.u_sync_idle*' \
+	  $(OPENROAD) -no_splash -exit flow/eco/picture.tcl > $(ECO_PNR)/logs/picture_cells.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR)/logs/picture_cells.log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+eco-pictures: $(ECO_PNR)/eco_top.png $(ECO_PNR)/eco_cells.png
+
+.PHONY: eco-pictures

@@ -476,6 +476,7 @@ write_db $results/2_place.odb
 # 4. scan: each new flop is spliced into a chain of its own clock, ahead of
 # the nearest flop on the same leaf, so that the chain keeps its ends and no
 # chain ends on a synchronizer's first stage
+set spliced {}
 foreach group $eco_scan_groups {
   set members [lmap name $group {inst_of $name}]
   set first [lindex $members 0]
@@ -512,19 +513,97 @@ foreach group $eco_scan_groups {
     set previous $member
   }
   [$best findITerm SI] connect [[$last findITerm QN] getNet]
+  lappend spliced $best
   note [format "scan: %s spliced ahead of %s (%.2f um), on the chain link %s" [join $group { -> }] [$best getName] \
     [expr {$best_distance / 1000.0}] [$link getName]]
 }
 write_db $results/3_scan.odb
 
-# 5. repair of the new and touched nets only, then their global routes
+# 5. repair: the endpoints that the ECO adds or rewires are timed at both
+# corners, in functional mode and with scan_en shifting, and a hold miss is
+# mended with a delay cell at the endpoint; no start path is repaired
+proc endpoint_pins {} {
+  set pins {}
+  foreach inst $::new_insts {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pin {D SI} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend pins [$inst findITerm $pin]
+      }
+    }
+  }
+  foreach inst $::spliced {
+    lappend pins [$inst findITerm SI]
+  }
+  return $pins
+}
+
+# slack of the worst path to a pin, or nothing where no path is timed (a
+# shift input in functional mode)
+proc path_slack {pin delay corner} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+  if {![llength $paths]} {
+    return -
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+proc endpoint_slacks {mode} {
+  set results {}
+  foreach iterm [endpoint_pins] {
+    set pin [sta_pin $iterm]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    foreach corner {ss ff} {
+      lappend results [list $name $mode $corner [path_slack $pin max $corner] [path_slack $pin min $corner]]
+    }
+  }
+  return $results
+}
+
 estimate_parasitics -placement
-set new_names [lmap inst $new_insts {$inst getName}]
+set hold_fixes 0
+for {set round 0} {$round < 4} {incr round} {
+  set misses {}
+  foreach mode {func shift} {
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+    foreach entry [endpoint_slacks $mode] {
+      lassign $entry name mode corner setup hold
+      if {$hold ne "-" && $hold < $top_hold_margin && [lsearch -exact $misses $name] < 0} {
+        lappend misses $name
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  if {![llength $misses]} {
+    break
+  }
+  unset_dont_use $top_hold_cells
+  foreach name $misses {
+    incr hold_fixes
+    insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] -buffer_cell [lindex $top_hold_cells 0] \
+      -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes
+    lappend new_insts [$block findInst eco_hold_$hold_fixes]
+    note "hold: delay cell eco_hold_$hold_fixes ahead of $name"
+  }
+  set_dont_use $top_hold_cells
+  foreach inst $start_insts {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $start_insts {
+    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+note "hold delay cells added: $hold_fixes"
+
 note "touched start nets: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
   puts $report "  touched $name"
 }
-
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -534,6 +613,13 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 note [format "after the edits, on global routes: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+foreach mode {func shift} {
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+  foreach entry [endpoint_slacks $mode] {
+    note [format "endpoint %s, %s at %s: setup %s ps, hold %s ps" {*}$entry]
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
 write_db $results/4_global_route.odb
 write_verilog -remove_cells {FILLER* TAPCELL*} $results/4_global_route.v
 close $report

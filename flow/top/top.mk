@@ -109,8 +109,9 @@ top-signoff: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds $(TILE_VIEWS) $(TILE_
 # hand-off views of the routed top, each corner in a session of its own so
 # that no corner's delays leak into another, with the layout, the netlists,
 # the parasitics and the constraints beside them
-HANDOFF := $(B)/handoff
-TOP_VIEW_SOURCE := $(TOP_PNR)/5_final.odb
+HANDOFF ?= $(B)/handoff_start
+TOP_VIEW_SOURCE ?= $(TOP_PNR)/5_final.odb
+HANDOFF_TOP ?= $(TOP_FINAL)
 TOP_VIEW_INPUTS := $(TOP_VIEW_SOURCE) $(TILE_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(TOOL_FILES)
 TOP_VIEW_ENV := DESIGN=vfa_top SDC_FUNC= STAGE_IN=$(TOP_VIEW_SOURCE) CELL_LEFS='$(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)'
 HANDOFF_FILES := vfa_top.gds vfa_top.lef vfa_top.ss.lib vfa_top.tt.lib vfa_top.ff.lib vfa_top.spef vfa_top.v \
@@ -131,11 +132,11 @@ $(HANDOFF)/vfa_top.ff.lib: $(HANDOFF)/views.sum
 	$(call run_pnr,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_FF) $(MACRO_LIBS) $(TILE)/vfa_tile.ff.lib' VIEW_CORNER=ff \
 	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF)/logs/views.ff.log,$(PNR_CHECKS_VIEWS))
 
-$(HANDOFF)/vfa_top.gds: $(TOP_FINAL)/final.gds
+$(HANDOFF)/vfa_top.gds: $(HANDOFF_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/vfa_top.v: $(TOP_FINAL)/final.v
+$(HANDOFF)/vfa_top.v: $(HANDOFF_TOP)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -155,9 +156,10 @@ $(HANDOFF)/vfa_top.%.sdc: constraints/vfa_top.%.sdc
 $(HANDOFF)/SHA256SUMS: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 
-handoff: $(HANDOFF)/SHA256SUMS
+# release 1.1's views, from the ECO's start; make handoff writes the ECO's
+handoff-start: $(HANDOFF)/SHA256SUMS
 
-.PHONY: handoff
+.PHONY: handoff-start
 
 # layout pictures
 $(TOP_PNR)/%.png: $(TOP_PNR)/%.odb flow/top/picture.tcl

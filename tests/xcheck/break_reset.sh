@@ -3,6 +3,8 @@
 # the reset check must then fail
 set -eu
 
+# RTL_ROOT: where the sources' rtl/ folder stands, for patched copies
+root=${RTL_ROOT:-}
 name=$1
 out=$2
 shift 2
@@ -42,6 +44,7 @@ for source in "$@"; do
   echo "$out/$source"
 done > "$out/files.f"
 
+file=$root$file
 sed -e "$edit" "$file" > "$out/$file"
 if cmp -s "$file" "$out/$file"; then
   echo "break_reset: $name changes nothing in $file" >&2
