@@ -144,7 +144,8 @@ port-skew window of 5% of the period, which is listed with its reason. Hold is
 repaired with the kit's delay cells (HB1 to HB4), each worth two or three of the
 smallest buffers. ``hclk`` has its own small tree in the north strip. ``clk`` and
 ``hclk`` are asynchronous, and every crossing goes through ``vfa_sync`` in a
-request and acknowledge handshake with held data.
+request and acknowledge handshake with held data. STATUS.IDLE (release 1.2) is
+a level and crosses alone, through a one-bit ``vfa_sync`` of its own.
 
 Clock gating is by pipeline stage valid in the tiles, by entry write in the
 operation-field queue and by write in the registers, each through
@@ -248,7 +249,9 @@ top's chains are stitched again once its clock tree is built (from release
 1.1): the flops of each leaf of the tree stay together, each next the nearest
 one left, since a shift between two leaves takes the early and late derates
 over the clock paths that they do not share and needs hold delay, and one
-within a leaf does not. Scan
+within a leaf does not. Release 1.2's ECO splices its three new flops into the
+chains of their own clocks, each ahead of the nearest flop on its own leaf, so
+the ``hclk`` chain holds 45 flops and one ``clk`` chain 396. Scan
 shift runs both clocks at 10 ns with ``scan_en`` at 1.
 
 Budgets
@@ -467,3 +470,88 @@ unit flush a lone subnormal partial of a reduction under CTRL.FZ (the reduce
 run's lone-partial vectors), and the AHB slave holds its FLAGS and CTRL
 handshakes for eight ``hclk`` edges after ``ahb_hresetn`` (the
 ``reset_fabric`` run's cut sweep and the crossing proof's one-edge task).
+From release 1.1 on ``rtl/`` is locked as it stands, and release 1.2's change
+is a patch beside it (below).
+
+Release 1.2: STATUS.IDLE as an ECO
+----------------------------------
+
+Release 1.2 adds STATUS.IDLE (interface specification, "STATUS"), so that
+software can see the ``clk`` side drain before it asserts ``rst_n`` or stops
+``clk``. The change is made as a functional ECO on release 1.1's routed top,
+so that the rest of the layout, its timing and its hand-off views stay as
+signed off. The tile is not touched. ``rtl/`` and ``tb/`` stay as at release
+1.1 and are locked. The change is kept as patches, ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applies to copies under ``build/eco/src``.
+
+The RTL change
+~~~~~~~~~~~~~~
+
+The IDLE register sits in the sequencer, takes ``clk`` with no clock gate above
+it, and is reset to 1 by ``rst_n``. At each edge it takes the inverse of the OR
+of every register that can hold an operation. The list was checked against the
+RTL, register by register, along the path an operation takes:
+
+======================================== ==========================================
+register (RTL)                           holds an operation
+======================================== ==========================================
+``u_issue.issue_valid``                  from the accepting edge to the next one
+``u_queue.count`` (not zero)             from the edge after it until the read edge
+``u_seq.seq_active``                     from a reduction's read edge until its
+                                         last pass is dispatched
+``u_seq.dispatch_result``,               in the dispatch stage, the cycle after a
+``u_seq.dispatch_accumulate``            read or a pass
+``u_seq.opr_*``, ``u_seq.s1_*``,         the result and accumulate bits beside the
+``u_seq.s2_*``, ``u_seq.s3_accumulate``  lanes' OPR, S1, S2 and S3
+``u_seq.wb_valid``                       the cycle in which the result leaves
+======================================== ==========================================
+
+``dispatch_new`` and the operand-slice and field registers are left out, since
+each is set only together with a register of the list. ``convert_hold`` is 0
+at ``CVT_WIDTH`` = 64. The IDLE register reaches ``hclk`` through its own
+one-bit ``vfa_sync`` (``u_ahb.u_sync_idle``), so no flop of the existing
+three-bit synchronizer changes name or source, and STATUS's read mux takes it
+as bit 2. Like the existing synchronizer it has no reset. The new crossing is
+listed in ``vfa_top_eco``'s configuration as a synchroniser.
+
+The ECO flow
+~~~~~~~~~~~~
+
+``make eco`` runs these steps on release 1.1's routed top
+(``build/top/pnr/5_final.odb``, which make rebuilds from the unchanged 1.1
+scripts). Each step that changes the database saves it.
+
+========================= ============================================================
+step                      what it does
+========================= ============================================================
+synthesis                 the patched RTL with 1.1's top settings, the ECO's
+                          reference netlist (``build/eco/synth/vfa_top.v``)
+cones                     ``flow/eco/cones.py``: registers matched by name; the new
+                          ones, and every register and output whose cone reaches a
+                          new one (``ahb_hrdata[2]``), are the endpoints; their cones
+                          back to registers and ports are written as a patch
+logic (``1_logic.odb``)   fill taken out; the copy's cells created and joined to the
+                          start's register outputs; ``ahb_hrdata[2]``'s port buffer
+                          moved to the copy's net and the old gate swept; new flops
+                          rebuilt as scan flops
+placement, clocks         each new flop on the nearest leaf of its clock with no
+(``2_place.odb``)         gate above it (the synchronizer on a leaf of the existing
+                          one); each cell at the mean of its pins, every start cell
+                          locked, and detailed placement finds free sites
+scan (``3_scan.odb``)     the synchronizer's two flops ahead of the nearest flop on
+                          their ``hclk`` leaf, the IDLE register ahead of the nearest
+                          on its ``clk`` leaf, so that no chain changes its ends
+repair, global route      the new and rewired endpoints timed at both corners, in
+(``4_global_route.odb``)  functional and shift mode, with a delay cell where hold
+                          misses; wires of the touched nets removed and routed again
+detailed route            only the nets without wires (``5_route.odb``)
+finish (``6_final.odb``)  fill, supply connections, DEF, netlist and GDS
+========================= ============================================================
+
+A start net that the copy reads is taken from the nearest of its copies behind
+buffers whose driver has at least 100 ps of setup slack at SS. The first try
+took ``rst_n`` from a weak buffer on the trunk into ``u_tile_0`` and slowed the
+top's worst path by 20 ps on global-route estimates. No hold delay cell was
+needed. The ECO runs in about a minute and a half, against about two and a
+half for a full relayout of the top from its netlist, and its sign-off run is
+the top's (about 20 minutes).

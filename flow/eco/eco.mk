@@ -142,3 +142,12 @@ $(ECO_PNR)/eco_cells.png: $(ECO_FINAL)/final.def flow/eco/picture.tcl
 eco-pictures: $(ECO_PNR)/eco_top.png $(ECO_PNR)/eco_cells.png
 
 .PHONY: eco-pictures
+
+# the clock schedule and the port slacks of the ECO's top
+eco-clock-report: $(ECO_PNR)/6_final.odb
+	$(MAKE) top-clock-report CLOCK_REPORT_STAGE=$(ECO_PNR)/6_final.odb CLOCK_REPORT_DIR=$(ECO_PNR)/reports
+
+eco-port-slacks:
+	$(MAKE) top-port-slacks PORT_SLACKS_RUN=$(B)/signoff/vfa_top_eco
+
+.PHONY: eco-clock-report eco-port-slacks

@@ -180,21 +180,24 @@ top-clean:
 # against the mean arrival, tile and macro clock pins, repair buffers and the
 # hold paths of the operand inputs
 CLOCK_REPORT_STAGE ?= $(TOP_PNR)/5_final.odb
+CLOCK_REPORT_DIR ?= $(TOP_PNR)/reports
 CLOCK_REPORT_INPUT ?= iss_src_a[100]
 
-top-clock-report: $(TOP_PNR)/reports/clock_schedule.ss.txt $(TOP_PNR)/reports/clock_schedule.ff.txt
+top-clock-report: $(CLOCK_REPORT_DIR)/clock_schedule.ss.txt $(CLOCK_REPORT_DIR)/clock_schedule.ff.txt
 	cat $^
 
-$(TOP_PNR)/reports/clock_schedule.%.txt: $(CLOCK_REPORT_STAGE) flow/top/clock_report.tcl FORCE
+$(CLOCK_REPORT_DIR)/clock_schedule.%.txt: $(CLOCK_REPORT_STAGE) flow/top/clock_report.tcl FORCE
 	$(call run_pnr,$(TOP_ENV) CORNER_LIBS='$(call corner_libs,$(if $(filter ss,$*),SS,FF)) $(MACRO_LIBS) $(TILE)/vfa_tile.$*.lib' \
 	  LIBS_SS='$(TILE)/vfa_tile.$*.lib' STAGE_IN=$(CLOCK_REPORT_STAGE) REPORT_CORNER=$* REPORT_FILE=$@ \
-	  REPORT_INPUT='$(CLOCK_REPORT_INPUT)',flow/top/clock_report.tcl,$(TOP_PNR)/logs/clock_report.$*.log,$(PNR_CHECKS_VIEWS))
+	  REPORT_INPUT='$(CLOCK_REPORT_INPUT)',flow/top/clock_report.tcl,$(CLOCK_REPORT_DIR)/clock_report.$*.log,$(PNR_CHECKS_VIEWS))
 
 .PHONY: top-clock-report
 
 # worst setup at SS and hold at FF of each interface, from the top's full
 # sign-off run, for the port budget table of the integration notes
+PORT_SLACKS_RUN ?= $(B)/signoff/vfa_top
+
 top-port-slacks: FORCE
-	python3 flow/top/port_slacks.py $(B)/signoff/vfa_top
+	python3 flow/top/port_slacks.py $(PORT_SLACKS_RUN)
 
 .PHONY: top-port-slacks
