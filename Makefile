@@ -133,8 +133,8 @@ tile-check: $(TILE)/2_place.odb
 	python3 flow/check_floorplan.py --def $(TILE)/2_place.def --settings flow/tile/settings.tcl \
 	  --limits signoff/vfa_tile.limits.toml --prefix tile --lef $(TECH_LEF) $(CELL_LEFS)
 
-# the top's layout stages, which name their own targets in TOP_TARGETS, and
-# the project's own checks
+# the top's layout stages, which name their own targets in TOP_TARGETS, the
+# project's own checks, and release 1.2's ECO on the routed top
 -include flow/tile/backend.mk
 -include flow/top/top.mk
 include tests/checks.mk
@@ -142,7 +142,7 @@ include tests/flat.mk
 include flow/units.mk
 include flow/eco/eco.mk
 
-all: tile top-synth top-early $(TOP_TARGETS)
+all: tile top-synth top-early $(TOP_TARGETS) eco
 
 # the top's placed layout against its floorplan and scan settings
 TOP_CHECK = python3 flow/check_floorplan.py --limits signoff/vfa_top.limits.toml --prefix top \
