@@ -67,11 +67,13 @@ estimates.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module a file; `rtl/models/` the macro's simulation model |
-| `tb/` | the self-checking top-level testbench |
+| `rtl/` | SystemVerilog RTL, one module a file, as at release 1.1; `rtl/models/` the macro's simulation model |
+| `tb/` | the self-checking top-level testbench, as at release 1.0 |
+| `eco/` | release 1.2's change to the RTL and the testbench, as patches that make applies to copies in `build/eco/src` |
+| `designs/` | the design descriptions of the tile and of release 1.2's top |
 | `model/`, `tests/` | the Python reference model, its self-tests, the vector generator and vectors (`tests/cases/`), the reset and scan checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree and routing scripts by level |
+| `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree and routing scripts by level, and the ECO (`flow/eco/`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table, the verification plan, the integration notes and the release notes (`release.rst`) |
 | `runs/` | the run table and the records of deciding runs |
@@ -90,8 +92,11 @@ the committed files.
 | `make tile` | tile synthesis, floorplan, placement, views, checks |
 | `make top-place` | the top through placement |
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
-| `make signoff` | every level to GDS, the full sign-off runs (tile, then top) and the own checks |
-| `make handoff` | the hand-off views of the routed top in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), described in the integration notes |
+| `make signoff` | every level to GDS, release 1.1's top and the ECO's, the full sign-off runs (tile, 1.1's top, the ECO's top) and the own checks on the ECO's top |
+| `make eco` | release 1.2's ECO on 1.1's routed top: the patched RTL's synthesis, the changed cones, edits, placement, clocks, scan, repair, routes, fill and GDS in `build/top_eco/` |
+| `make eco-signoff`, `make eco-checks` | the ECO's top: its full sign-off run, and the own checks (reset check on the patched RTL, routed scan shift, latency, flat timing, floorplan, inputs, bumps) |
+| `make handoff` | the hand-off views of the ECO's routed top in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), described in the integration notes; `make handoff-start` writes release 1.1's into `build/handoff_start/` |
+| `make eco-clock-report`, `make eco-port-slacks` | `top-clock-report` and `top-port-slacks` on the ECO's top |
 | `make flat` | flat timing of the fold loop and the size and Vt checks |
 | `make latency` | the testbench's latencies and rate on the RTL and on the routed netlists of both levels, against the plan and the bounds |
 | `make formal` | the FLAGS responder proof and the crossing proof of both clock domains and resets, with `make formal-selftest` |
