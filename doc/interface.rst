@@ -396,6 +396,8 @@ bit  name          meaning
                    releases 1.0 and 1.1)
 ==== ============= ==========================================================
 
+Bits 31:3 of STATUS read as zero.
+
 IDLE
   An operation is *held* from the ``clk`` edge that accepts it until the ``clk``
   edge at which its result leaves, that is the edge at which the receiver
@@ -447,10 +449,12 @@ Resets
   edge after it ends is accepted. The IDLE register is 1 from the first ``clk``
   edge at which ``rst_n`` is sampled low, so once the synchronizer has passed it
   (in the read data sampled at the third ``hclk`` edge after that ``clk`` edge,
-  or later) STATUS reads IDLE = 1, and it stays 1 until an operation is accepted
-  after the reset. A STATUS read whose address phase is sampled at the first ``hclk`` edge after ``rst_n``
-  ends, with ``rst_n`` low at a ``clk`` edge and still low at the next ``hclk``
-  edge, returns IDLE = 1.
+  or at the fourth where that edge falls within the first flop's window) STATUS
+  reads IDLE = 1, and it stays 1 until an operation is accepted after the
+  reset. A STATUS read whose address phase is sampled at the first ``hclk``
+  edge after ``rst_n`` ends returns IDLE = 1, provided ``rst_n`` was still low
+  at the second ``hclk`` edge after the first ``clk`` edge at which it was
+  sampled low.
 
 ``ahb_hresetn`` alone
   Returns CTRL to 0, and its ``clk``-side copy within three ``clk`` edges, and
@@ -472,12 +476,13 @@ Resets
   the IDLE register's value from two ``hclk`` edges before its data are
   sampled (or older, if ``hclk`` stopped during the reset): 0 while the ``clk``
   side holds an operation, for example in the middle of a reduction. A reset
-  added to this synchronizer later must be to 0, never to 1.
+  added to this synchronizer later must be to 0, never to 1, and would make
+  that first read return 0.
 
 Both together
-  The union of the two. A STATUS read whose address phase is sampled at the first ``hclk`` edge after both
-  end, with ``rst_n`` low at a ``clk`` edge and still low at the next ``hclk``
-  edge, returns IDLE = 1.
+  The union of the two. A STATUS read whose address phase is sampled at the
+  first ``hclk`` edge after both end returns IDLE = 1, under the same
+  condition on ``rst_n``'s length as for ``rst_n`` alone.
 
 Where requests meet
 -------------------
@@ -505,13 +510,15 @@ FLAGS clear followed by a read            the read returns the flags after the c
 FLAGS access during ``rst_n``             ERROR, nothing changes
 operations during ``ahb_hresetn``         carried on; those read after the copy is
                                           reset use the reset value of CTRL
-STATUS read and an accepted issue at one  the read returns the IDLE that stood before
-edge                                      the issue (1 on an empty unit): the
-                                          register falls one ``clk`` edge later, and
-                                          the read data show the synchronizer's
-                                          sample from two ``hclk`` edges earlier
-result leaving at a STATUS read's         the read returns IDLE = 0: the register
-sampling edge                             rises one ``clk`` edge after the result
+STATUS read at an accepting edge          a read whose address phase is sampled at
+                                          the ``clk`` edge that accepts an issue
+                                          returns the IDLE that stood before the
+                                          issue (1 on an empty unit): the register
+                                          falls one ``clk`` edge later, and the read
+                                          data show the synchronizer's sample from
+                                          two ``hclk`` edges earlier
+result leaving at a read's sampling edge  the read returns IDLE = 0: the register
+                                          rises one ``clk`` edge after the result
                                           leaves, later than the sample that the
                                           read data show
 ========================================= ============================================

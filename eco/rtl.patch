@@ -1,6 +1,6 @@
-diff -ru a/rtl/vfa_ahb.sv b/rtl/vfa_ahb.sv
+diff -ru a/rtl/vfa_ahb.sv b2/rtl/vfa_ahb.sv
 --- a/rtl/vfa_ahb.sv
-+++ b/rtl/vfa_ahb.sv
++++ b2/rtl/vfa_ahb.sv
 @@ -18,6 +18,7 @@
    output logic [31:0]              ahb_hrdata,
  
@@ -36,9 +36,9 @@ diff -ru a/rtl/vfa_ahb.sv b/rtl/vfa_ahb.sv
          default: ahb_hrdata = '0;
        endcase
      end
-diff -ru a/rtl/vfa_queue.sv b/rtl/vfa_queue.sv
+diff -ru a/rtl/vfa_queue.sv b2/rtl/vfa_queue.sv
 --- a/rtl/vfa_queue.sv
-+++ b/rtl/vfa_queue.sv
++++ b2/rtl/vfa_queue.sv
 @@ -18,6 +18,7 @@
    output logic                       buffer_read,
    output logic [QUEUE_ADDR_BITS-1:0] write_addr,
@@ -55,9 +55,9 @@ diff -ru a/rtl/vfa_queue.sv b/rtl/vfa_queue.sv
  
    // pointers
    always_ff @(posedge clk) begin
-diff -ru a/rtl/vfa_seq.sv b/rtl/vfa_seq.sv
+diff -ru a/rtl/vfa_seq.sv b2/rtl/vfa_seq.sv
 --- a/rtl/vfa_seq.sv
-+++ b/rtl/vfa_seq.sv
++++ b2/rtl/vfa_seq.sv
 @@ -5,6 +5,8 @@
    input  logic                   rst_n,
    input  logic                   scan_en,
@@ -104,9 +104,9 @@ diff -ru a/rtl/vfa_seq.sv b/rtl/vfa_seq.sv
    assign wb_flags = lane_flags_any | (reduction_flags & {4{wb_valid}});
    assign result_flags = wb_valid ? wb_flags : '0;
    assign result_illegal = s3_illegal;
-diff -ru a/rtl/vfa_top.sv b/rtl/vfa_top.sv
+diff -ru a/rtl/vfa_top.sv b2/rtl/vfa_top.sv
 --- a/rtl/vfa_top.sv
-+++ b/rtl/vfa_top.sv
++++ b2/rtl/vfa_top.sv
 @@ -106,6 +106,8 @@
    logic                       read_allowed;
    logic [QUEUE_ADDR_BITS-1:0] write_addr;
@@ -133,7 +133,7 @@ diff -ru a/rtl/vfa_top.sv b/rtl/vfa_top.sv
      .buffer_read    (buffer_read),
      .head_legal     (head_legal),
      .head_op        (head_op),
-@@ -404,7 +409,8 @@
+@@ -404,9 +409,28 @@
      .wb_be          (wb_be),
      .wb_flags       (wb_flags),
      .result_flags   (result_flags),
@@ -142,8 +142,28 @@ diff -ru a/rtl/vfa_top.sv b/rtl/vfa_top.sv
 +    .idle           (core_idle)
    );
  
++`ifndef SYNTHESIS
++  // Operations accepted and not yet left, counted from the issue register and
++  // the writeback register alone, so that the check does not rest on the
++  // sequencer's own list of holding registers.
++  int unsigned in_flight;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      in_flight <= 0;
++    end else begin
++      in_flight <= in_flight + 32'(issue_valid) - 32'(wb_valid);
++    end
++  end
++
++  assert property (@(posedge clk) disable iff (!rst_n) in_flight != 0 || issue_valid |=> !core_idle)
++    else $error("STATUS.IDLE register set while an accepted operation has not left");
++`endif
++
    // fold muxes, lanes 0 to 3
-@@ -727,6 +733,7 @@
+   vfa_fold_mux u_fold_mux_0 (
+     .sel_first  (fold_first[0]),
+@@ -727,6 +751,7 @@
      .ahb_hresp      (ahb_hresp),
      .ahb_hrdata     (ahb_hrdata),
      .rst_n          (rst_n),
