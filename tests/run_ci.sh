@@ -46,7 +46,7 @@ step signoff_top signoff run signoff/vfa_top.toml --only lock,design,bench,cover
 step signoff_tile signoff run signoff/vfa_tile.toml --only lock,design,bench,mutants --out build/signoff/ci.tile
 
 # release 1.2's top: the patched copies of the RTL and testbench
-step eco_top bash -c 'make eco-src && signoff run signoff/vfa_top_eco.toml --only lock,design,bench --out build/signoff/ci.top_eco'
+step eco_top bash -c 'make eco-src eco-bench-selftest && signoff run signoff/vfa_top_eco.toml --only lock,design,bench --out build/signoff/ci.top_eco'
 
 # tile flow through global placement, its equivalence with the RTL, and its floorplan and scan targets
 step tile_place make tile-place

@@ -112,6 +112,7 @@ ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) CHECK_RTL='$(ECO_RTL)' CHECK_RTL_ROOT=$(EC
   BUMPS_DEF=$(ECO_FINAL)/final.def BUMPS_CONFIG=signoff/vfa_top_eco.toml
 
 eco-checks: $(ECO_SRC)/applied $(ECO_FINAL)/final.def
+	$(MAKE) eco-bench-selftest
 	$(MAKE) xcheck xcheck-selftest scan-routed-top latency latency-selftest flat flat-selftest \
 	  top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest $(ECO_CHECK_VARS)
 
@@ -151,3 +152,19 @@ eco-port-slacks:
 	$(MAKE) top-port-slacks PORT_SLACKS_RUN=$(B)/signoff/vfa_top_eco
 
 .PHONY: eco-clock-report eco-port-slacks
+
+# the patched testbench's idle run must fail on release 1.1's RTL, whose
+# STATUS has no IDLE bit
+ECO_BENCH_SELFTEST := $(ECO_CHECKS)/bench_on_1_1
+
+eco-bench-selftest: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BENCH_SELFTEST)
+	@if timeout 600 $(BENCH_SIM) $(TOP_RTL) rtl/models/fakeregfile_64x64.sv $(ICG_MODEL) \
+	    $(ECO_SRC)/tb/vfa_tb_pkg.sv $(ECO_SRC)/tb/vfa_tb.sv +test=idle > $(ECO_BENCH_SELFTEST)/idle.log 2>&1; then \
+	  echo "eco-bench-selftest: the idle run passes on release 1.1's RTL"; exit 1; \
+	fi
+	@grep -m 3 'STATUS.IDLE' $(ECO_BENCH_SELFTEST)/idle.log \
+	  || { echo "eco-bench-selftest: the idle run fails on release 1.1's RTL, but not on STATUS.IDLE"; tail -n 5 $(ECO_BENCH_SELFTEST)/idle.log; exit 1; }
+	@echo "eco-bench-selftest: the idle run fails on release 1.1's RTL, as it must"
+
+.PHONY: eco-bench-selftest
