@@ -194,3 +194,80 @@ was not changed.
        with every byte of the container enabled.
      - testbench run ``special``, narrowing converts under each predicate
        pattern (R013)
+
+Release 1.2
+-----------
+
+The plan's section on release 1.2 (STATUS.IDLE as a functional ECO) was
+reviewed against the requirements and the design as built at release 1.1, for
+faults in ordinary operation, at resets and mode changes, and against the
+budgets and the sign-off checks. Its five findings are rows E1 to E5. Each fix
+is in the plan and in this specification, and each row names the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The sources of IDLE left out the dispatch stage. One element-wise add
+       into an empty queue: at the read edge the count falls to 0 and only
+       ``dispatch_result`` holds the operation for one ``clk`` cycle, so IDLE
+       pulses 1, and an ``hclk`` read catches it about 59% of the time.
+     - moderate
+     - Every register that can hold an operation is a source, and the list is
+       checked against the RTL (specification, "Release 1.2: STATUS.IDLE as
+       an ECO").
+     - an assertion in the RTL patch at every ``clk`` edge, on operations
+       counted from the issue and writeback registers alone; the bench's
+       check of every STATUS read against its port model, in every run; the
+       ``idle`` run's single adds at eight phases. A copy without
+       ``dispatch_result`` fails the assertion in the unpatched bench's
+       ``illegal`` run and the patched bench's checks in five runs (R038)
+   * - E2
+     - The synchronizer was to restart from a reset value, but ``vfa_sync``
+       has no reset; a reset to 1 would read IDLE = 1 in the first cycle after
+       ``ahb_hresetn`` while a horizontal FP8 minimum is mid-pass.
+     - moderate
+     - The synchronizer has no reset, the first read after ``ahb_hresetn``
+       returns the IDLE register's value from two ``hclk`` edges earlier, and
+       a reset added there later is to 0.
+     - the ``idle`` run: ``ahb_hresetn`` alone mid-reduction (1, 2 and 5
+       edges) and with the unit empty, each with a read in the first cycle
+       after; a copy whose synchronizer is reset to 1 fails it (R038)
+   * - E3
+     - "Nearest leaf" could be a gated clock: on the sequencer's S2 gate the
+       IDLE register samples only when an operation enters S2, then reads 0
+       for good, and ``rst_n`` does not recover it.
+     - moderate
+     - The IDLE register hangs on a ``clk`` leaf with no clock gate above it,
+       the synchronizer on a leaf of the existing synchronizer; the ECO script
+       traces each candidate leaf to its clock port through buffers alone.
+     - sign-off's equivalence check of the ECO's netlist (clocks compared by
+       source), the ``idle`` run's IDLE = 1 after every case; a copy on the S2
+       gate fails all 12 runs (R038, R039)
+   * - E4
+     - Widening the existing three-bit synchronizer moves ``rst_n``'s first
+       stage to another flop, whose path had little slack (R031: -13.6 ps
+       before its flop was placed beside the port), and the ECO may move no
+       start cell.
+     - moderate
+     - IDLE has its own one-bit ``vfa_sync``; no existing synchronizer flop
+       changes its name or its source.
+     - sign-off's frozen check (placement, clock tree) and its timing of the
+       ``rst_n`` synchronizer path (R039)
+   * - E5
+     - As described, the ECO failed three sign-off checks: copying only
+       registers' fan-in cones never rebuilds the combinational
+       ``ahb_hrdata[2]`` (equiv fails), removed cells and new clock sinks fail
+       frozen, and the new crossing matches no entry (crossings fails).
+     - moderate
+     - The ECO copies the cones of changed outputs too; ``vfa_top_eco``
+       carries every entry of 1.1's configuration and the new crossing, and
+       its frozen table lists the removed gate and the new sinks with reasons.
+     - sign-off of ``vfa_top_eco``: equiv, frozen and crossings (R039)

@@ -6,7 +6,8 @@ self-checking testbench that reads vectors which the model writes. Structure,
 timing across levels and the scan chains are checked by the project's own
 checks, beside sign-off, which runs the testbench, the mutants, gate-level
 simulation and the physical checks. Each case of the design review names the
-test that covers it (design review, rows R1 to R19).
+test that covers it (design review, rows R1 to R19, and E1 to E5 for release
+1.2).
 
 Reference model
 ---------------
@@ -61,7 +62,31 @@ flags_access    FLAGS reads and clears before, during and after ``rst_n``,
 ctrl_write      CTRL writes in quick succession, changing RM, FZ, DN and SAT
                 alone and together, each value checked by add and FP8 convert
                 probes issued every cycle
+idle            (release 1.2) STATUS.IDLE in 21 cases: a single add into an
+                empty queue at eight phases of ``clk`` against ``hclk``, a
+                second add accepted at or one edge after the first result
+                leaves, 16 adds back to back, an FP8 horizontal minimum, a
+                full queue (64 reductions and an issue without a credit),
+                ``rst_n`` alone in mid-traffic (3, 4 and 7 edges),
+                ``ahb_hresetn`` alone mid-reduction (1, 2 and 5 edges) and
+                with the unit empty, and both resets, each ending last, every
+                reset followed by a read in the first ``hclk`` cycle after it
 =============== ==========================================================
+
+Release 1.2's tests are a patch to a copy of the locked bench
+(``eco/tb.patch``), which runs as ``vfa_top_eco``'s bench with the patched RTL.
+In every run the bench keeps a model of the IDLE register at the ports (an
+operation is held from its accepting edge until its result leaves) and checks
+every STATUS read against the register as it stood two ``hclk`` edges before
+the read data are sampled. It reads STATUS in every ``hclk`` cycle that no test
+uses, and every run must end with STATUS at ``100``. In the ``idle`` run each
+read is also held to the specification's bounds: the old value up to the second
+``hclk`` edge after the register changes, the new one from the fourth, and at
+the latest at the fifth after the accepting or leaving edge. The bench cannot
+see the register itself without reaching inside the top, so the check at every
+``clk`` edge is an assertion in the RTL patch: IDLE is 0 after each edge that
+follows a cycle in which an operation was held, with the operations counted
+from the issue register and the writeback register alone.
 
 In every cycle outside ``rst_n`` without a result, every run checks that the
 bytes of ``wb_data`` without an enable are zero.
@@ -85,18 +110,28 @@ cut clear carried out again after the inexact add fails the run.
 Own checks
 ----------
 
-Each check is seen to fail on a bad input by its self-test.
+Each check is seen to fail on a bad input by its self-test. From release 1.2
+``make signoff`` runs the checks on the routed top of the ECO and on the
+patched RTL and bench (``make eco-checks``), and the scan checks of the placed
+netlists and the proofs as before.
 
 =================== ================================== =============================== =========
 command             checks                             self-test input                 runs in
 =================== ================================== =============================== =========
 ``make xcheck``     four-state reset: each reset       RTL copies with one reset       CI,
                     alone and both, from two-state     taken out: two gates' reset     sign-off
-                    starts as well                     enables, the FLAGS register's
-                                                       reset, ``wb_valid``'s reset
+                    starts as well, STATUS (IDLE       enables, the FLAGS register's   (patched
+                    included) read after each          reset, ``wb_valid``'s reset     RTL)
+``make eco-checks`` the checks of this table on the    for its first step, the         CI,
+                    patched RTL and bench and on the   patched bench's ``idle`` run    sign-off
+                    ECO's routed top; first the        on release 1.1's RTL, which
+                    patched bench's ``idle`` run       has no IDLE
+                    must fail on release 1.1's RTL
+                    (``eco-bench-selftest``)
 ``make scan``,      a pattern shifted through every    broken chains                   sign-off
 ``scan-routed``     chain of the placed and routed
-                    netlists
+                    netlists, the ECO's spliced ones
+                    included
 ``make latency``    the testbench's latencies and      a routed top whose ``wb_valid`` sign-off
                     rate on the RTL, on the top's      leaves a cycle late
                     RTL around the routed tile         (``latency-selftest``)
@@ -194,3 +229,25 @@ Not covered
   the leading-zero counts, not every such case.
 * The routed netlists are proved equal to the RTL only by sign-off's own
   equivalence check. ``tile-equiv`` proves the placed tile.
+* STATUS.IDLE is seen at the ports only at ``hclk`` edges whose read data
+  belong to a STATUS read. A one-cycle pulse of the register is caught only
+  where an ``hclk`` edge falls in it (about 59% of the time), edges taken by
+  FLAGS and CTRL transfers or by ``ahb_hresetn`` are not observed (about
+  78,000 of 106,000 edges are checked in ``reset_fabric``), and ``hclk``'s
+  offset against ``clk`` is fixed at 370 ps, with only the issue timing swept.
+  The RTL assertion covers every ``clk`` edge.
+* Leaving ``seq_active`` or a single accumulate bit out of IDLE's sources
+  changes no port: in every cycle of a reduction another of them holds the
+  operation (each pass's accumulate bit moves through dispatch, OPR, S1, S2
+  and S3 while the next pass waits four cycles, and ``seq_active`` spans them
+  all). Six such hand-made mutants survive the bench; leaving all six out is
+  caught. No proof shows that these sources are redundant.
+* E2's fault (the IDLE synchronizer reset to 1) is caught only by the ``idle``
+  run's ``ahb_hresetn``-alone cases mid-reduction, since ``reset_fabric``
+  takes the bus itself in the first cycle after each reset.
+* The background STATUS reads add ``hclk``-side activity to every run,
+  the power workload's included.
+* The FLAGS and crossing proofs read the AHB slave of release 1.1. The
+  patched slave adds the IDLE synchronizer and bit 2 of the STATUS read mux,
+  which no proof covers; sign-off's crossing check covers the new
+  synchronizer's structure.
