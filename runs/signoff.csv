@@ -40,3 +40,24 @@ vfa_top,synth_cells,6594
 vfa_top,timed_endpoints,20068
 vfa_top,top_aspect,1.70404
 vfa_top,wire_length_um,250835
+vfa_top_eco,bench_adds_per_cycle,1
+vfa_top_eco,bench_latency_elementwise,5
+vfa_top_eco,bench_latency_horizontal_bf16,21
+vfa_top_eco,bench_latency_horizontal_fp16,21
+vfa_top_eco,bench_latency_horizontal_fp32,17
+vfa_top_eco,bench_latency_horizontal_fp64,13
+vfa_top_eco,bench_latency_horizontal_fp8,25
+vfa_top_eco,cell_area_um2,2305.3
+vfa_top_eco,core_area_um2,58984.7
+vfa_top_eco,die_area_um2,63258.1
+vfa_top_eco,excepted_endpoints,120
+vfa_top_eco,exceptions,11
+vfa_top_eco,hold_slack_ns,0.012502
+vfa_top_eco,max_delays_ns,1.176
+vfa_top_eco,period_ns,1.176
+vfa_top_eco,power_mw,152.544
+vfa_top_eco,setup_slack_ns,0.036193
+vfa_top_eco,synth_cells,6596
+vfa_top_eco,timed_endpoints,20080
+vfa_top_eco,top_aspect,1.70404
+vfa_top_eco,wire_length_um,251196
