@@ -415,3 +415,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2302 (top), 2026 (tile)
      - r037_release_1_1.rst
+   * - R038
+     - 1785900
+     - top (ECO)
+     - release 1.2's ECO on 1.1's routed top in the working tree: the ECO stages, partial and full sign-off of vfa_top_eco with --record, SIGNOFF PASS; a clean make signoff of the flow; the testbench patch on 1.1's RTL and three faulty designs
+     - +36.2
+     - 0
+     - +12.5 (FF), +28.1 (SS)
+     - 0
+     - 0
+     - 2305
+     - r038_eco.rst
