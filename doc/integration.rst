@@ -6,8 +6,12 @@ level of the CPU. It holds the eight hardened lane tiles and the 17 operand
 buffer macros, and it is closed at 850 MHz on ``clk`` and 500 MHz on ``hclk``.
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
 top, with a list of their checksums (``SHA256SUMS``). Every figure in these
-notes names the run that it comes from. Run R037 is the build of release
-1.1, from a clean checkout; its tile is bit for bit 1.0's. Release 1.0's run
+notes names the run that it comes from. Run R039 is the build of release
+1.2, from a clean checkout: release 1.1's top with the STATUS.IDLE ECO (31
+cells added, one removed, none moved), and the tile bit for bit 1.0's. Of the
+views, the top's GDS, netlist, parasitics and timing models change with the
+ECO (release notes, "Release 1.2"); ``make handoff-start`` writes release
+1.1's, and run R037 built them. Release 1.0's run
 R027 rebuilt both levels from a clean checkout of 046472c, and its views have
 the same checksums as R025's; the release notes give what 1.1 changed.
 
@@ -47,7 +51,8 @@ Pins
 Signal pins lie on all four edges at two-track spacing. The west and east
 edges use M6 only and the north and south edges M7 only. Heights are measured
 from the south edge and distances along the north and south edges from the
-west edge. The counts are those of the final DEF of run R037.
+west edge. The counts are those of the final DEF of run R039, whose pins
+sign-off's frozen check finds unchanged from 1.1's.
 
 ====== ===== ================= ===== ============================================
 edge   layer group             pins  placement
@@ -93,10 +98,10 @@ internal registers.
 clock    pin                       insertion at SS   insertion at FF
 ======== ========================= ================= =================
 ``clk``  west edge, M6, 157.8 um   455.2 ps          234.5 ps
-``hclk`` north edge, M7, 59.4 um   174.3 ps          92.0 ps
+``hclk`` north edge, M7, 59.4 um   175.0 ps          92.2 ps
 ======== ========================= ================= =================
 
-These are sign-off's figures of run R037 (``clock_arrival_clk_func_SS_ns``,
+These are sign-off's figures of run R039 (``clock_arrival_clk_func_SS_ns``,
 ``clock_arrival_clk_func_FF_ns`` and their ``hclk`` twins). ``hclk``'s
 insertion is about 80 ps (SS) longer than in 1.0, since its tree now also
 reaches the first stage of ``rst_n``'s synchronizer beside the ``rst_n`` pin
@@ -112,8 +117,8 @@ further setting.
 The 1,024 operand slice registers of the issue stage, which take
 ``iss_src_a`` and ``iss_src_b``, are clocked ahead of the mean on purpose
 (specification, "Clocking"). Their clock gates hang on the buffer macros' clock
-taps, so that the inputs' 0 ps hold budget costs little delay. In run R037
-(``make top-clock-report``, arrivals midway between early and late) they
+taps, so that the inputs' 0 ps hold budget costs little delay. In run R039
+(``make eco-clock-report``, the same figures as 1.1's in R037; arrivals midway between early and late) they
 lead the mean arrival of all ``clk`` registers by 80.2 ps on average at SS
 (51.9 to 107.6 ps) and by 45.1 ps at FF (27.7 to 60.3 ps), and the other
 ``clk`` registers lag that mean by 40.4 ps at SS and 22.6 ps at FF, so the
@@ -126,7 +131,7 @@ Port budgets
 
 The ports were closed to these budgets against the mean arrival of their
 clock, with the worst setup slack at SS and the worst hold slack at FF of
-run R037 (``make top-port-slacks``):
+run R039, the ECO's top (``make eco-port-slacks``):
 
 .. list-table::
    :header-rows: 1
@@ -149,13 +154,13 @@ run R037 (``make top-port-slacks``):
    * - issue fields (``iss_valid`` to ``iss_tag``)
      - ``clk``
      - input 530 ps
-     - +128.3 ps, ``iss_valid`` to ``u_issue.credits[3]``
+     - +129.6 ps, ``iss_valid`` to ``u_issue.credits[1]``
      - +30.7 ps, ``iss_valid`` to the enable of the clock gate
        ``u_issue.u_gate_pred``
    * - credit (``crd_return``)
      - ``clk``
      - output 470 ps
-     - +377.3 ps, from ``u_issue.crd_return``
+     - +377.4 ps, from ``u_issue.crd_return``
      - +105.5 ps, from ``u_issue.crd_return``
    * - writeback (``wb_valid``, ``wb_tag``, ``wb_data``, ``wb_be``)
      - ``clk``
@@ -170,22 +175,22 @@ run R037 (``make top-port-slacks``):
    * - core reset (``rst_n``)
      - ``clk``
      - input 530 ps
-     - +36.1 ps, to ``u_tile_0/rst_n``
-     - +37.4 ps, to ``u_seq.s1_result``
+     - +36.2 ps, to ``u_tile_0/rst_n``
+     - +37.3 ps, to ``u_seq.s1_result``
    * - AHB inputs (``ahb_hsel`` to ``ahb_hwdata``)
      - ``hclk``
      - input 900 ps
-     - +719.7 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
-     - +13.0 ps, ``ahb_hwdata[2]`` to ``u_ahb.ctrl[2]``
+     - +719.5 ps, ``ahb_haddr[8]`` to ``u_ahb.data_reg[0]``
+     - +13.4 ps, ``ahb_hwdata[2]`` to ``u_ahb.ctrl[2]``
    * - AHB outputs (``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``)
      - ``hclk``
      - output 900 ps
-     - +609.0 ps, ``u_ahb.data_reg[1]`` to ``ahb_hrdata[1]``
-     - +57.5 ps, ``u_ahb.ctrl[4]`` to ``ahb_hrdata[4]``
+     - +594.2 ps, ``u_ahb.data_valid`` to ``ahb_hrdata[1]``
+     - +57.3 ps, ``u_ahb.ctrl[3]`` to ``ahb_hrdata[3]``
    * - fabric reset (``ahb_hresetn``)
      - ``hclk``
      - input 900 ps
-     - +45.2 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
+     - +45.0 ps, to the reset synchronizer ``u_ctrl_copy.u_reset_sync_0``
      - +17.2 ps, to ``u_ahb.hold_count[3]``
    * - scan inputs (``scan_in[39:0]``)
      - ``clk``
@@ -200,7 +205,7 @@ run R037 (``make top-port-slacks``):
    * - ``hclk`` chain (``scan_in[40]``, ``scan_out[40]``)
      - ``hclk``
      - input 530 ps, output 470 ps
-     - +636.8 ps, ``u_ahb.flags_read[5]`` to ``scan_out[40]``
+     - +637.1 ps, ``u_ahb.flags_read[5]`` to ``scan_out[40]``
      - +65.9 ps, ``scan_in[40]`` to ``u_ahb.u_sync.meta[0]``
 
 The slacks are read from sign-off's timing of the functional mode, which
@@ -215,7 +220,7 @@ path is bounded at 1176 ps from the clock edge with clock latency left out,
 and it gives ``ahb_hresetn`` its worst setup slack. The first stage of
 ``rst_n``'s synchronizer sits beside the ``rst_n`` pin, so that its bound
 leaves that path far from the worst; ``rst_n``'s worst setup path now runs to
-``u_tile_0/rst_n`` (+36.1 ps). Release 1.0's worst, into the enable of the
+``u_tile_0/rst_n`` (+36.2 ps). Release 1.0's worst, into the enable of the
 FLAGS register's clock gate (+14.8 ps), is gone with that gate.
 
 The minimum delays are 0 ps on every port. An input must therefore hold until
@@ -245,20 +250,34 @@ phase is sampled at the first edge after the reset is served. For eight
 starts, so a FLAGS access in that window waits and a CTRL write completes but
 stays pending.
 
+STATUS.IDLE (from release 1.2) reads 1 when the ``clk`` side holds no
+operation. Before asserting ``rst_n`` or stopping ``clk`` without losing
+results, software stops issue, waits for its last result and reads STATUS
+until IDLE is 1. The bit passes from the IDLE register to ``hclk`` through a
+two-flop synchronizer of its own without reset (``u_ahb.u_sync_idle``), on a
+leaf of the existing ``hclk`` synchronizer, so a read shows the ``clk`` side
+as it stood two to three ``hclk`` edges and one ``clk`` edge earlier, and an
+operation that enters and leaves between two reads can be missed. The crossing
+is bounded like the others (1176 ps from the clock edge, clock latency left
+out; +904 ps of setup slack at SS in sign-off of run R038). The interface specification
+gives the bounds and the value after each reset.
+
 Test
 ----
 
 ``scan_en`` at 1 shifts 41 chains between ``scan_in`` and ``scan_out``. They
-are stitched as follows, in the tiles by run R037 (as in 1.0) and in the top
-by run R037, whose chains are stitched again after the clock tree with each
-leaf's flip-flops together:
+are stitched as follows, in the tiles by run R039 (as in 1.0) and in the top
+by run R039, whose chains were stitched again after 1.1's clock tree with each
+leaf's flip-flops together, and into which 1.2's ECO spliced its three new
+flops, each ahead of the nearest flop on its own leaf:
 
 =============== ============ ======== ======================================
 chains          bits         clock    flip-flops
 =============== ============ ======== ======================================
 tile i, 4 each  4i to 4i+3   ``clk``  398, 399, 399 and 399 in every tile
-top             32 to 39     ``clk``  394 and 395 in turn (3,156 in all)
-top             40           ``hclk`` 43
+top             32 to 39     ``clk``  394 and 395 in turn, and 396 in chain
+                                      37 (3,157 in all)
+top             40           ``hclk`` 45
 =============== ============ ======== ======================================
 
 Shift runs both clocks at 10 ns (100 MHz), with ``rst_n`` and
@@ -290,8 +309,8 @@ VSS        45    the VDD grid moved by half a pitch both ways (28 bumps), one
 
 Each pad is 16 um square and feeds the straps of its net under it at three
 points each. With ideal supplies at those points, the static drop inside the
-top is 1.68% on VDD and 1.33% on VSS against its 2% share (run R037), and
-inside a tile 0.16% on VDD and 0.17% on VSS against its 1% share (run R037).
+top is 1.68% on VDD and 1.33% on VSS against its 2% share (run R039), and
+inside a tile 0.16% on VDD and 0.17% on VSS against its 1% share (run R039).
 The drops add, so at most 1.84% on VDD and 1.50% on VSS of the 3% limit is
 spent inside the macro. Any drop between the supply and the feed points comes
 on top of that.
@@ -304,7 +323,8 @@ every corner, so every arc through it is an estimate. That covers the issue
 registers and queue control into its input pins, its read data into the
 tiles' operand inputs and the sequencer, and the early clock at its pins. No
 port budget and no port arc of the timing models passes through it. The worst
-of its paths in run R037 are +179.4 ps of setup at SS (read data of the
+of its paths in run R037, which the ECO leaves as they were (none of the
+nets that it touched reaches a macro or a tile pin), are +179.4 ps of setup at SS (read data of the
 predicate slice ``u_buf_p`` into ``u_tile_0/fold_in_act[3]``), +58.2 ps of
 hold at SS (read data of ``u_buf_b_2`` into ``u_tile_2/op_b[48]``), and
 +39.4 ps of hold at FF at its write data pins (``u_issue.issue_pred[52]``

@@ -12,52 +12,59 @@ of the hardened 64-bit lane tile `vfa_tile` and the top `vfa_top`, which holds
 the 64-entry operand buffer in 17 two-port 64x64 macros, the fold muxes, the
 credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 
-![the routed top of run R037 (release 1.1): macro column west, logic column, eight tiles east](doc/images/vfa_top.png)
+![the routed top of run R039 (release 1.2): macro column west, logic column, eight tiles east](doc/images/vfa_top.png)
 
-The picture of run R037 is drawn by `make build/top/pnr/4_route.png` and
-reduced to two thirds and 64 colours (ImageMagick's `convert -resize 66.667%
--colors 64`).
+The picture of run R039 is drawn by `make eco-pictures` (`build/top_eco/pnr/eco_top.png`)
+and reduced to two thirds and 64 colours (ImageMagick's `convert -resize 66.667%
+-colors 64`). `doc/images/vfa_top_eco_cells.png` shows the ECO's 31 cells
+highlighted in the logic column between y = 190 and 330 um (`eco_cells.png`,
+reduced the same way).
 
-**Status.** Release 1.1 is built from commit 3548148. In run R037 a clean
-checkout of that commit rebuilt both levels with `make signoff`, and both
-passed sign-off (SIGNOFF PASS) together with every own check; `signoff run
---release` then passed on both levels in the same checkout. 1.1 recovers the
-top's hold cells (1,859 to 823) and widens its margins (setup +14.8 to +36.1
-ps at SS, hold +4.3 to +12.5 ps at FF) at 1.0's outline, with the tile
-unchanged; its port-skew and power targets are missed (see the release notes
-and "Open items"). Release 1.0 is built from commit 046472c (run R027) and
-stays buildable from it. The release notes are `doc/release.rst`, and the runs'
-records `runs/r037_release_1_1.rst` and `runs/r027_release_1_0.rst`. The
-commit after each release run changes documents only. The RTL was frozen at
-ac7489a; since then three changes were made, each with its reason and test: a
-lone subnormal partial of a reduction is flushed under CTRL.FZ, the FLAGS and
-CTRL handshakes wait eight `hclk` edges after a fabric reset, and (1.1) the six
-FLAGS bits take `clk` without a clock gate. Open items are listed at the end.
+**Status.** Release 1.2 is built from commit b2455c4. In run R039 a clean
+checkout of that commit rebuilt the tile, release 1.1's top and the ECO on it
+with `make signoff`; `vfa_tile`, `vfa_top` (the ECO's start) and `vfa_top_eco`
+passed sign-off (SIGNOFF PASS) together with every own check, and `signoff
+run --release` then passed on `vfa_tile` and `vfa_top_eco` in the same
+checkout. 1.2 adds STATUS.IDLE, made as a functional ECO on 1.1's routed top:
+31 cells added, one removed and none moved, with every ECO target met (see the
+release notes). Release 1.1 is built from commit 3548148 (run R037) and 1.0
+from 046472c (run R027); both stay buildable from their commits, and make
+rebuilds 1.1's top as the ECO's start. The release notes are
+`doc/release.rst`, and the runs' records `runs/r039_release_1_2.rst`,
+`runs/r037_release_1_1.rst` and `runs/r027_release_1_0.rst`. The commit after
+each release run changes documents only. The RTL was frozen at ac7489a; since
+then three changes were made, each with its reason and test (a lone subnormal
+partial of a reduction is flushed under CTRL.FZ, the FLAGS and CTRL handshakes
+wait eight `hclk` edges after a fabric reset, and, in 1.1, the six FLAGS bits
+take `clk` without a clock gate). `rtl/` is locked as at 1.1 and `tb/` as at
+1.0; 1.2's change to both is the patches in `eco/`. Open items are listed at
+the end.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +52.6 ps, top +36.1 ps | R037 |
-| hold at FF (and SS) | 8 ps uncertainty | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R037 |
-| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R037 |
-| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R037 |
-| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R037 |
-| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R037 |
-| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R037 |
-| fold loop timed flat, every lane pair | met | setup +203.4 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R037 |
-| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R037 |
-| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R037 |
-| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R037 |
-| tile utilization, routed | 58% | 58.30% (sign-off's figure) | R037 |
-| tile routing | M1 to M5 | M1 to M5, M5 straps | R037 |
-| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R037 |
+| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +52.6 ps, top +36.2 ps | R039 |
+| hold at FF (and SS) | 8 ps uncertainty | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R039 |
+| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 |
+| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 |
+| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 |
+| fold loop timed flat, every lane pair | met | setup +203.4 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R039 |
+| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R039 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 |
+| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 |
+| tile utilization, routed | 58% | 58.30% (sign-off's figure) | R039 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 |
 | top channels between tiles | at most 10 um | 8.37 um | R011 |
-| top routing | signals to M7, power M8 and M9 | as specified | R037 |
-| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R037 |
-| SLVT share | at most 28% a level | 0%, 0% | R037 |
-| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 395 on clk (8), 43 on hclk | R037 |
-| placed cells, all levels | about 197,000 | 141,236 (8 x 15,637 + 16,140), 28% under | R037 |
+| top routing | signals to M7, power M8 and M9 | as specified | R039 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 |
+| SLVT share | at most 28% a level | 0%, 0% | R039 |
+| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 |
+| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 |
+| release 1.2's ECO | no start cell moved, at most 150 cells added, 1.1's timing targets, port skew at most 50.5 ps, power at most 153.0 mW | 0 moved, 31 added, 1 removed; +36.2 / +12.5 ps; 49.96 ps; 152.544 mW | R039 |
 
 Figures come from the runs in `runs/`, each of which names its commit. Paths
 through the buffer macros rest on the macro's typical-only timing view and are
@@ -108,8 +115,8 @@ the committed files.
 
 ## Open items
 
-* The placed design is 28% under the 197,000 cells of the estimate (141,236,
-  R037). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
+* The placed design is 28% under the 197,000 cells of the estimate (141,266,
+  R039). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
   reach a size. Widths below 64 are not built: the half-rate convert mode they
   need is not implemented, and the RTL stops elaboration for them.
 * Mutants survive sign-off's draw at both levels. At the top: 13 (a constant
@@ -122,7 +129,7 @@ the committed files.
   more that survived before (7, 11 and 15) are now caught by new tests.
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
-* The top holds 823 hold cells (R037; 1.0 had 1,859). 111 of them reach
+* The top holds 823 hold cells (R037, kept by the ECO; 1.0 had 1,859). 111 of them reach
   scan inputs, on shift paths that join two leaves of the clock tree or start
   at a `scan_in` port; no shift path within a leaf has one. Most of the rest
   sit on the issue inputs, whose hold budget is 0 ps at the mean arrival
@@ -131,23 +138,31 @@ the committed files.
 * The top's registers are clocked on purpose around the mean arrival: the
   operand slices of the issue stage ahead of it (listed under
   `[[timing.offset]]`), the others after the tiles (plan, "Clocking").
-* Port skew is 50.0 ps (R037) against sign-off's 58.8 ps window, for the
-  registers not listed under `[[timing.offset]]`: a miss of release 1.1's own
-  target of 40 ps. The 1,024 issue registers, ahead of the mean on purpose,
+* Port skew is 49.96 ps (R039; 1.1: 50.0 ps) against sign-off's 58.8 ps
+  window, for the registers not listed under `[[timing.offset]]`: a miss of
+  release 1.1's own target of 40 ps, which 1.2 leaves as it stands. The 1,024 issue registers, ahead of the mean on purpose,
   draw the mean ahead, so the others lag it by about 40 ps at SS. Three
   attempts (a tighter tree skew bound, the issue registers 15 ps less ahead,
   larger leaves for the port registers) gave 53.8, 46.9 and 60.0 ps (the
   first and last read by a script, the second by sign-off); the second cost
   117 hold cells (runs R030, R032, R033).
-* The top's power is 152.54 mW in sign-off's figure (R037), equal to 1.0's
-  within 0.001 mW, a miss of 1.1's target of a lower figure: the 1,036 hold
+* The top's power is 152.544 mW in sign-off's figure (R039; 1.1: 152.541
+  mW), within 1.2's bound of 153.0 mW; 1.1's equal to 1.0's within 0.001 mW
+  was a miss of 1.1's target of a lower figure: the 1,036 hold
   cells removed carried little of the workload's activity, and the top's own
   cells draw 8.25 mW of the total, the same as in 1.0 (runs R034 to R036).
-* `hclk`'s insertion delay is 174 ps at SS (1.0: 94 ps), since its tree also
+* `hclk`'s insertion delay is 175 ps at SS (1.0: 94 ps), since its tree also
   reaches the first stage of `rst_n`'s synchronizer beside the `rst_n` pin.
+* STATUS.IDLE is seen by the testbench only at `hclk` edges with a STATUS
+  read, since the bench may not reach inside the top; the RTL patch's
+  assertion covers every `clk` edge. Six hand-made mutants that leave one
+  redundant source out of IDLE (`seq_active` or one accumulate bit) change no
+  port, and no proof shows them redundant. The FLAGS and crossing proofs read
+  release 1.1's AHB slave, without the IDLE synchronizer (verification plan,
+  "Not covered").
 * The routed netlists are proved equal to the RTL only by sign-off's own
   equivalence check; `make tile-equiv` proves the placed tile.
 * What the testbench does not cover is listed in the verification plan
   ("Not covered").
 * `vfa_top.sv` repeats its tile and macro instance blocks where generate
-  loops would do. The RTL freeze keeps them.
+  loops would do. The RTL freeze and the lock keep them.
