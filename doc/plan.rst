@@ -338,20 +338,22 @@ Size
 
 The Upington-VFA requirements estimate 23,000 cells a tile and 13,000 of the
 top's own, about 197,000 placed cells in all. The design as built places
-141,236 cells (8 x 15,637 + 16,140, run R037, release 1.1; 1.0 had 142,173,
-run R025), 28% under the estimate, with
+141,266 cells (8 x 15,637 + 16,170, run R039, release 1.2; 1.1 had 141,236,
+run R037, and 1.0 142,173, run R025), 28% under the estimate, with
 every unit of the block structure built. The planned size is therefore the
 measured one: about 15,600 placed cells a tile, and about 15,300 cells of the
 top's own logic before hold repair and 16,100 after it (1.0: 15,200 and
 17,100).
 
-========= ========= ============ ==============
-level     estimate  synthesized  routed (R037)
-========= ========= ============ ==============
-tile      23,000    13,776       15,637
-top       13,000    6,594        16,140
-all       197,000   116,802      141,236
-========= ========= ============ ==============
+========= ========= ============ ============== ==============
+level     estimate  synthesized  routed (R037)  routed (R039)
+========= ========= ============ ============== ==============
+tile      23,000    13,776       15,637         15,637
+top       13,000    6,594        16,140         16,170
+all       197,000   116,802      141,236        141,266
+========= ========= ============ ============== ==============
+
+The top's synthesized count is 1.1's; the ECO's netlist has 6,596 cells.
 
 Counts are of standard cells, and placed cells are counted on the routed
 layout. The 17 buffer macros, the eight tiles inside the top, taps and fill are
@@ -552,6 +554,21 @@ A start net that the copy reads is taken from the nearest of its copies behind
 buffers whose driver has at least 100 ps of setup slack at SS. The first try
 took ``rst_n`` from a weak buffer on the trunk into ``u_tile_0`` and slowed the
 top's worst path by 20 ps on global-route estimates. No hold delay cell was
-needed. The ECO runs in about a minute and a half, against about two and a
-half for a full relayout of the top from its netlist, and its sign-off run is
-the top's (about 20 minutes).
+needed. In the release run R039 the ECO took 69 s from the patched sources
+to its GDS (synthesis 8 s, the database steps 33 s, the GDS 28 s), where 1.1's
+top took 178 s from its RTL to GDS; each top's sign-off run takes about 20
+minutes.
+
+================================ ============== ==================
+figure (sign-off)                1.1 (R037)     1.2, the ECO (R039)
+================================ ============== ==================
+cells moved / added / removed                   0 / 31 / 1
+nets rerouted                                   90
+setup WNS at SS                  +36.1 ps       +36.2 ps
+hold WNS at FF / SS              +12.5 / +28.1  +12.5 / +28.1 ps
+port skew                        50.01 ps       49.96 ps
+power                            152.541 mW     152.544 mW
+placed cells, top                16,140         16,170
+registers, crossings             3,199, 42      3,202, 43
+================================ ============== ==================
+

@@ -236,3 +236,118 @@ The same commands as for 1.0, in a clean checkout of 3548148. In run R037:
 for the tile (824 s) and 19.3 minutes for the top (1,160 s), ``make handoff``
 31 s, all with other runs on the machine. The tile's hand-off views have 1.0's
 checksums.
+
+Release 1.2
+-----------
+
+Release 1.2 is built from commit b2455c4. Run R039 rebuilt it in one clean
+checkout of that commit, as 1.0 and 1.1 were: the tile, release 1.1's top and
+the ECO on it, with the full sign-off of ``vfa_tile``, ``vfa_top`` (the start)
+and ``vfa_top_eco``, and the own checks on the ECO's top. ``vfa_tile`` and
+``vfa_top_eco`` then passed ``signoff run --release`` in the same checkout. The
+record is ``runs/r039_release_1_2.rst``, and the runs that built the ECO
+(R038) are in ``runs/r038_eco.rst``. Release 1.1 stays buildable from 3548148,
+and make still rebuilds it as the ECO's start.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+A ``rst_n`` reset discards every operation in flight, and the fabric side had
+no way to see when the unit had drained, so software that stops issue and then
+resets or stops ``clk`` could lose results. 1.2 adds one read-only bit,
+STATUS.IDLE (bit 2): 1 when the ``clk`` side holds no operation (interface
+specification, "STATUS", with its bounds, its value around each reset and two
+rows of "Where requests meet").
+
+* **RTL, as a patch** (``eco/rtl.patch``; ``rtl/`` stays as at 1.1 and is
+  locked). One ``clk`` register in the sequencer, reset to 1 by ``rst_n`` and
+  clocked with no gate above it, takes the inverse of the OR of every register
+  that can hold an operation (the issue register's valid, the queue count, the
+  reduction sequencer, the dispatch stage, the shadow pipeline's result and
+  accumulate bits, ``wb_valid``). It reaches ``hclk`` through a one-bit
+  ``vfa_sync`` of its own, without reset, so no flop of the existing
+  synchronizer changes name or source, and the STATUS read mux takes it as
+  bit 2. An assertion in the patch checks the register at every ``clk`` edge
+  against operations counted from the issue and writeback registers alone.
+* **Tests, as a patch** (``eco/tb.patch``; ``tb/`` stays as at 1.0). Every run
+  checks each STATUS read against a model of the register kept at the ports,
+  reads STATUS in every free ``hclk`` cycle and must end with IDLE = 1. The new
+  ``idle`` run covers single adds at eight clock phases, back-to-back issues,
+  an FP8 horizontal minimum, a full queue, and each reset alone and both, with
+  the rise and fall bounds asserted. The patched bench fails on 1.1's RTL
+  (``make eco-bench-selftest``) and on the faults of review findings E1, E2
+  and E3 (R038).
+* **The ECO** (``make eco``, specification "Release 1.2: STATUS.IDLE as an
+  ECO"). The patched RTL is synthesised with 1.1's settings. The cones of the
+  three new registers and of ``ahb_hrdata[2]`` (31 cells) are copied into 1.1's
+  routed database and joined to the start's registers by name; the gate that
+  drove ``ahb_hrdata[2]`` is removed. The new cells are placed in free sites
+  beside their fan-in with every start cell locked, the new flops hang on
+  ungated leaves (the synchronizer on a leaf of the existing one) and are
+  spliced into chains of their own clock, and the 42 touched start nets and the
+  new ones are routed again. No endpoint needed a hold cell.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's targets, in ``vfa_top_eco``'s goals, against 1.1's top:
+
+=================================== ================ ================ ============== ==========
+figure                              1.1 (R037)       1.2 (R039)       1.2 target     verdict
+=================================== ================ ================ ============== ==========
+cells moved                                          0                0              met
+cells added (hold, scan included)                    31               at most 150    met
+top setup WNS at SS                 +36.1 ps         +36.2 ps         at least 30 ps met
+top hold WNS at FF / at SS          +12.5 / +28.1 ps +12.5 / +28.1 ps at least 8 ps  met
+port skew (registers not offset)    50.01 ps         49.96 ps         at most 50.5   met
+top power (sign-off)                152.541 mW       152.544 mW       at most 153.0  met
+=================================== ================ ================ ============== ==========
+
+Sign-off also reports 1 cell removed, 0 resized and 90 nets rerouted. The top
+has 16,170 placed cells (16,140), 2,305.3 um2 of cells (2,302.4), 3,202
+registers (3,199) and 43 crossings (42). The ``hclk`` chain holds 45 flops and
+one ``clk`` chain 396. The ECO took 69 s in R039 from the patched sources to its GDS,
+where 1.1's top took 178 s from its RTL to GDS; each top's sign-off run takes
+about 20 minutes.
+
+Unchanged, as the release asked: the tile (its views keep 1.0's checksums),
+both outlines, the port budgets at SS and FF, the flat fold loop for every
+lane pair (setup +203.5 ps at SS, hold +183.8 ps at FF; 1.1: +203.4 and
++183.8), the latencies and the rate, the IR drop (1.68% at the top), the
+SLVT share at 0%, and chains of at most 600 flops with each tile stitched
+alone. ``make handoff-start`` rebuilt release 1.1's views with R037's
+checksums, so the ECO started from 1.1's top bit for bit.
+
+Still open
+~~~~~~~~~~
+
+* STATUS.IDLE is seen by the bench only at ``hclk`` edges with a STATUS read,
+  and six hand-made mutants that drop one redundant source of IDLE cannot be
+  seen at the ports (verification plan, "Not covered"). The FLAGS and crossing
+  proofs read 1.1's AHB slave, without the IDLE synchronizer.
+* The open items of 1.1: the port-skew target of 40 ps (49.96 ps now), the
+  power equal to 1.0's, the size gap, the buffer macro's typical-only view,
+  the mutant survivors, the equivalence of the routed netlists by sign-off
+  alone, the testbench gaps and the repeated instance blocks (README, "Open
+  items").
+
+Rebuilding 1.2
+~~~~~~~~~~~~~~
+
+The same commands as for 1.1, in a clean checkout of b2455c4, with
+``vfa_top_eco`` in place of ``vfa_top`` for the release run. In run R039:
+
+========================================================= ==========================
+step                                                      time in R039
+========================================================= ==========================
+``make ci`` (the README's test command)                   22 minutes, in a clean
+                                                          checkout beside R039
+``make signoff`` (three levels and the own checks)        80 minutes (4,807 s)
+``signoff run signoff/vfa_tile.toml --release``           10.5 minutes (630 s)
+``signoff run signoff/vfa_top_eco.toml --release``        17.2 minutes (1,030 s)
+``make handoff``, ``make handoff-start``                  30 s and 21 s
+========================================================= ==========================
+
+``make handoff`` wrote the ECO's views. Of them the top's GDS, timing models,
+parasitics and netlist differ from 1.1's; the LEF abstract, the tile's netlist
+and parasitics and both constraint files keep 1.1's checksums.

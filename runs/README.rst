@@ -426,3 +426,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2305
      - r038_eco.rst
+   * - R039
+     - b2455c4
+     - tile, top, top (ECO)
+     - release 1.2: make signoff from a clean checkout, SIGNOFF PASS on vfa_tile, vfa_top (the start, R037's figures) and vfa_top_eco; signoff run --release on vfa_tile and vfa_top_eco; make handoff (1.1's views from the start equal R037's)
+     - +36.2 (top), +52.6 (tile)
+     - 0
+     - +12.5 (FF, top), +28.1 (SS, top), +9.1 (FF, tile)
+     - 0
+     - 0
+     - 2305 (top), 2026 (tile)
+     - r039_release_1_2.rst

@@ -16,9 +16,11 @@ credit logic and an AHB-Lite register slave on its own 500 MHz clock.
 
 The picture of run R039 is drawn by `make eco-pictures` (`build/top_eco/pnr/eco_top.png`)
 and reduced to two thirds and 64 colours (ImageMagick's `convert -resize 66.667%
--colors 64`). `doc/images/vfa_top_eco_cells.png` shows the ECO's 31 cells
-highlighted in the logic column between y = 190 and 330 um (`eco_cells.png`,
-reduced the same way).
+-colors 64`). `doc/images/vfa_top_eco_cells.png` shows the ECO's 31 cells in green, in the
+part of the die from x = 35 to 85 um and y = 190 to 330 um, with three buffer
+macros at the left and tiles 0 to 2 at the right: the AHB cells and the
+synchronizer at the top, the IDLE register and its cone at the bottom
+(`eco_cells.png` of the same run, reduced the same way).
 
 **Status.** Release 1.2 is built from commit b2455c4. In run R039 a clean
 checkout of that commit rebuilt the tile, release 1.1's top and the ECO on it
@@ -51,7 +53,7 @@ the end.
 | sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 |
 | element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 |
 | horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 |
-| fold loop timed flat, every lane pair | met | setup +203.4 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R039 |
+| fold loop timed flat, every lane pair | met | setup +203.5 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R039 |
 | skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R039 |
 | tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 |
 | die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 |
