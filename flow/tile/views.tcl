@@ -2,7 +2,11 @@ source flow/common/setup.tcl
 
 # The views carry the tile's own timing only: the clock, with no outside
 # driver, load, port delay, derate or uncertainty, which the top adds itself.
-create_clock -name clk -period 1176 [get_ports clk]
+set period 1176
+if {[info exists ::env(VIEW_PERIOD)]} {
+  set period $::env(VIEW_PERIOD)
+}
+create_clock -name clk -period $period [get_ports clk]
 
 # a routed tile is timed through its own tree on extracted wires
 if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
