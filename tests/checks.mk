@@ -312,21 +312,25 @@ survivors-checker-break: $(addprefix survivors-break-,$(SURVIVOR_BREAKS)) FORCE
 # handshakes and CTRL copy across both clocks and both resets
 FORMAL := $(CHECKS)/formal
 FLAGS_FAULTS := clear_wins answer_before_edge clear_in_reset reset_ignored
-CROSSING_FAULTS := unsynchronized_reset send_without_wait field_lags field_alone
+CROSSING_FAULTS := unsynchronized_reset send_without_wait field_lags field_alone unsynchronized_idle
+
+# Every RTL file is read from release 1.2's patched copies, those that the
+# patch leaves alone included.
+FORMAL_RTL = $(ECO_SRC)/rtl
 
 # Each task gets its own sby call, because tasks started together by one call
 # were seen to stall. A run cut off by its time limit has no PASS and fails.
 # $(1) proof, $(2) task, $(3) time limit in seconds, $(4) verdict options;
-# the fault tasks read their copies from FORMAL_FAULT_DIR
+# the RTL is read from FORMAL_RTL_DIR, and the fault tasks' copies from FORMAL_FAULT_DIR
 run_formal = { rm -rf $(FORMAL)/$(1)_$(2); \
-  FORMAL_FAULT_DIR=$(abspath $(FORMAL))/faults timeout $(3) sby -f -j 2 --prefix $(FORMAL)/$(1) tests/formal/$(1).sby $(2) \
+  FORMAL_RTL_DIR=$(abspath $(FORMAL_RTL)) FORMAL_FAULT_DIR=$(abspath $(FORMAL))/faults timeout $(3) sby -f -j 2 --prefix $(FORMAL)/$(1) tests/formal/$(1).sby $(2) \
     > $(FORMAL)/$(1)_$(2).log 2>&1; \
   python3 tests/formal/sby_verdict.py $(FORMAL)/$(1)_$(2) $(4); }
 
 # The crossing proof's cover task searches to its full depth of 90 steps:
 # 214 s at release 1.0, 269 s at 1.1 on a quiet machine, and over 600 s in a
 # CI run beside a sign-off run, so it has 1200 s.
-formal: FORCE
+formal: eco-src FORCE
 	@mkdir -p $(FORMAL)
 	@status=0; \
 	for task in prove cover; do $(call run_formal,flags_resp,$$task,60,) || status=1; done; \
@@ -336,16 +340,16 @@ formal: FORCE
 
 # Copies with one fault each must fail the proof on the property that the copy
 # names, and a proof cut short of its induction length must end UNKNOWN.
-formal-selftest: FORCE
+formal-selftest: eco-src FORCE
 	@mkdir -p $(FORMAL)
 	@status=0; \
 	for fault in $(FLAGS_FAULTS); do \
-	  tests/formal/break_flags.sh $$fault $(FORMAL)/faults/$$fault || status=1; \
+	  tests/formal/break_flags.sh $$fault $(FORMAL)/faults/$$fault $(FORMAL_RTL) || status=1; \
 	  $(call run_formal,flags_resp,$$fault,60,--fails $$(cat $(FORMAL)/faults/$$fault/expected)) \
 	    || { echo "formal-selftest: the FLAGS proof does not fail on $$fault as it must"; status=1; }; \
 	done; \
 	for fault in $(CROSSING_FAULTS); do \
-	  tests/formal/break_crossing.sh $$fault $(FORMAL)/faults/$$fault || status=1; \
+	  tests/formal/break_crossing.sh $$fault $(FORMAL)/faults/$$fault $(FORMAL_RTL) || status=1; \
 	  $(call run_formal,crossing,$$fault,600,--fails $$(cat $(FORMAL)/faults/$$fault/expected)) \
 	    || { echo "formal-selftest: the crossing proof does not fail on $$fault as it must"; status=1; }; \
 	done; \

@@ -5,7 +5,7 @@ set -eu
 
 name=$1
 out=$2
-file=rtl/vfa_flags_resp.sv
+file=$3/vfa_flags_resp.sv
 
 case $name in
   clear_wins)

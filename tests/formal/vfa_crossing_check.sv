@@ -19,7 +19,8 @@ module vfa_crossing_check #(
   input logic [3:0]  result_flags,
   input logic        result_illegal,
   input logic        overrun,
-  input logic [4:0]  late
+  input logic        core_idle,
+  input logic [5:0]  late
 );
 
   // the slave, the CTRL copy with the fabric reset synchronizer, and the FLAGS responder
@@ -53,11 +54,13 @@ module vfa_crossing_check #(
   logic flags_ack_old;
   logic ctrl_ack_old;
   logic rst_n_old;
+  logic core_idle_old;
   logic flags_req_seen;
   logic ctrl_req_seen;
   logic flags_ack_seen;
   logic ctrl_ack_seen;
   logic rst_n_seen;
+  logic core_idle_seen;
 
   always_ff @(posedge hclk) begin
     flags_req_old <= flags_req;
@@ -68,6 +71,7 @@ module vfa_crossing_check #(
     flags_ack_old <= flags_ack;
     ctrl_ack_old <= ctrl_ack;
     rst_n_old <= rst_n;
+    core_idle_old <= core_idle;
   end
 
   assign flags_req_seen = late[0] && hclk_rose ? flags_req_old : flags_req;
@@ -75,6 +79,7 @@ module vfa_crossing_check #(
   assign flags_ack_seen = late[2] && clk_rose ? flags_ack_old : flags_ack;
   assign ctrl_ack_seen = late[3] && clk_rose ? ctrl_ack_old : ctrl_ack;
   assign rst_n_seen = late[4] && clk_rose ? rst_n_old : rst_n;
+  assign core_idle_seen = late[5] && clk_rose ? core_idle_old : core_idle;
 
   vfa_ahb #(
     .HANDSHAKE_HOLD (HANDSHAKE_HOLD)
@@ -92,6 +97,7 @@ module vfa_crossing_check #(
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
     .rst_n          (rst_n_seen),
+    .core_idle      (core_idle_seen),
     .ctrl_req       (ctrl_req),
     .ctrl_data      (ctrl_data),
     .ctrl_ack       (ctrl_ack_seen),
@@ -260,6 +266,21 @@ module vfa_crossing_check #(
     end
     if (armed && hclk_rose && pending_edge && !u_ahb.ctrl_pending) begin
       copy_equal_when_pending_falls: assert (copy == u_ahb.ctrl);
+    end
+  end
+
+  // STATUS.IDLE as read, two hclk edges after the clk side
+  logic idle_first;
+  logic idle_synced;
+
+  always_ff @(posedge hclk) begin
+    idle_first <= core_idle_seen;
+    idle_synced <= idle_first;
+  end
+
+  always_comb begin
+    if (armed && u_ahb.data_valid && !u_ahb.data_write && u_ahb.data_reg == 2'd3) begin
+      idle_read_synchronized: assert (ahb_hrdata[2] == idle_synced);
     end
   end
 

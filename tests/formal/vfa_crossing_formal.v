@@ -15,9 +15,10 @@ module vfa_crossing_formal #(
   input [3:0]  result_flags_next,
   input        result_illegal_next,
   input        overrun_next,
+  input        idle_next,
   input [8:0]  arrival,
   input        hresetn_late,
-  input [4:0]  late
+  input [5:0]  late
 );
 
   // Time runs in units of 4 ps, and each solver step goes to the next clock
@@ -62,7 +63,7 @@ module vfa_crossing_formal #(
       assume (late[1:0] == 2'd0);
     end
     if (!(hclk_rising && clk_rose && step_time <= METASTABLE)) begin
-      assume (late[4:2] == 3'd0);
+      assume (late[5:2] == 4'd0);
     end
   end
 
@@ -80,6 +81,7 @@ module vfa_crossing_formal #(
   reg [3:0]  result_flags = 4'd0;
   reg        result_illegal = 1'b0;
   reg        overrun = 1'b0;
+  reg        core_idle = 1'b0;
 
   // ahb_hresetn reaches the clk side up to 900 ps after the hclk edge that
   // launches it, as the AHB input delay allows
@@ -111,6 +113,7 @@ module vfa_crossing_formal #(
       result_flags <= result_flags_next;
       result_illegal <= result_illegal_next;
       overrun <= overrun_next;
+      core_idle <= idle_next;
     end
     if (hclk_rising) begin
       if (hclk_edges != 3'd5) begin
@@ -163,6 +166,7 @@ module vfa_crossing_formal #(
     .result_flags   (result_flags),
     .result_illegal (result_illegal),
     .overrun        (overrun),
+    .core_idle      (core_idle),
     .late           (late)
   );
 
