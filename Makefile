@@ -141,12 +141,15 @@ include tests/checks.mk
 include tests/flat.mk
 include flow/units.mk
 include flow/eco/eco.mk
+include grade_950/grade.mk
+include flow/tile_950/tile_950.mk
+include flow/top_950/top_950.mk
 
 all: tile top-synth top-early $(TOP_TARGETS) eco
 
 # the top's placed layout against its floorplan and scan settings
-TOP_CHECK = python3 flow/check_floorplan.py --limits signoff/vfa_top.limits.toml --prefix top \
-  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE)/vfa_tile.lef
+TOP_CHECK = python3 flow/check_floorplan.py --limits $(CHECK_LIMITS) --prefix top \
+  --lef $(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS) $(CHECK_TILE)/vfa_tile.lef
 
 TOP_CHECK_DEF ?= $(TOP_PNR)/2_place.def
 
@@ -177,22 +180,25 @@ check-selftest: $(TILE)/2_place.odb
 	fi
 	@echo "check-selftest: the floorplan check fails on a tile routed to M6, as it must"
 
+# broken copies for the top's self-tests
+SELFTEST_DIR ?= $(B)/ci
+
 # the top's floorplan check must fail on a channel limit of 5 um between the
 # tiles and on an operand buffer macro turned R0
 top-check-selftest: $(TOP_PNR)/2_place.odb
-	@mkdir -p $(B)/ci
-	sed 's/^set top_tile_channel_max .*/set top_tile_channel_max 5.0/' flow/top/settings.tcl > $(B)/ci/top_settings_channel.tcl
-	@if $(TOP_CHECK) --def $(TOP_CHECK_DEF) --settings $(B)/ci/top_settings_channel.tcl > $(B)/ci/top_check_channel.log 2>&1; then \
+	@mkdir -p $(SELFTEST_DIR)
+	sed 's/^set top_tile_channel_max .*/set top_tile_channel_max 5.0/' flow/top/settings.tcl > $(SELFTEST_DIR)/top_settings_channel.tcl
+	@if $(TOP_CHECK) --def $(TOP_CHECK_DEF) --settings $(SELFTEST_DIR)/top_settings_channel.tcl > $(SELFTEST_DIR)/top_check_channel.log 2>&1; then \
 	  echo "top-check-selftest: the floorplan check passes tile channels of 5 um at most"; exit 1; \
 	fi
-	@grep -q '^FAIL  tile channels' $(B)/ci/top_check_channel.log \
+	@grep -q '^FAIL  tile channels' $(SELFTEST_DIR)/top_check_channel.log \
 	  || { echo "top-check-selftest: with a 5 um channel limit the check fails, but not on the tile channels"; exit 1; }
-	sed '0,/fakeregfile_64x64 + FIXED \(.*\) FN ;/s//fakeregfile_64x64 + FIXED \1 N ;/' $(TOP_CHECK_DEF) > $(B)/ci/top_macro_r0.def
-	@if cmp -s $(TOP_CHECK_DEF) $(B)/ci/top_macro_r0.def; then echo "top-check-selftest: no mirrored macro to turn"; exit 1; fi
-	@if $(TOP_CHECK) --def $(B)/ci/top_macro_r0.def --settings flow/top/settings.tcl > $(B)/ci/top_check_r0.log 2>&1; then \
+	sed '0,/fakeregfile_64x64 + FIXED \(.*\) FN ;/s//fakeregfile_64x64 + FIXED \1 N ;/' $(TOP_CHECK_DEF) > $(SELFTEST_DIR)/top_macro_r0.def
+	@if cmp -s $(TOP_CHECK_DEF) $(SELFTEST_DIR)/top_macro_r0.def; then echo "top-check-selftest: no mirrored macro to turn"; exit 1; fi
+	@if $(TOP_CHECK) --def $(SELFTEST_DIR)/top_macro_r0.def --settings flow/top/settings.tcl > $(SELFTEST_DIR)/top_check_r0.log 2>&1; then \
 	  echo "top-check-selftest: the floorplan check passes an operand buffer macro in R0"; exit 1; \
 	fi
-	@grep -q '^FAIL  macro orientation' $(B)/ci/top_check_r0.log \
+	@grep -q '^FAIL  macro orientation' $(SELFTEST_DIR)/top_check_r0.log \
 	  || { echo "top-check-selftest: with a macro in R0 the check fails, but not on the macro orientation"; exit 1; }
 	@echo "top-check-selftest: the floorplan check fails on 5 um tile channels and on a macro in R0, as it must"
 
@@ -205,8 +211,8 @@ INPUTS_UNDRIVEN := u_tile_7/fold_in_act[0]
 INPUTS_TOP ?= $(TOP_PNR)/$(INPUTS_STAGE).odb
 INPUTS_DIR ?= $(B)/checks/inputs
 
-inputs: $(TILE)/$(INPUTS_STAGE).odb $(INPUTS_TOP)
-	$(call run_pnr,STAGE_IN=$(TILE)/$(INPUTS_STAGE).odb,flow/check_inputs.tcl,$(INPUTS_DIR)/tile.log,)
+inputs: $(CHECK_TILE)/$(INPUTS_STAGE).odb $(INPUTS_TOP)
+	$(call run_pnr,STAGE_IN=$(CHECK_TILE)/$(INPUTS_STAGE).odb,flow/check_inputs.tcl,$(INPUTS_DIR)/tile.log,)
 	$(call run_pnr,STAGE_IN=$(INPUTS_TOP),flow/check_inputs.tcl,$(INPUTS_DIR)/top.log,)
 	@grep -h '^inputs checked' $(INPUTS_DIR)/tile.log $(INPUTS_DIR)/top.log
 
@@ -237,10 +243,10 @@ bumps-check: $(BUMPS_DEF)
 
 # the check must fail on a table with one feed point moved
 bumps-check-selftest: $(BUMPS_DEF)
-	@mkdir -p $(B)/ci
-	sed '0,/\["M9", \([0-9.]*\), \([0-9]*\.[0-9][0-9]\)[0-9]\]/s//["M9", \1, \29]/' $(BUMPS_CONFIG) > $(B)/ci/vfa_top_moved.toml
-	@if cmp -s $(BUMPS_CONFIG) $(B)/ci/vfa_top_moved.toml; then echo "bumps-check-selftest: no feed point to move"; exit 1; fi
-	@if python3 flow/top/bumps.py $(BUMPS_DEF) --check $(B)/ci/vfa_top_moved.toml; then \
+	@mkdir -p $(SELFTEST_DIR)
+	sed '0,/\["M9", \([0-9.]*\), \([0-9]*\.[0-9][0-9]\)[0-9]\]/s//["M9", \1, \29]/' $(BUMPS_CONFIG) > $(SELFTEST_DIR)/vfa_top_moved.toml
+	@if cmp -s $(BUMPS_CONFIG) $(SELFTEST_DIR)/vfa_top_moved.toml; then echo "bumps-check-selftest: no feed point to move"; exit 1; fi
+	@if python3 flow/top/bumps.py $(BUMPS_DEF) --check $(SELFTEST_DIR)/vfa_top_moved.toml; then \
 	  echo "bumps-check-selftest: the bump check passes a moved feed point"; exit 1; \
 	fi
 	@echo "bumps-check-selftest: the bump check fails on a moved feed point, as it must"

@@ -84,7 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vfa_tile.func.sdc"
+      "constraints/vfa_tile_950.func.sdc"
     ]
   },
   "goal": {

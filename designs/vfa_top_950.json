@@ -86,7 +86,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vfa_top.func.sdc"
+      "constraints/vfa_top_950.func.sdc"
     ]
   },
   "goal": {

@@ -20,7 +20,14 @@ CHECK_RTL ?= $(TOP_RTL)
 CHECK_RTL_ROOT ?=
 CHECK_SYNTH_RTL ?= $(TOP_SYNTH_RTL)
 CHECK_DESIGN ?= design.json
+CHECK_LIMITS ?= signoff/vfa_top.limits.toml
 ROUTED_TOP_NETLIST ?= $(B)/top/final.v
+
+# the tile that the checks read, and the cell views of the levels' flavours
+CHECK_TILE ?= $(TILE)
+CHECK_CELL_LEFS ?= $(CELL_LEFS)
+CHECK_LIBS_SS ?= $(LIBS_SS)
+CHECK_LIBS_FF ?= $(LIBS_FF)
 
 run_xcheck = python3 tests/xcheck/run_xcheck.py --sim '$(XCHECK_SIM)' \
   --start-options '$(XCHECK_START_OPTIONS)' $(addprefix --start=,$(XCHECK_STARTS)) --variant=+history=busy \
@@ -105,10 +112,10 @@ $(addprefix scan-broken-,$(SCAN_BREAKS)): scan-broken-%: scan-tile FORCE
 scan-routed: scan-routed-tile scan-routed-top
 
 scan-routed-tile: $(SCAN)/cells.v FORCE
-	@$(call scan_check,$(SCAN)/tile_routed,vfa_tile,$(TILE)/final.v,$(SCAN_TILE_OPTIONS),)
+	@$(call scan_check,$(SCAN)/tile_routed,vfa_tile,$(CHECK_TILE)/final.v,$(SCAN_TILE_OPTIONS),)
 
 scan-routed-top: $(SCAN)/cells.v FORCE
-	@$(call scan_check,$(SCAN)/top_routed,vfa_top,$(ROUTED_TOP_NETLIST) $(TILE)/final.v,$(SCAN_TOP_OPTIONS),rtl/models/fakeregfile_64x64.sv)
+	@$(call scan_check,$(SCAN)/top_routed,vfa_top,$(ROUTED_TOP_NETLIST) $(CHECK_TILE)/final.v,$(SCAN_TOP_OPTIONS),rtl/models/fakeregfile_64x64.sv)
 
 .PHONY: scan-routed scan-routed-tile scan-routed-top
 
@@ -120,16 +127,17 @@ LATENCY_TESTS := latency workload
 LATENCY_WALL := 900
 LATENCY_MODEL := rtl/models/fakeregfile_64x64.sv
 LATENCY_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN))
-LATENCY_TILE_NETLIST ?= $(TILE)/final.v
+LATENCY_TILE_NETLIST ?= $(CHECK_TILE)/final.v
 LATENCY_TOP_NETLIST ?= $(ROUTED_TOP_NETLIST)
+LATENCY_PLUSARGS ?=
 
 LATENCY_RTL = $(CHECK_RTL) $(LATENCY_MODEL) $(ICG_MODEL)
 LATENCY_TILE = $(SCAN)/cells.v $(LATENCY_TILE_NETLIST) $(CHECK_SYNTH_RTL) $(LATENCY_MODEL)
 LATENCY_FULL = $(SCAN)/cells.v $(LATENCY_TOP_NETLIST) $(LATENCY_TILE_NETLIST) $(LATENCY_MODEL)
 
 # $(1) folder, $(2) tests, $(3) levels, each as --level NAME SOURCES
-run_latency = python3 tests/latency/run_latency.py --sim '$(BENCH_SIM)' --bench $(LATENCY_BENCH) \
-  --limits signoff/vfa_top.limits.toml --timeout $(LATENCY_WALL) $(addprefix --test ,$(2)) $(3) --out $(1)
+run_latency = python3 tests/latency/run_latency.py --sim '$(strip $(BENCH_SIM) $(LATENCY_PLUSARGS))' --bench $(LATENCY_BENCH) \
+  --limits $(CHECK_LIMITS) --timeout $(LATENCY_WALL) $(addprefix --test ,$(2)) $(3) --out $(1)
 
 latency: $(SCAN)/cells.v FORCE
 	@$(call run_latency,$(LATENCY),$(LATENCY_TESTS),--level rtl $(LATENCY_RTL) --level tile $(LATENCY_TILE) --level full $(LATENCY_FULL))

@@ -5,6 +5,7 @@ include tools/flat.mk
 FLAT ?= $(B)/flat
 FLAT_SIGNOFF_TILE := $(B)/signoff/vfa_tile
 FLAT_SIGNOFF_TOP := $(B)/signoff/vfa_top
+FLAT_CONSTRAINTS ?= constraints/vfa_top.func.sdc
 TOP_PNR ?= $(B)/top/pnr
 TILE_LEF ?= $(TILE)/vfa_tile.lef
 
@@ -15,7 +16,7 @@ FLAT_SLVT_PERCENT := 28
 flat: flat-timing flat-size
 
 # the latest layout of each level
-FLAT_TILE_DEF ?= $(firstword $(wildcard $(TILE)/final.def) $(TILE)/2_place.def)
+FLAT_TILE_DEF ?= $(firstword $(wildcard $(CHECK_TILE)/final.def) $(CHECK_TILE)/2_place.def)
 FLAT_TOP_DEF ?= $(firstword $(wildcard $(B)/top/final.def) $(TOP_PNR)/2_place.def)
 
 # Each level is timed on the netlist and parasitics of its own sign-off run
@@ -52,22 +53,22 @@ $(FLAT)/tile/estimate.sum: FORCE
 	$(call stamp,$(FLAT_TILE_DEF) tests/flat/estimate.tcl $(TOOL_FILES) tools/flat.mk,$(FLAT_TILE_DEF))
 
 $(FLAT)/tile/vfa_tile.v $(FLAT)/tile/estimate.spef &: $(FLAT)/tile/estimate.sum
-	$(call run_flat_estimate,FLAT_DEF=$(FLAT_TILE_DEF) FLAT_LEFS='$(CELL_LEFS)' FLAT_LIBS='$(LIBS_SS)' \
+	$(call run_flat_estimate,FLAT_DEF=$(FLAT_TILE_DEF) FLAT_LEFS='$(CHECK_CELL_LEFS)' FLAT_LIBS='$(CHECK_LIBS_SS)' \
 	  FLAT_SPEF=$(FLAT)/tile/estimate.spef FLAT_NETLIST=$(FLAT)/tile/vfa_tile.v,$(FLAT)/tile/estimate.log)
 
 $(FLAT)/top/estimate.sum: FORCE
-	$(call stamp,$(FLAT_TOP_DEF) $(TILE_LEF) tests/flat/estimate.tcl $(TOOL_FILES) tools/flat.mk,$(FLAT_TOP_DEF))
+	$(call stamp,$(FLAT_TOP_DEF) $(CHECK_TILE)/vfa_tile.lef tests/flat/estimate.tcl $(TOOL_FILES) tools/flat.mk,$(FLAT_TOP_DEF))
 
 $(FLAT)/top/vfa_top.v $(FLAT)/top/estimate.spef &: $(FLAT)/top/estimate.sum
-	$(call run_flat_estimate,FLAT_DEF=$(FLAT_TOP_DEF) FLAT_LEFS='$(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)' \
-	  FLAT_LIBS='$(LIBS_SS) $(MACRO_LIBS)' FLAT_SPEF=$(FLAT)/top/estimate.spef FLAT_NETLIST=$(FLAT)/top/vfa_top.v,$(FLAT)/top/estimate.log)
+	$(call run_flat_estimate,FLAT_DEF=$(FLAT_TOP_DEF) FLAT_LEFS='$(CHECK_CELL_LEFS) $(MACRO_LEFS) $(CHECK_TILE)/vfa_tile.lef' \
+	  FLAT_LIBS='$(CHECK_LIBS_SS) $(MACRO_LIBS)' FLAT_SPEF=$(FLAT)/top/estimate.spef FLAT_NETLIST=$(FLAT)/top/vfa_top.v,$(FLAT)/top/estimate.log)
 
 FLAT_INPUTS := $(filter $(FLAT)/%,$(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) \
   $(FLAT_TILE_SPEF_SS) $(FLAT_TILE_SPEF_FF) $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF))
 
 # $(1) corner, $(2) constraints, $(3) folder
 flat_env = FLAT_CORNER=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(2) FLAT_REPORT_DIR=$(3) \
-  FLAT_LIBS='$(if $(filter ss,$(1)),$(LIBS_SS),$(LIBS_FF)) $(MACRO_LIBS)' \
+  FLAT_LIBS='$(if $(filter ss,$(1)),$(CHECK_LIBS_SS),$(CHECK_LIBS_FF)) $(MACRO_LIBS)' \
   FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(call upper,$(1))) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(call upper,$(1)))
 upper = $(subst ff,FF,$(subst ss,SS,$(1)))
@@ -77,12 +78,12 @@ flat-timing: flat-ss flat-ff
 
 flat-ss flat-ff: flat-%: $(FLAT_INPUTS) FORCE
 	@mkdir -p $(FLAT)
-	@$(call run_flat,$(call flat_env,$*,constraints/vfa_top.func.sdc,$(FLAT)),$(FLAT)/flat.$*.log)
+	@$(call run_flat,$(call flat_env,$*,$(FLAT_CONSTRAINTS),$(FLAT)),$(FLAT)/flat.$*.log)
 
 # Placed cells of every level against the size target, and the SLVT share.
 # The SLVT cells' LEF is read although VT_LIST leaves that flavour out, so
 # that a layout which holds them is counted and not refused.
-FLAT_SIZE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) $(TILE_LEF)
+FLAT_SIZE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) $(CHECK_TILE)/vfa_tile.lef
 check_size = python3 tests/flat/check_size.py --tile-def $(1) --top-def $(2) --lef $(FLAT_SIZE_LEFS) \
   --estimate $(FLAT_CELLS_ESTIMATE) --slvt-limit $(FLAT_SLVT_PERCENT)
 
@@ -99,7 +100,7 @@ FLAT_BREAKS := period cut skew spef clock
 
 flat-selftest: $(addprefix flat-broken-,$(FLAT_BREAKS)) flat-broken-slvt flat-broken-missing
 
-flat_break_period = sed 's/-period 1176 \[get_ports clk\]/-period 600 [get_ports clk]/'
+flat_break_period = sed 's/-period [0-9.]* \[get_ports clk\]/-period 600 [get_ports clk]/'
 flat_break_cut = sed '$$a set_false_path -through [get_pins u_tile_0/fold_in_*]'
 flat_break_skew = sed '$$a set_timing_derate -early 3.0 -cell_delay [get_cells u_tile_1/clkbuf_*]\nset_timing_derate -late 3.0 -cell_delay [get_cells u_tile_1/clkbuf_*]'
 flat_break_spef = cat
@@ -134,8 +135,8 @@ $(FLAT_SELFTEST)/clock/vfa_top.spef: $(FLAT_INPUTS) FORCE
 
 $(addprefix flat-broken-,$(FLAT_BREAKS)): flat-broken-%: $(FLAT_INPUTS) FORCE
 	@mkdir -p $(FLAT_SELFTEST)/$*
-	$(flat_break_$*) constraints/vfa_top.func.sdc > $(FLAT_SELFTEST)/$*/vfa_top.sdc
-	@if [ $* != spef ] && [ $* != clock ] && cmp -s constraints/vfa_top.func.sdc $(FLAT_SELFTEST)/$*/vfa_top.sdc; then \
+	$(flat_break_$*) $(FLAT_CONSTRAINTS) > $(FLAT_SELFTEST)/$*/vfa_top.sdc
+	@if [ $* != spef ] && [ $* != clock ] && cmp -s $(FLAT_CONSTRAINTS) $(FLAT_SELFTEST)/$*/vfa_top.sdc; then \
 	  echo "flat-selftest: the $* break left the constraints unchanged"; exit 1; \
 	fi
 	@if ( $(call run_flat,$(call flat_env,ss,$(FLAT_SELFTEST)/$*/vfa_top.sdc,$(FLAT_SELFTEST)/$*),$(FLAT_SELFTEST)/$*/flat.log) ) \

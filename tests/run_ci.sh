@@ -48,6 +48,9 @@ step signoff_tile signoff run signoff/vfa_tile.toml --only lock,design,bench,mut
 # release 1.2's top: the patched copies of the RTL and testbench
 step eco_top bash -c 'make eco-src eco-bench-selftest && signoff run signoff/vfa_top_eco.toml --only lock,design,bench --out build/signoff/ci.top_eco'
 
+# the 950 MHz grade: its sources with the bench's hclk offset, and both levels' descriptions
+step grade_950 bash -c 'make grade-src grade-bench-selftest && signoff run signoff/vfa_tile_950.toml --only lock,design --out build/signoff/ci.tile_950 && signoff run signoff/vfa_top_950.toml --only lock,design --out build/signoff/ci.top_950'
+
 # tile flow through global placement, its equivalence with the RTL, and its floorplan and scan targets
 step tile_place make tile-place
 step tile_equiv make tile-equiv tile-equiv-selftest
