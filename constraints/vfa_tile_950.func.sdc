@@ -60,14 +60,18 @@ set_output_delay {*}$outside -min 0 [get_ports {res_data[*]}]
 set_output_delay {*}$outside -max 715 [get_ports {res_flags[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_flags[*]}]
 
-# The reset comes 530 after the mean at the top's west edge and takes about
-# 170 ps to the farthest tile, so the tile keeps 1017 - 700 for its own tree.
-set_input_delay {*}$outside -max 700 [get_ports {rst_n}]
+# The reset and the scan inputs come 530 ps after the mean at the top's west
+# edge and take 250 to 300 ps to the farthest tile, so the tile keeps the
+# rest of 1017 ps for its own tree and hold delays. In functional mode the
+# timing view keeps the scan inputs' paths, which the top then times.
+set_input_delay {*}$outside -max 780 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 830 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 
 # test, scan_out routed down the column to the top's south edge (470 there
 # plus eight pitches)
-set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 200 [get_ports {scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en}]
 set_output_delay {*}$outside -max 630 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -46,7 +46,17 @@ input_ns = [0.0, 0.200]
 [[timing.port]]
 name = ["fold_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.841]
+input_ns = [0.0, 0.717]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.830]
 
 [[timing.port]]
 name = ["fold_out_*"]
