@@ -145,7 +145,7 @@ include grade_950/grade.mk
 include flow/tile_950/tile_950.mk
 include flow/top_950/top_950.mk
 
-all: tile top-synth top-early $(TOP_TARGETS) eco
+all: tile top-synth top-early $(TOP_TARGETS) eco tile-950 top-950
 
 # the top's placed layout against its floorplan and scan settings
 TOP_CHECK = python3 flow/check_floorplan.py --limits $(CHECK_LIMITS) --prefix top \
@@ -253,15 +253,19 @@ bumps-check-selftest: $(BUMPS_DEF)
 
 .PHONY: bumps-check bumps-check-selftest
 
-# every level to GDS and its whole sign-off run, the tile first since the top's
-# levels check reads the tile's verdict, then release 1.1's top, which is the
-# ECO's start, and the ECO's top; the project's own checks judge the ECO's top
+# every level to GDS and its whole sign-off run, each tile ahead of its top
+# since the top's levels check reads the tile's verdict: the 850 MHz tile,
+# release 1.1's top, which is the ECO's start, the ECO's top, then the 950 MHz
+# tile and top; the project's own checks judge both grades' tops
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
 	$(MAKE) eco-signoff
+	$(MAKE) tile-950-signoff
+	$(MAKE) top-950-signoff
 	$(MAKE) scan scan-selftest scan-routed-tile formal formal-selftest
 	$(MAKE) eco-checks
+	$(MAKE) grade-checks
 
 .PHONY: signoff
 

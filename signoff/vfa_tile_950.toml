@@ -102,6 +102,10 @@ min = 0.005
 figure = "hold_slack_func_SS_ns"
 min = 0.005
 
+[[goal]]                            # the requirements' 58%, as 58.30% in the 850 MHz grade
+figure = "utilisation_pct"
+max = 58.5
+
 [[goal]]                            # release 1.2's 4.780 mW and 15%
 figure = "power_mw"
 max = 5.497

@@ -35,11 +35,36 @@ proc drives_clock {inst} {
   return 0
 }
 
-# Every clock buffer and gate takes the fastest flavour, which cuts the
-# insertion delay by about a third while keeping each branch's share of it.
-# Delay buffers named in keep hold their flavour, since their delay is the
-# skew that the schedule wants.
-proc vt_clock_tree {keep} {
+# clock buffers and gates whose net reaches a register's clock pin
+proc drives_registers {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[regexp {^S?DFF?H} [[[$load getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc vt_with_flavour {master flavour} {
+  set current [vt_flavour $master]
+  return [string range $master 0 end-[string length $current]]$flavour
+}
+
+# The clock tree's buffers and gates take the fastest flavour, which cuts the
+# insertion delay by about a third while keeping each branch's share of it,
+# and the buffers that drive registers take leaf_flavour: they carry most of
+# the tree's switching, and the fastest flavour there cost 0.065 mW a tile at
+# the typical corner for 3 ps of latency. Clock gates keep the fastest, which
+# cost no power there, since a gate later than its neighbours' leaves took
+# hold from the scan paths into its registers. Delay buffers named in keep
+# hold their flavour, since their delay is the skew that the schedule wants.
+proc vt_clock_tree {keep leaf_flavour} {
   set swapped 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![drives_clock $inst] || [$inst isFixed]} {
@@ -55,15 +80,19 @@ proc vt_clock_tree {keep} {
       continue
     }
     set master [[$inst getMaster] getName]
-    set fastest $master
-    while {[vt_step $fastest 1] ne ""} {
-      set fastest [vt_step $fastest 1]
+    if {[vt_flavour $master] eq ""} {
+      continue
     }
-    if {$fastest ne $master} {
-      incr swapped [swap_master $inst $fastest]
+    set flavour [lindex $::vt_flavours end]
+    if {[drives_registers $inst] && ![string match ICG* $master]} {
+      set flavour $leaf_flavour
+    }
+    set target [vt_with_flavour $master $flavour]
+    if {$target ne $master} {
+      incr swapped [swap_master $inst $target]
     }
   }
-  puts "clock tree: $swapped buffers and gates to the fastest flavour"
+  puts "clock tree: $swapped buffers and gates swapped, those driving registers to $leaf_flavour, the others to the fastest flavour"
   return $swapped
 }
 
@@ -172,6 +201,46 @@ proc vt_recover {corner margin spare} {
   return $recovered
 }
 
+# Hold: on each path under the hold margin at the fast corner, the cells
+# that are faster than R go one flavour slower, the launching register
+# included, unless that leaves a setup path under the setup margin.
+proc vt_hold_recover {fast_corner hold_margin slow_corner setup_margin max_rounds} {
+  set total 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
+    if {![llength $ends]} {
+      break
+    }
+    set slowed 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq "" || ![vt_swappable $inst]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set slower [vt_step $master -1]
+        if {$slower eq ""} {
+          continue
+        }
+        swap_master $inst $slower
+        if {[output_slack $inst max] < $setup_margin || [worst_slack -max -corner $slow_corner] < min($setup_margin, 0)} {
+          swap_master $inst $master
+        } else {
+          incr slowed
+        }
+      }
+    }
+    incr total $slowed
+    puts [format "vt hold round %d: %d endpoints under %.0f ps of hold, %d cells one flavour slower, worst hold %.1f ps, setup %.1f ps" \
+      $round [llength $ends] $hold_margin $slowed [worst_slack -min -corner $fast_corner] [worst_slack -max -corner $slow_corner]]
+    if {!$slowed} {
+      break
+    }
+  }
+  return $total
+}
+
 proc vt_counts {} {
   set counts [dict create _R 0 _L 0 _SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -187,4 +256,60 @@ proc vt_counts {} {
   set cells [expr {[dict get $counts _R] + [dict get $counts _L] + [dict get $counts _SL]}]
   puts [format "threshold flavours: %d cells, RVT %d, LVT %d, SLVT %d (%.2f%%)" $cells \
     [dict get $counts _R] [dict get $counts _L] [dict get $counts _SL] [expr {100.0 * [dict get $counts _SL] / $cells}]]
+}
+
+# A register belongs to the unit that its name begins with, or to the level
+# itself; any other cell to the unit of the first register that it drives,
+# found by depth-first search.
+proc unit_of {inst} {
+  global unit_memo
+  set name [$inst getName]
+  if {[info exists unit_memo($name)]} {
+    return $unit_memo($name)
+  }
+  set top [[ord::get_db_block] getName]
+  set unit_memo($name) $top
+  if {[regexp {^S?DFF?H} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+    set unit_memo($name) [expr {[regexp {^(u_[a-z_]+)} $name -> unit] ? [string trimright $unit _] : $top}]
+    return $unit_memo($name)
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set unit [unit_of [$load getInst]]
+        if {$unit ne $top} {
+          set unit_memo($name) $unit
+          return $unit
+        }
+      }
+    }
+  }
+  return $unit_memo($name)
+}
+
+proc vt_by_unit {path} {
+  array set cells {}
+  array set fast {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set unit [unit_of $inst]
+    incr cells($unit)
+    if {[vt_flavour [$master getName]] eq "_SL"} {
+      incr fast($unit)
+    }
+  }
+  set out [open $path w]
+  puts $out [format "%-16s %8s %8s %8s" unit cells slvt share]
+  foreach unit [lsort [array names cells]] {
+    set count [expr {[info exists fast($unit)] ? $fast($unit) : 0}]
+    puts $out [format "%-16s %8d %8d %7.2f%%" $unit $cells($unit) $count [expr {100.0 * $count / $cells($unit)}]]
+  }
+  close $out
 }

@@ -1,4 +1,7 @@
 source flow/top/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}
 set ::clock_tree_built 1
 source flow/top/load.tcl
 source flow/top/clock_figures.tcl

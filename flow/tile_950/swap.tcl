@@ -27,11 +27,13 @@ read_spef -corner fast $::env(TILE_DIR)/1_swap.spef
 puts [format "start: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] [worst_slack -min]]
 report_checks -path_delay max -corner slow -group_path_count 20 -format end -digits 1 > $report_dir/1_swap.start.rpt
 
-vt_clock_tree {}
+vt_clock_tree {} $grade_clock_leaf
 puts [format "clock tree swapped: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 vt_swap_paths slow $grade_setup_margin $grade_hold_margin $grade_swap_rounds
 vt_recover slow $grade_setup_margin $grade_recover_spare
+vt_hold_recover fast $grade_hold_margin slow $grade_setup_margin $grade_swap_rounds
 vt_counts
+vt_by_unit $report_dir/1_swap.vt_units.txt
 puts [format "swapped: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 

@@ -4,7 +4,11 @@ source flow/common/setup.tcl
 # the typical-only buffer macro, which the constraints apply at every corner.
 # Port delays, drivers, loads, uncertainty and on-chip variation belong to the
 # integrating level.
-create_clock -name clk -period 1176 [get_ports clk]
+set period 1176
+if {[info exists ::env(VIEW_PERIOD)]} {
+  set period $::env(VIEW_PERIOD)
+}
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]

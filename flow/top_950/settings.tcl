@@ -7,6 +7,9 @@
 # back to its lead, which shrinks with the rest of the tree.
 set grade_clock_keep {register_clock_delay* register_branch_delay* issue_clock_delay*}
 
+# clock buffers and gates that drive registers, as in the tile
+set grade_clock_leaf _L
+
 # margins as for the tile
 set grade_setup_margin 20
 set grade_hold_margin 10
@@ -16,3 +19,6 @@ set grade_recover_spare 15
 # the hclk tree's root, placed this far under the port
 set grade_hclk_root clkbuf_0_hclk
 set grade_hclk_root_depth 6
+
+# fill next to the fast flavour's cells takes its implant
+lappend top_fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

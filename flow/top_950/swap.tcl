@@ -25,12 +25,14 @@ set report_dir $results/reports
 file mkdir $report_dir
 report_checks -corner ss -path_delay max -group_path_count 40 -format end -digits 1 > $report_dir/1_swap.start.rpt
 
-vt_clock_tree $grade_clock_keep
+vt_clock_tree $grade_clock_keep $grade_clock_leaf
 puts [format "clock tree swapped: setup %.1f ps at SS, hold %.1f ps at FF, macros lead by %.1f ps" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ff] [clock_figures $report_dir/1_swap.clock]]
 vt_swap_paths ss $grade_setup_margin $grade_hold_margin $grade_swap_rounds
 vt_recover ss $grade_setup_margin $grade_recover_spare
+vt_hold_recover ff $grade_hold_margin ss $grade_setup_margin $grade_swap_rounds
 vt_counts
+vt_by_unit $report_dir/1_swap.vt_units.txt
 puts [format "swapped: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 

@@ -57,7 +57,7 @@ $(TOP_950_PNR)/final.sum: $(TOP_950_PNR)/5_route.odb FORCE
 $(TOP_950_PNR)/6_final.odb $(TOP_950)/final.def $(TOP_950)/final.v &: PNR_THREADS := $(TOP_PNR_THREADS)
 $(TOP_950_PNR)/6_final.odb $(TOP_950)/final.def $(TOP_950)/final.v &: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS) $(PNR_ALLOW_ROUTE)
 $(TOP_950_PNR)/6_final.odb $(TOP_950)/final.def $(TOP_950)/final.v &: $(TOP_950_PNR)/final.sum
-	$(call run_pnr,$(TOP_950_ENV) ECO_DIR=$(TOP_950_PNR) STAGE_IN=$(TOP_950_PNR)/5_route.odb FINAL_DEF=$(TOP_950)/final.def FINAL_NETLIST=$(TOP_950)/final.v,flow/eco/finish.tcl,$(TOP_950_PNR)/logs/6_final.log,$(PNR_CHECKS_FINAL))
+	$(call run_pnr,$(TOP_950_ENV) ECO_DIR=$(TOP_950_PNR) GRADE_SETTINGS=flow/top_950/settings.tcl STAGE_IN=$(TOP_950_PNR)/5_route.odb FINAL_DEF=$(TOP_950)/final.def FINAL_NETLIST=$(TOP_950)/final.v,flow/eco/finish.tcl,$(TOP_950_PNR)/logs/6_final.log,$(PNR_CHECKS_FINAL))
 
 # GDS with the 950 MHz tile and the fast flavour's cells
 TOP_950_GDS_CELLS := $(TILE_950_GDS_CELLS)
@@ -79,6 +79,72 @@ top-950: $(TOP_950)/final.def $(TOP_950)/final.gds
 # sign-off of the 950 MHz top, after the 950 MHz tile's
 top-950-signoff: $(TOP_950)/final.def $(TOP_950)/final.gds $(GRADE_SRC)/applied $(ECO_SYNTH)/vfa_top.v $(TILE_950_VIEWS) $(TILE_950)/final.gds
 	signoff run signoff/vfa_top_950.toml --out $(B)/signoff/vfa_top_950
+
+# hand-off views of the 950 MHz grade, both levels, each corner in a session
+# of its own, with the layouts, netlists, parasitics and constraints
+HANDOFF_950 := $(B)/handoff_950
+TOP_950_VIEW_INPUTS := $(TOP_950_PNR)/6_final.odb $(TILE_950_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(TOOL_FILES)
+TOP_950_VIEW_ENV := DESIGN=vfa_top SDC_FUNC= STAGE_IN=$(TOP_950_PNR)/6_final.odb VIEW_PERIOD=1052 \
+  CELL_LEFS='$(TILE_950_CELL_LEFS) $(MACRO_LEFS) $(TILE_950_LEF)'
+HANDOFF_950_FILES := vfa_top.gds vfa_top.lef vfa_top.ss.lib vfa_top.tt.lib vfa_top.ff.lib vfa_top.spef vfa_top.v \
+  vfa_top.func.sdc vfa_top.shift.sdc vfa_tile.gds vfa_tile.lef vfa_tile.ss.lib vfa_tile.tt.lib vfa_tile.ff.lib \
+  vfa_tile.spef vfa_tile.v vfa_tile.func.sdc vfa_tile.shift.sdc
+
+$(HANDOFF_950)/views.sum: $(TOP_950_VIEW_INPUTS) FORCE
+	$(call stamp,$(TOP_950_VIEW_INPUTS),$(GRADE_VT))
+
+$(HANDOFF_950)/vfa_top.lef $(HANDOFF_950)/vfa_top.ss.lib $(HANDOFF_950)/vfa_top.spef &: $(HANDOFF_950)/views.sum
+	$(call run_pnr,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_SS) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ss.lib' VIEW_CORNER=ss \
+	  VIEW_LEF=$(HANDOFF_950)/vfa_top.lef VIEW_LIB=$(HANDOFF_950)/vfa_top.ss.lib VIEW_SPEF=$(HANDOFF_950)/vfa_top.spef,flow/top/views.tcl,$(HANDOFF_950)/logs/views.ss.log,$(PNR_CHECKS_VIEWS))
+
+$(HANDOFF_950)/vfa_top.tt.lib: $(HANDOFF_950)/views.sum
+	$(call run_pnr,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_TT) $(MACRO_LIBS) $(TILE_950)/vfa_tile.tt.lib' VIEW_CORNER=tt \
+	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF_950)/logs/views.tt.log,$(PNR_CHECKS_VIEWS))
+
+$(HANDOFF_950)/vfa_top.ff.lib: $(HANDOFF_950)/views.sum
+	$(call run_pnr,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_FF) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ff.lib' VIEW_CORNER=ff \
+	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF_950)/logs/views.ff.log,$(PNR_CHECKS_VIEWS))
+
+$(HANDOFF_950)/vfa_top.gds: $(TOP_950)/final.gds
+$(HANDOFF_950)/vfa_top.v: $(TOP_950)/final.v
+$(HANDOFF_950)/vfa_top.func.sdc: constraints/vfa_top_950.func.sdc
+$(HANDOFF_950)/vfa_top.shift.sdc: constraints/vfa_top_950.shift.sdc
+$(HANDOFF_950)/vfa_tile.gds: $(TILE_950)/final.gds
+$(HANDOFF_950)/vfa_tile.lef: $(TILE_950)/vfa_tile.lef
+$(HANDOFF_950)/vfa_tile.ss.lib: $(TILE_950)/vfa_tile.ss.lib
+$(HANDOFF_950)/vfa_tile.tt.lib: $(TILE_950)/vfa_tile.tt.lib
+$(HANDOFF_950)/vfa_tile.ff.lib: $(TILE_950)/vfa_tile.ff.lib
+$(HANDOFF_950)/vfa_tile.spef: $(TILE_950)/final.spef
+$(HANDOFF_950)/vfa_tile.v: $(TILE_950)/final.v
+$(HANDOFF_950)/vfa_tile.func.sdc: constraints/vfa_tile_950.func.sdc
+$(HANDOFF_950)/vfa_tile.shift.sdc: constraints/vfa_tile_950.shift.sdc
+
+$(addprefix $(HANDOFF_950)/,vfa_top.gds vfa_top.v vfa_top.func.sdc vfa_top.shift.sdc vfa_tile.gds vfa_tile.lef \
+  vfa_tile.ss.lib vfa_tile.tt.lib vfa_tile.ff.lib vfa_tile.spef vfa_tile.v vfa_tile.func.sdc vfa_tile.shift.sdc):
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_950)/SHA256SUMS: $(addprefix $(HANDOFF_950)/,$(HANDOFF_950_FILES))
+	cd $(HANDOFF_950) && sha256sum $(HANDOFF_950_FILES) > SHA256SUMS
+
+handoff-950: $(HANDOFF_950)/SHA256SUMS
+
+# the clock schedule of the 950 MHz top at each corner alone, and its port
+# slacks from its sign-off run
+GRADE_CLOCK_REPORTS := $(TOP_950_PNR)/reports/clock_schedule.ss.txt $(TOP_950_PNR)/reports/clock_schedule.ff.txt
+
+$(GRADE_CLOCK_REPORTS): $(TOP_950_PNR)/reports/clock_schedule.%.txt: $(TOP_950_PNR)/6_final.odb flow/top/clock_report.tcl FORCE
+	$(call run_pnr,$(TOP_950_ENV) CORNER_LIBS='$(call grade_libs,$(if $(filter ss,$*),SS,FF)) $(MACRO_LIBS) $(TILE_950)/vfa_tile.$*.lib' \
+	  LIBS_SS='$(TILE_950)/vfa_tile.$*.lib' STAGE_IN=$(TOP_950_PNR)/6_final.odb REPORT_CORNER=$* REPORT_FILE=$@ \
+	  REPORT_INPUT='$(CLOCK_REPORT_INPUT)',flow/top/clock_report.tcl,$(TOP_950_PNR)/reports/clock_report.$*.log,$(PNR_CHECKS_VIEWS))
+
+grade-clock-report: $(GRADE_CLOCK_REPORTS)
+	cat $^
+
+grade-port-slacks:
+	$(MAKE) top-port-slacks PORT_SLACKS_RUN=$(B)/signoff/vfa_top_950
+
+.PHONY: handoff-950 grade-clock-report grade-port-slacks
 
 # the project's own checks on the 950 MHz grade's top, as for the ECO's: the
 # grade's RTL and bench, the routed netlists of both levels, the top's layout
