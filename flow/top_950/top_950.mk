@@ -146,6 +146,25 @@ grade-port-slacks:
 
 .PHONY: handoff-950 grade-clock-report grade-port-slacks
 
+# pictures of the 950 MHz top and tile
+$(TOP_950_PNR)/top_950.png: $(TOP_950)/final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen CELL_LEFS='$(TILE_950_CELL_LEFS)' TILE_LEF=$(TILE_950_LEF) PICTURE_DEF=$< \
+	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=900 \
+	  $(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(TOP_950_PNR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_950_PNR)/logs/picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+$(TOP_950_PNR)/tile_950.png: $(TILE_950)/final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen CELL_LEFS='$(TILE_950_CELL_LEFS)' MACRO_LEFS= TILE_LEF= PICTURE_DEF=$< \
+	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=900 \
+	  $(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(TOP_950_PNR)/logs/picture_tile.log 2>&1 \
+	  || { tail -n 20 $(TOP_950_PNR)/logs/picture_tile.log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+grade-pictures: $(TOP_950_PNR)/top_950.png $(TOP_950_PNR)/tile_950.png
+
+.PHONY: grade-pictures
+
 # the project's own checks on the 950 MHz grade's top, as for the ECO's: the
 # grade's RTL and bench, the routed netlists of both levels, the top's layout
 # and the sign-off runs of both levels, at 1052 ps with the SLVT cells
