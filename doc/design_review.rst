@@ -271,3 +271,92 @@ that covers it.
        carries every entry of 1.1's configuration and the new crossing, and
        its frozen table lists the removed gate and the new sinks with reasons.
      - sign-off of ``vfa_top_eco``: equiv, frozen and crossings (R039)
+
+Release 1.3
+-----------
+
+The plan's section on release 1.3 (a 950 MHz speed grade) was reviewed against
+the requirements and the design as built at release 1.2, for faults in
+ordinary operation, at limits, errors and mode changes, and against the
+budgets. Its six findings are rows S1 to S6. Each fix is in the plan, and each
+row names the test or run that covers it. Where the layout showed the review's
+reading of a path to be wrong, the row says what closed the path instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``ahb_hresetn`` into the ``clk``-side reset synchronizer, timed by the
+       crossing bound after its 900 ps input delay, falls from +45.0 ps to
+       about -79 ps at 1052 ps, and ``scan_in`` in functional mode fails too;
+       neither was in the list of paths to close.
+     - serious
+     - Both paths are in the plan's list. The synchronizer's first stage
+       already sat beside its pin (19 ps of buffer): the miss is the input
+       delay's reference, the ``hclk`` registers' mean arrival, 186 ps at SS,
+       which the crossing bound counts in full. The ``hclk`` tree's root moves
+       from 70 um away to beside its port and the trees take SLVT, which
+       brings that mean to 87 ps. ``rst_n`` into the ``hclk``-side
+       synchronizer, missed by the review, fails the same way (-53 ps) and
+       closes with the ``clk`` tree in SLVT. ``scan_in`` in functional mode is
+       closed, not cut: the tile's functional scan-in budget (830 ps) lets its
+       hold delays take faster cells.
+     - sign-off timing of ``vfa_top_950`` in ``func`` at SS, and the port-slack
+       table of the 950 MHz top (R040, R041)
+   * - S2
+     - Scaling the port budgets with the period (474, 420, 528 ps) eases the
+       requirements' 530, 470 and 590 ps, which the neighbours' registers set.
+     - serious
+     - The 950 MHz grade keeps every port budget of the requirements; its
+       locked limits change only ``clk``'s period and the crossing bound.
+     - the locked limits of ``vfa_top_950``; sign-off's ``sdc`` and ``slack``
+       checks of the ports (R040, R041)
+   * - S3
+     - Moving the tiles' clock lead only trades slack between ``rst_n``, which
+       the tiles capture, and ``wb_flags``, which they launch, and moving the
+       top's other registers later widens port skew.
+     - serious
+     - The lead stays: the schedule's delay buffers keep RVT while the rest
+       of both levels' trees take SLVT, so the tiles' registers and the top's
+       move by about the same (122 and 117 ps at SS in the first trial). The
+       tile's constraints give ``rst_n`` a budget of 780 ps and the scan
+       inputs 830 ps, so that its own reset tree takes faster cells, and keep
+       ``res_flags`` at 715 ps; the top's repair rebuffers its side.
+     - the flat fold-loop run and sign-off's port skew of ``vfa_top_950``
+       (R040, R041)
+   * - S4
+     - A power allowance of 20% breaks the top's IR share (1.68% x 1.2 =
+       2.02%), and the plan named the power figure at SS, where sign-off's is
+       at the typical corner.
+     - serious
+     - Power at most 15% above 1.2's at each level (tile 5.497 mW, top 175.43
+       mW), at sign-off's typical corner, as goals of both configurations.
+     - sign-off ``power``, ``ir`` and goals of ``vfa_tile_950`` and
+       ``vfa_top_950`` (R040, R041)
+   * - S5
+     - A tile utilization bound of 59% leaves too little room for resynthesis
+       at a 10.5% shorter period.
+     - moderate
+     - The tile starts from 1.2's routed tile with threshold flavours swapped
+       in place (no footprint or route changes), and needed neither sizing nor
+       resynthesis; utilization at most 58.5%, as a goal.
+     - sign-off's utilization figure of ``vfa_tile_950`` and its goal (R040,
+       R041)
+   * - S6
+     - At 1052 ps the testbench's ``hclk``, started 370 ps late, meets ``clk``
+       edges (first at 260.37 ns), so the crossing and reset tests would run
+       an alignment they were written to avoid.
+     - moderate
+     - A patch makes the offset a plusarg with 370 ps as default and changes
+       nothing else; the 950 MHz runs use 371 ps, which no ``clk`` edge meets,
+       since every ``hclk`` edge then falls on an odd picosecond and every
+       ``clk`` edge on an even one.
+     - the bench at 1052 ps in sign-off of both 950 MHz levels, ``make
+       grade-bench-selftest``, and the patch's diff in ``runs/r040_grade_950.rst``
+
