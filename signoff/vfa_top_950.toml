@@ -33,7 +33,7 @@ report = "build/signoff/vfa_tile_950/report.json"
 # issue registers clocked ahead of the mean on purpose (specification, Clocking)
 [[timing.offset]]
 name = ["u_issue.gen_lane*"]
-reason = "the 1,024 operand slice registers of the issue stage capture the iss_src inputs, whose hold budget is 0 ps at the mean arrival; their 16 clock gates hang on the buffer macros' taps so that they are clocked ahead of the mean arrival of all clk registers by 45.1 ps on average at the fast corner (27.7 to 60.3 ps) and by 80.2 ps at the slow one (51.9 to 107.6 ps), and ahead of the mean of the other clk registers by 67.7 and 120.6 ps (make top-clock-report, run R036), so that most of the inputs need no hold delay; the 530 ps input budget still leaves over 300 ps of setup slack on them"
+reason = "the 1,024 operand slice registers of the issue stage capture the iss_src inputs, whose hold budget is 0 ps at the mean arrival; their 16 clock gates hang on the buffer macros' taps so that they are clocked ahead of the mean arrival of all clk registers by 37.4 ps on average at the fast corner (24.1 to 50.6 ps) and by 57.9 ps at the slow one (41.7 to 79.1 ps), and ahead of the mean of the other clk registers by 56.2 and 87.3 ps (make grade-clock-report, run R040, clk at 1052 ps), so that most of the inputs need no hold delay; the 530 ps input budget still leaves setup slack on them"
 
 [[inserted]]
 hold = { scan_en = 0 }
