@@ -15,6 +15,12 @@ ECO (release notes, "Release 1.2"); ``make handoff-start`` writes release
 R027 rebuilt both levels from a clean checkout of 046472c, and its views have
 the same checksums as R025's; the release notes give what 1.1 changed.
 
+From release 1.3 the unit also comes as a 950 MHz grade, for a core whose
+clock runs at 1052 ps: the same outline, pins, power grid, bumps and ports,
+closed with ``clk`` at 1052 ps. A chip takes one grade or the other, by its
+core clock, and the section "The 950 MHz grade" below gives what differs.
+Everything before that section is the 850 MHz grade's.
+
 Views
 -----
 
@@ -332,3 +338,68 @@ into ``u_buf_p``). The predicate slice's clock now leads its writers by
 70 ps rather than about 190 ps, so its read path became the worst setup
 through the macros (1.0: +211.7 ps, the queue's read enable into
 ``u_buf_a_7``) and its write pins the worst hold (1.0: +58.0 ps).
+
+The 950 MHz grade
+-----------------
+
+A core clocked at 1052 ps (950.6 MHz) takes the views of ``make
+handoff-950``, in ``build/handoff_950/``, with their checksums. They hold both
+levels, since the 950 MHz tile differs from the 850 MHz one:
+
+=============================== ===============================================
+core clock                      views
+=============================== ===============================================
+1176 ps (850 MHz) or slower     ``make handoff`` (release 1.2's top, the tile
+                                of release 1.0)
+1052 ps (950.6 MHz) or slower   ``make handoff-950``: ``vfa_top`` and
+                                ``vfa_tile`` each with GDS, LEF, Liberty at
+                                SS, TT and FF, netlist, SPEF and both
+                                constraint files
+=============================== ===============================================
+
+The 950 MHz top's abstract equals the 850 MHz one but for the SLVT implant
+layers, which it blocks over the die like the other layers. The hand-off and
+the sign-off of the 950 MHz levels use the fast flavour's cells, so a chip
+that takes them needs the kit's SLVT libraries and GDS. Its timing models
+carry the clock at 1052 ps and were written one corner a session, like the
+850 MHz ones.
+
+Both clock trees run in SLVT except the delay buffers of the schedule and the
+buffers that drive registers, and the ``hclk`` tree's root stands beside its
+port, so the insertion delay is shorter (sign-off's figures of run R040):
+
+======== ================= ================= ================= =================
+clock    850 MHz, SS       850 MHz, FF       950 MHz, SS       950 MHz, FF
+======== ================= ================= ================= =================
+``clk``  455.2 ps          234.5 ps          349.3 ps          201.2 ps
+``hclk`` 175.0 ps          92.2 ps           86.7 ps           52.8 ps
+======== ================= ================= ================= =================
+
+The issue registers lead the mean arrival of all ``clk`` registers by 57.9
+ps on average at SS (41.7 to 79.1 ps) and by 37.4 ps at FF (24.1 to 50.6 ps),
+and the other registers by 87.3 and 56.2 ps (``make grade-clock-report``,
+R040). The port budgets are the requirements', as at 850 MHz. The worst
+slack of each interface at 1052 ps, from the sign-off run of R040 (``make
+grade-port-slacks``):
+
+==================== ======== ============ ==========
+interface            clock    setup at SS  hold at FF
+==================== ======== ============ ==========
+issue operands       ``clk``  +258.9 ps    +12.6 ps
+issue predicate      ``clk``  +170.9 ps    +39.4 ps
+issue fields         ``clk``  +49.8 ps     +27.9 ps
+credit               ``clk``  +272.1 ps    +101.3 ps
+writeback flags      ``clk``  +34.6 ps     +104.9 ps
+writeback            ``clk``  +32.9 ps     +82.6 ps
+core reset           ``clk``  +34.2 ps     +41.2 ps
+fabric reset         ``hclk`` +19.5 ps     +22.9 ps
+AHB inputs           ``hclk`` +729.7 ps    +18.6 ps
+AHB outputs          ``hclk`` +596.0 ps    +56.8 ps
+scan inputs          ``clk``  +32.9 ps     +12.2 ps
+scan outputs         ``clk``  +52.5 ps     +97.0 ps
+==================== ======== ============ ==========
+
+The top draws 168.21 mW at the typical corner on the workload at 1052 ps
+(the tile 5.446 mW), and its IR drop is 1.87% (R040). Scan, resets, test
+modes and the bump table are the 850 MHz grade's.
+

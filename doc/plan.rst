@@ -572,3 +572,87 @@ placed cells, top                16,140         16,170
 registers, crossings             3,199, 42      3,202, 43
 ================================ ============== ==================
 
+
+Release 1.3: a 950 MHz speed grade
+----------------------------------
+
+Release 1.3 adds a second speed grade for a faster core: the function, RTL,
+testbench, outlines, port budgets and macros of release 1.2, closed with
+``clk`` at 1052 ps (950.6 MHz) as two more levels, ``vfa_tile_950`` and
+``vfa_top_950`` (modules ``vfa_tile`` and ``vfa_top``). The 850 MHz grade
+stays as released and rebuilds bit for bit from the same commit. ``rtl/``,
+``tb/`` and ``eco/`` are not changed; the grade builds release 1.2's patched
+RTL and bench, with one more bench patch (``grade_950/tb_hclk_offset.patch``)
+that makes ``hclk``'s start offset a plusarg, 370 ps by default. The 950 MHz
+runs start ``hclk`` 371 ps late: every ``clk`` edge then falls on an even
+picosecond and every ``hclk`` edge on an odd one, so no two meet.
+
+========================= ==================================== ====================================
+item                      850 MHz grade                        950 MHz grade
+========================= ==================================== ====================================
+levels                    ``vfa_tile``, ``vfa_top``,            ``vfa_tile_950``, ``vfa_top_950``
+                          ``vfa_top_eco``
+``clk``                   1176 ps                              1052 ps, the same uncertainty
+crossing bound            1176 ps                              1052 ps
+port budgets              the requirements'                    the same
+tile budgets, where they  ``fold_in`` 841, ``rst_n`` and       ``fold_in`` 717, ``rst_n`` 780, scan
+differ (ps)               scan inputs 200                      inputs 830 in functional mode
+start                     the RTL                              1.2's routed tile and routed top
+threshold flavours        RVT and LVT                          RVT, LVT and SLVT, by slack
+========================= ==================================== ====================================
+
+The tile
+~~~~~~~~
+
+The tile is 1.2's routed tile with threshold flavours swapped in place
+(``make tile-950``, ``flow/tile_950/``). The kit's RVT, LVT and SLVT cells share
+footprint and pins, so a swap changes no wire and no place, and the tile keeps
+1.2's cells, routes and utilization. Four steps in one database step:
+
+1. The clock tree's buffers and gates take SLVT, and the buffers that drive
+   registers LVT. The insertion delay falls by about a third, and every
+   output path gains it. LVT at the leaves costs 3 ps of latency against SLVT
+   and saves the leaves' share of the tree's power, which the power goal needs.
+2. Data paths by slack: each round takes every endpoint under +20 ps at SS and
+   makes each cell on its worst path one flavour faster, unless the cell's
+   outputs have under 10 ps of hold at any corner.
+3. Recovery by slack: every cell faster than RVT whose outputs have 35 ps or
+   more goes one flavour slower, and back if a path falls under +20 ps.
+4. Hold recovery: cells on paths under 10 ps of hold go one flavour slower
+   where setup allows.
+
+Sizing and resynthesis were not needed. The tile's port budgets move where the
+top's paths at 1052 ps need the tile's share (table above): ``fold_in`` keeps
+the fold loop's split (1017 - 300 ps), and ``rst_n`` and the scan inputs come
+530 ps after the mean at the top's west edge and take 250 to 300 ps to the
+farthest tile, so their budgets leave the tile the rest. The control inputs
+keep 200 ps, although at 1052 ps they reach the farthest tile about 220 ps
+after its mean arrival: the path from ``u_seq`` into ``u_tile_7``'s operand
+registers meets sign-off at both levels, by the tile's views, and reads
+-0.1 ps when timed flat (release notes, "Release 1.3").
+
+The top
+~~~~~~~
+
+The top is release 1.2's routed top, the ECO's, with the 950 MHz tile's views
+(``make top-950``, ``flow/top_950/``):
+
+1. ``1_swap``: the clock trees as in the tile, except the schedule's delay
+   buffers (``register_clock_delay``, ``register_branch_delay``,
+   ``issue_clock_delay``), which keep RVT, so that each branch keeps its share
+   of the insertion delay: the tiles' lead, the macros' lead over the
+   registers that write them, and the issue registers' lead. Then data paths,
+   recovery and hold recovery as in the tile.
+2. ``2_repair``: the ``hclk`` tree's root moves beside its port (it stood
+   70 um away, midway to the first stage of ``rst_n``'s synchronizer on the
+   west edge), then repair on extracted wires, with routes and extraction by
+   rounds, aiming at +20 ps of setup and +10 ps of hold.
+3. Detailed route of what changed, fill with the SLVT fillers beside SLVT
+   cells, the final outputs and the GDS, as for the ECO.
+
+Both reset crossings were closed by the clock trees, not by wire: their
+first stages already sit beside their pins, and each input delay counts from
+the receiving clock's mean register arrival, which the crossing bound (timed
+with clock latency left out) takes in full. SLVT in the ``clk`` tree and the
+``hclk`` root beside its port bring those means from 455 and 175 ps to 349 and
+87 ps at SS. ``scan_in`` in functional mode is closed, not cut.

@@ -6,8 +6,8 @@ self-checking testbench that reads vectors which the model writes. Structure,
 timing across levels and the scan chains are checked by the project's own
 checks, beside sign-off, which runs the testbench, the mutants, gate-level
 simulation and the physical checks. Each case of the design review names the
-test that covers it (design review, rows R1 to R19, and E1 to E5 for release
-1.2).
+test that covers it (design review, rows R1 to R19, E1 to E5 for release 1.2,
+and S1 to S6 for release 1.3).
 
 Reference model
 ---------------
@@ -113,7 +113,11 @@ Own checks
 Each check is seen to fail on a bad input by its self-test. From release 1.2
 ``make signoff`` runs the checks on the routed top of the ECO and on the
 patched RTL and bench (``make eco-checks``), and the scan checks of the placed
-netlists and the proofs as before.
+netlists and the proofs as before. From release 1.3 it also runs them on the
+950 MHz grade's routed top and tile (``make grade-checks``): the latency runs
+at 1052 ps with ``hclk`` 371 ps late, the flat check on the grade's
+constraints and both 950 MHz levels' sign-off netlists and parasitics, and the
+size check with the SLVT cells. The proofs read release 1.2's patched RTL.
 
 =================== ================================== =============================== =========
 command             checks                             self-test input                 runs in
@@ -128,6 +132,11 @@ command             checks                             self-test input          
                     patched bench's ``idle`` run       has no IDLE
                     must fail on release 1.1's RTL
                     (``eco-bench-selftest``)
+``grade-checks``    the checks of this table on the    as above, and first the bench   CI (the
+                    950 MHz grade's routed levels      with ``hclk`` started at two    self-test),
+                    and the patched RTL and bench      offsets 2 ps apart, which must  sign-off
+                                                       fail a clock period apart
+                                                       (``grade-bench-selftest``)
 ``make scan``,      a pattern shifted through every    broken chains                   sign-off
 ``scan-routed``     chain of the placed and routed
                     netlists, the ECO's spliced ones
@@ -161,10 +170,13 @@ command             checks                             self-test input          
                     resets, by k-induction: no access  request raised before the
                     takes another's answer, a FLAGS    acknowledge falls, a CTRL
                     clear acts once and never after    field one edge late, a CTRL
-                    the reset reached the ``clk``      field taken only with RM
-                    side, the CTRL copy takes each
-                    value whole and equals CTRL when
-                    CTRL_PENDING falls
+                    the reset reached the ``clk``      field taken only with RM, and
+                    side, the CTRL copy takes each     STATUS.IDLE read without its
+                    value whole and equals CTRL when   synchronizer
+                    CTRL_PENDING falls, and a STATUS
+                    read returns IDLE as the ``clk``
+                    side held it two ``hclk`` edges
+                    earlier
 =================== ================================== =============================== =========
 
 The crossing proof steps from one clock edge to the next in units of 4 ps,
@@ -247,7 +259,11 @@ Not covered
   takes the bus itself in the first cycle after each reset.
 * The background STATUS reads add ``hclk``-side activity to every run,
   the power workload's included.
-* The FLAGS and crossing proofs read the AHB slave of release 1.1. The
-  patched slave adds the IDLE synchronizer and bit 2 of the STATUS read mux,
-  which no proof covers; sign-off's crossing check covers the new
-  synchronizer's structure.
+* The FLAGS and crossing proofs read release 1.2's patched RTL from release
+  1.3 on. The crossing proof takes IDLE as a free ``clk``-side input and checks
+  what a STATUS read returns; whether IDLE has a synchronizer of its own is
+  left to sign-off's crossing check, and what IDLE means to the RTL
+  assertion and the bench.
+* The 950 MHz grade runs the same bench at 1052 ps with ``hclk`` 371 ps
+  late (``grade_950/tb_hclk_offset.patch``); every ``hclk`` edge then falls
+  1 ps or more from a ``clk`` edge, and no run sweeps the offset.
