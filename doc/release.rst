@@ -351,3 +351,186 @@ step                                                      time in R039
 ``make handoff`` wrote the ECO's views. Of them the top's GDS, timing models,
 parasitics and netlist differ from 1.1's; the LEF abstract, the tile's netlist
 and parasitics and both constraint files keep 1.1's checksums.
+
+Release 1.3
+-----------
+
+Release 1.3 is built from commit e3a3989. Run R041 rebuilt both grades in one
+clean checkout of that commit: the 850 MHz tile, release 1.1's top and the ECO
+on it, then the 950 MHz tile and top, with the full sign-off of all five
+levels and the own checks on both grades' tops. ``vfa_tile``,
+``vfa_top_eco``, ``vfa_tile_950`` and ``vfa_top_950`` then passed ``signoff
+run --release`` in the same checkout. The record is
+``runs/r041_release_1_3.rst``; the runs that built the 950 MHz grade (R040)
+are in ``runs/r040_grade_950.rst``. Releases 1.2 and 1.1 stay buildable from
+their commits, and the 850 MHz grade rebuilds bit for bit at e3a3989.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+A faster core needs the unit at 950 MHz. 1.3 adds that speed grade with the
+function, RTL, testbench, outlines, port budgets and macros of 1.2, closed
+with ``clk`` at 1052 ps (specification, "Release 1.3: a 950 MHz speed
+grade"). The 850 MHz grade is unchanged.
+
+* **Two levels** with locked limits of their own: ``vfa_tile_950`` and
+  ``vfa_top_950``, the requirements' limits with ``clk`` and the crossing
+  bound at 1052 ps. Their constraints (``constraints/*_950.*.sdc``) keep
+  every port budget of the requirements; the tile's own budgets change where
+  the top's paths need it (``fold_in`` 717, ``rst_n`` 780 and the scan inputs
+  830 ps in functional mode).
+* **Testbench.** One more patch, applied after 1.2's, makes ``hclk``'s start
+  offset a plusarg with 370 ps as default and changes nothing else. The 950
+  MHz runs use 371 ps, which no ``clk`` edge at 1052 ps meets (the patch's diff
+  is in ``runs/r040_grade_950.rst``).
+* **The tile** is 1.2's routed tile with threshold flavours swapped in place:
+  the clock tree to SLVT, its buffers that drive registers to LVT, then the
+  data paths by slack, recovery by slack and hold recovery. No cell is added,
+  moved or resized, and no wire changes.
+* **The top** is 1.2's routed top with the 950 MHz tile's views: the clock
+  trees as in the tile but for the schedule's delay buffers, data paths by
+  slack, the ``hclk`` root moved beside its port, and repair on extracted
+  wires with routes.
+* **Flow and checks.** ``make signoff`` builds and signs off all five levels
+  and runs the own checks on both tops (``make grade-checks`` for the 950 MHz
+  one). The FLAGS and crossing proofs now read 1.2's patched slave, with a
+  property and a fault task for STATUS.IDLE. CI adds the grade's sources, its
+  bench self-test and the lock and design checks of both new levels.
+* **Views.** ``make handoff-950`` writes both 950 MHz levels' views; the
+  integration notes say which views go with which core clock.
+
+Targets
+~~~~~~~
+
+================================= ======================== ======================== ==========
+target                            850 MHz grade (R039)     950 MHz grade (R041)     bound at
+                                                                                    950 MHz
+================================= ======================== ======================== ==========
+setup at SS with OCV              tile +52.6, top +36.2 ps tile +23.9, top +19.5 ps +10 ps
+hold at FF / SS                   tile +9.1 / +28.3,       tile +6.7 / +20.6,       +5 ps
+                                  top +12.5 / +28.1 ps     top +10.8 / +23.4 ps
+port budgets, crossing bound      met                      met (1052 ps)            met
+port skew                         49.96 ps                 36.4 ps                  47.6 ps
+fold loop flat, every pair        +203.5 / +183.8 ps       +107.9 / +184.1 ps       met
+tiles' skew                       6.4 ps                   4.8 ps (SS), 7.2 (FF)    100 ps
+latency and rate                  5 / 13 / 17 / 21 / 21 /  the same                 the same
+                                  25, 1.0 a cycle
+SLVT share (own size check)       0%, 0%                   tile 4.4%, top 2.4%      28%
+tile utilization, routed          58.30%                   58.30%                   58.5%
+power (sign-off, typical)         tile 4.780, top 152.544  tile 5.446, top 168.21   5.497,
+                                  mW                       mW                       175.43 mW
+IR drop                           tile 0.17%, top 1.68%    tile 0.19%, top 1.87%    1%, 2%
+top hold cells                    823                      824                      1,000
+scan chains, each tile alone      399 flops at most, the   the same                 600 flops
+                                  routed shift run on all
+================================= ======================== ======================== ==========
+
+Power by kind, in sign-off's figures (mW; the top's include its tiles' and
+macros' share as sign-off counts them):
+
+========================= ========= ========= ========= =========
+figure                    tile 850  tile 950  top 850   top 950
+========================= ========= ========= ========= =========
+internal                  2.363     2.735     82.014    91.786
+switching                 2.412     2.698     4.594     5.141
+leakage                   0.004     0.013     2.197     2.209
+total                     4.780     5.446     152.544   168.207
+========================= ========= ========= ========= =========
+
+The clock rate alone adds 11.8% to the switching and internal power. The
+tile's clock tree in SLVT cost about 0.14 mW more than that, until its
+buffers that drive registers took LVT.
+
+The paths, and how each closed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack at SS by the project's own timing of the layouts (extracted wires,
+the tile by its views; ``runs/r040_grade_950.rst``):
+
+======================================== ============ ============ ===========================================
+path                                     1.2 at       1.3 at       closed by
+                                         1052 ps      1052 ps
+======================================== ============ ============ ===========================================
+tile, worst (``res_data`` out)           -89.0        +23.9 [#r]_  the tile's clock tree in SLVT, flavours
+                                                                   by slack
+tile, worst between registers            -76.1        +15.7        flavours by slack
+``rst_n`` into ``u_tile_0``              -116.9       +20.4        the top's clock tree (the mean earlier),
+                                                                   the tile's reset budget, flavours and
+                                                                   repair on the top's reset tree
+``wb_flags``                             -99.2        +15.4        the tile's clock tree, flavours and repair
+                                                                   on the top's flag OR
+``wb_data``                              -54.4        +23.2        the tile's clock tree
+``scan_in`` into a tile, ``func``        -79.0        +24.4        closed: the tile's scan-in budget and the
+                                                                   top's repair
+``iss_valid`` into the credit counter    -25.7        +31.2        flavours by slack
+``ahb_hresetn`` to its synchronizer      -78.1        +20.4        the ``hclk`` root beside its port and the
+                                                                   tree in SLVT (the mean from 174 to 87 ps)
+``rst_n`` to the ``hclk`` synchronizer   -61.7        +60.5        the ``clk`` tree in SLVT (the mean from
+                                                                   456 to 349 ps)
+top registers into the tiles             -56.7        +21.0        flavours and repair at the top
+fold loop, flat                          about +80    +107.9 [#r]_ both levels' flavours
+between registers across the levels,                  -0.1         not closed (below)
+flat
+======================================== ============ ============ ===========================================
+
+.. [#r] sign-off's figure for the tile, the flat check's for the fold loop
+   (R041).
+
+Sign-off, which times the tile by the same views, reads the top's ports
+better still: ``rst_n`` into the tiles +34.2 ps, ``wb_flags`` +34.6 ps,
+``ahb_hresetn`` +19.5 ps (integration notes, "The 950 MHz grade").
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+SLVT goes where a path needs it and recovery takes back what it does not.
+The tile holds 688 SLVT and 1,828 LVT cells of 15,625 (the rest RVT), the top
+389 SLVT and 410 LVT of 14,768 (the flow's counts; the size check counts
+placed cells, taps included: 4.4% and 2.4%). By unit, counted on R040's final
+databases (a cell counts with the unit of the first register it drives):
+
+========================== ======== ======== ========
+unit                       cells    SLVT     share
+========================== ======== ======== ========
+tile, ``u_add``            6,166    357      5.79%
+tile, ``u_cmp``            1,843    31       1.68%
+tile, ``u_cvt``            5,911    110      1.86%
+tile, its own              1,705    190      11.14%
+top, ``u_issue``           2,996    26       0.87%
+top, ``u_queue``           2,400    89       3.71%
+top, ``u_seq``             2,424    51       2.10%
+top, to the tiles          3,482    107      3.07%
+top, ``u_flags_resp``      223      63       28.25%
+top, the others            3,243    53       1.63%
+========================== ======== ======== ========
+
+The flags responder's cells drive ``wb_flags``, the top's tightest output.
+
+Still open
+~~~~~~~~~~
+
+* Between registers across the levels, the path from ``u_seq.lane_fmt[3]``
+  into ``u_tile_7``'s ``opr_b[13]`` reads -0.1 ps at SS when timed flat. Both
+  levels' sign-off, by the tile's views, pass it, and no check judges the flat
+  figure. The control reaches that tile about 220 ps after its mean arrival,
+  against the tile's budget of 200 ps; one attempt with 300 ps cost the top's
+  ``rst_n`` path more than it gained and was not kept.
+* The tile's hold at FF is +6.7 ps, within its goal of +5 ps.
+* The open items of 1.2: the 850 MHz grade's port skew against 1.1's own
+  target, the size gap, the buffer macro's typical-only view, the mutant
+  survivors, the routed netlists' equivalence by sign-off alone, the
+  testbench gaps and the repeated instance blocks (README, "Open items").
+
+Rebuilding 1.3
+~~~~~~~~~~~~~~
+
+The same commands as for 1.2, in a clean checkout of e3a3989, and the 950 MHz
+levels' release runs. In run R041:
+
+========================================================= ==========================
+step                                                      time in R041
+========================================================= ==========================
+``make signoff`` (five levels and the own checks)         see the record
+``signoff run ... --release`` on the four levels          see the record
+``make handoff``, ``handoff-start``, ``handoff-950``      see the record
+========================================================= ==========================

@@ -437,3 +437,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2305 (top), 2026 (tile)
      - r039_release_1_2.rst
+   * - R040
+     - b357083
+     - tile (950), top (950)
+     - the 950 MHz grade in the working tree, from 1.2's routed tile and top: flavours by slack, both clock trees in SLVT, the hclk root beside its port, routed repair; full sign-off of vfa_tile_950 and vfa_top_950 with --record, SIGNOFF PASS on both; make grade-checks; a tile budget of 300 ps for the control inputs tried and not kept
+     - +19.5 (top), +23.9 (tile)
+     - 0
+     - +10.8 (FF, top), +23.4 (SS, top), +6.7 (FF, tile)
+     - 0
+     - 0
+     - 2307 (top), 2026 (tile)
+     - r040_grade_950.rst

@@ -1,7 +1,8 @@
 # Upington-VFA
 
 Upington-VFA is the vector floating-point add and convert unit of one CPU core,
-built as an ASAP7 hard macro at 850 MHz. It takes one operation a cycle from the
+built as an ASAP7 hard macro at 850 MHz, and from release 1.3 also as a
+950 MHz speed grade. It takes one operation a cycle from the
 scheduler over a credit interface, with two 512-bit sources and a 64-bit
 predicate, and returns a 512-bit result with byte enables and IEEE flags to the
 vector register file. Adds and subtracts cover FP64, FP32, FP16 and BF16;
@@ -22,51 +23,67 @@ macros at the left and tiles 0 to 2 at the right: the AHB cells and the
 synchronizer at the top, the IDLE register and its cone at the bottom
 (`eco_cells.png` of the same run, reduced the same way).
 
-**Status.** Release 1.2 is built from commit b2455c4. In run R039 a clean
-checkout of that commit rebuilt the tile, release 1.1's top and the ECO on it
-with `make signoff`; `vfa_tile`, `vfa_top` (the ECO's start) and `vfa_top_eco`
-passed sign-off (SIGNOFF PASS) together with every own check, and `signoff
-run --release` then passed on `vfa_tile` and `vfa_top_eco` in the same
-checkout. 1.2 adds STATUS.IDLE, made as a functional ECO on 1.1's routed top:
-31 cells added, one removed and none moved, with every ECO target met (see the
-release notes). Release 1.1 is built from commit 3548148 (run R037) and 1.0
-from 046472c (run R027); both stay buildable from their commits, and make
-rebuilds 1.1's top as the ECO's start. The release notes are
-`doc/release.rst`, and the runs' records `runs/r039_release_1_2.rst`,
+![the routed 950 MHz top of run R041 (release 1.3): the same floorplan, with the 950 MHz tiles](doc/images/vfa_top_950.png)
+
+The 950 MHz top and tile of run R041 are drawn by `make grade-pictures`
+(`build/top_950/pnr/top_950.png` and `tile_950.png`) and reduced the same
+way; the tile is `doc/images/vfa_tile_950.png`.
+
+**Status.** Release 1.3 is built from commit e3a3989. In run R041 a clean
+checkout of that commit rebuilt both grades with `make signoff`: the 850 MHz
+tile, release 1.1's top and the ECO on it (release 1.2), and the 950 MHz tile
+and top. `vfa_tile`, `vfa_top` (the ECO's start), `vfa_top_eco`,
+`vfa_tile_950` and `vfa_top_950` passed sign-off (SIGNOFF PASS) together with
+every own check, and `signoff run --release` then passed on `vfa_tile`,
+`vfa_top_eco`, `vfa_tile_950` and `vfa_top_950` in the same checkout. 1.3 adds
+the 950 MHz grade (`clk` at 1052 ps), closed from 1.2's routed tile and top
+with threshold flavours swapped by slack, both clock trees in SLVT, the `hclk`
+root beside its port and repair on the routed top, with the same RTL,
+testbench, outlines, port budgets and macros (release notes, "Release 1.3").
+The 850 MHz grade rebuilds bit for bit: 1.2's and 1.1's hand-off views keep
+R039's checksums. Release 1.2 is built from commit b2455c4 (run R039), 1.1
+from 3548148 (R037) and 1.0 from 046472c (R027). The release notes are
+`doc/release.rst`, and the runs' records `runs/r041_release_1_3.rst`,
+`runs/r040_grade_950.rst`, `runs/r039_release_1_2.rst`,
 `runs/r037_release_1_1.rst` and `runs/r027_release_1_0.rst`. The commit after
 each release run changes documents only. The RTL was frozen at ac7489a; since
 then three changes were made, each with its reason and test (a lone subnormal
 partial of a reduction is flushed under CTRL.FZ, the FLAGS and CTRL handshakes
 wait eight `hclk` edges after a fabric reset, and, in 1.1, the six FLAGS bits
 take `clk` without a clock gate). `rtl/` is locked as at 1.1 and `tb/` as at
-1.0; 1.2's change to both is the patches in `eco/`. Open items are listed at
-the end.
+1.0; 1.2's change to both is the patches in `eco/`, and 1.3's bench offset is
+one more patch in `grade_950/`. Open items are listed at the end.
 
 ## Targets and measured results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS with OCV | 1176 ps (850 MHz), 35 ps uncertainty | tile +52.6 ps, top +36.2 ps | R039 |
-| hold at FF (and SS) | 8 ps uncertainty | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 |
-| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 |
-| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps | met at SS and FF | R039 |
-| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 |
-| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 |
-| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 |
-| fold loop timed flat, every lane pair | met | setup +203.5 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R039 |
-| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R039 |
-| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 |
-| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 |
-| tile utilization, routed | 58% | 58.30% (sign-off's figure) | R039 |
-| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 |
-| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 |
-| top channels between tiles | at most 10 um | 8.37 um | R011 |
-| top routing | signals to M7, power M8 and M9 | as specified | R039 |
-| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 |
-| SLVT share | at most 28% a level | 0%, 0% | R039 |
-| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 |
-| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 |
-| release 1.2's ECO | no start cell moved, at most 150 cells added, 1.1's timing targets, port skew at most 50.5 ps, power at most 153.0 mW | 0 moved, 31 added, 1 removed; +36.2 / +12.5 ps; 49.96 ps; 152.544 mW | R039 |
+| target | specification | 850 MHz grade | run | 950 MHz grade | run |
+|---|---|---|---|---|---|
+| core clock | 1176 ps (850 MHz) and 1052 ps (950.6 MHz), 35 ps setup and 8 ps hold uncertainty | 1176 ps | R039 | 1052 ps | R041 |
+| setup at SS with OCV | met; the 950 MHz grade's goal at least +10 ps a level | tile +52.6 ps, top +36.2 ps | R039 | tile +23.9 ps, top +19.5 ps | R041 |
+| hold at FF (and SS) | met; the 950 MHz grade's goal at least +5 ps | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 | tile +6.7 ps (+20.6), top +10.8 ps (+23.4) | R041 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 | met | R041 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps, in both grades | met at SS and FF | R039 | met at SS and FF | R041 |
+| clock crossings | bounded by the faster period | 1176 ps, met | R039 | 1052 ps, met (`ahb_hresetn` +19.5 ps) | R041 |
+| port skew | within 5% of the period; 1.3's goal 47.6 ps at 1052 ps | 49.96 ps (window 58.8 ps) | R039 | 36.4 ps (window 52.6 ps) | R041 |
+| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 | the same, at 1052 ps | R041 |
+| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 | the same | R041 |
+| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 | the same | R041 |
+| fold loop timed flat, every lane pair | met | setup +203.5 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R039 | setup +107.9 ps (SS, pair 1 to 0), hold +184.1 ps (FF, pair 2 to 0) | R041 |
+| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R039 | 4.8 / 7.2 ps; fold-loop registers 13.1 / 12.6 ps | R041 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 | the same outline | R041 |
+| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 | the same | R041 |
+| tile utilization, routed | 58%; 1.3's goal at most 58.5% | 58.30% (sign-off's figure) | R039 | 58.30% | R041 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 | the same | R041 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 | the same | R041 |
+| top channels between tiles | at most 10 um | 8.37 um | R011 | the same | R041 |
+| top routing | signals to M7, power M8 and M9 | as specified | R039 | as specified | R041 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 | tile 0.19%, top 1.87% | R041 |
+| power, sign-off's figure (typical corner) | 1.3's goals: tile 5.497 mW, top 175.43 mW (15% over 1.2) | tile 4.780 mW, top 152.544 mW | R039 | tile 5.446 mW, top 168.21 mW | R041 |
+| SLVT share | at most 28% a level | 0%, 0% | R039 | tile 4.4%, top 2.4% | R041 |
+| top hold cells | 1.3's bound 1,000 | 823 | R039 | 824 | R041 |
+| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 | the same | R041 |
+| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 | 141,277 (8 x 15,637 + 16,181) | R041 |
+| release 1.2's ECO | no start cell moved, at most 150 cells added, 1.1's timing targets, port skew at most 50.5 ps, power at most 153.0 mW | 0 moved, 31 added, 1 removed; +36.2 / +12.5 ps; 49.96 ps; 152.544 mW | R039 | | |
 
 Figures come from the runs in `runs/`, each of which names its commit. Paths
 through the buffer macros rest on the macro's typical-only timing view and are
@@ -79,10 +96,11 @@ estimates.
 | `rtl/` | SystemVerilog RTL, one module a file, as at release 1.1; `rtl/models/` the macro's simulation model |
 | `tb/` | the self-checking top-level testbench, as at release 1.0 |
 | `eco/` | release 1.2's change to the RTL and the testbench, as patches that make applies to copies in `build/eco/src` |
-| `designs/` | the design descriptions of the tile and of release 1.2's top |
+| `grade_950/` | the 950 MHz grade's testbench patch (`hclk`'s start offset as a plusarg) and its make include |
+| `designs/` | the design descriptions of the tile, of release 1.2's top and of the 950 MHz levels |
 | `model/`, `tests/` | the Python reference model, its self-tests, the vector generator and vectors (`tests/cases/`), the reset and scan checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree and routing scripts by level, and the ECO (`flow/eco/`) |
+| `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree and routing scripts by level, the ECO (`flow/eco/`), and the 950 MHz grade (`flow/tile_950/`, `flow/top_950/`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table, the verification plan, the integration notes and the release notes (`release.rst`) |
 | `runs/` | the run table and the records of deciding runs |
@@ -101,10 +119,14 @@ the committed files.
 | `make tile` | tile synthesis, floorplan, placement, views, checks |
 | `make top-place` | the top through placement |
 | `make checks` | the reset check, the scan shift simulation and their self-tests |
-| `make signoff` | every level to GDS, release 1.1's top and the ECO's, the full sign-off runs (tile, 1.1's top, the ECO's top) and the own checks on the ECO's top |
+| `make signoff` | every level of both grades to GDS, the full sign-off runs (the 850 MHz tile, 1.1's top, the ECO's top, the 950 MHz tile and top) and the own checks on both grades' tops |
 | `make eco` | release 1.2's ECO on 1.1's routed top: the patched RTL's synthesis, the changed cones, edits, placement, clocks, scan, repair, routes, fill and GDS in `build/top_eco/` |
 | `make eco-signoff`, `make eco-checks` | the ECO's top: its full sign-off run, and the own checks (reset check on the patched RTL, routed scan shift, latency, flat timing, floorplan, inputs, bumps) |
 | `make handoff` | the hand-off views of the ECO's routed top in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), described in the integration notes; `make handoff-start` writes release 1.1's into `build/handoff_start/` |
+| `make tile-950`, `make top-950` | the 950 MHz grade from 1.2's routed tile and top: threshold flavours by slack, the clock trees, the `hclk` root and routed repair, fill and GDS in `build/tile_950/` and `build/top_950/` |
+| `make tile-950-signoff`, `make top-950-signoff`, `make grade-checks` | the 950 MHz levels' full sign-off runs, and the own checks on the 950 MHz top (as `eco-checks`, at 1052 ps) |
+| `make handoff-950` | the 950 MHz grade's hand-off views of both levels in `build/handoff_950/` |
+| `make grade-clock-report`, `make grade-port-slacks`, `make grade-pictures` | `top-clock-report`, `top-port-slacks` and pictures of the 950 MHz top and tile |
 | `make eco-clock-report`, `make eco-port-slacks` | `top-clock-report` and `top-port-slacks` on the ECO's top |
 | `make flat` | flat timing of the fold loop and the size and Vt checks |
 | `make latency` | the testbench's latencies and rate on the RTL and on the routed netlists of both levels, against the plan and the bounds |
@@ -117,8 +139,8 @@ the committed files.
 
 ## Open items
 
-* The placed design is 28% under the 197,000 cells of the estimate (141,266,
-  R039). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
+* The placed design is 28% under the 197,000 cells of the estimate (141,266
+  at 850 MHz, R039; 141,277 at 950 MHz, R041). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
   reach a size. Widths below 64 are not built: the half-rate convert mode they
   need is not implemented, and the RTL stops elaboration for them.
 * Mutants survive sign-off's draw at both levels. At the top: 13 (a constant
@@ -131,7 +153,8 @@ the committed files.
   more that survived before (7, 11 and 15) are now caught by new tests.
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
-* The top holds 823 hold cells (R037, kept by the ECO; 1.0 had 1,859). 111 of them reach
+* The top holds 823 hold cells (R037, kept by the ECO; 1.0 had 1,859), and
+  the 950 MHz top 824 (R041). 111 of them reach
   scan inputs, on shift paths that join two leaves of the clock tree or start
   at a `scan_in` port; no shift path within a leaf has one. Most of the rest
   sit on the issue inputs, whose hold budget is 0 ps at the mean arrival
@@ -148,6 +171,8 @@ the committed files.
   larger leaves for the port registers) gave 53.8, 46.9 and 60.0 ps (the
   first and last read by a script, the second by sign-off); the second cost
   117 hold cells (runs R030, R032, R033).
+  The 950 MHz top reads 36.4 ps against its 52.6 ps window and its goal of
+  47.6 ps (R041): with the tree in SLVT, the issue registers lead by less.
 * The top's power is 152.544 mW in sign-off's figure (R039; 1.1: 152.541
   mW), within 1.2's bound of 153.0 mW; 1.1's equal to 1.0's within 0.001 mW
   was a miss of 1.1's target of a lower figure: the 1,036 hold
@@ -155,13 +180,31 @@ the committed files.
   cells draw 8.25 mW of the total, the same as in 1.0 (runs R034 to R036).
 * `hclk`'s insertion delay is 175 ps at SS (1.0: 94 ps), since its tree also
   reaches the first stage of `rst_n`'s synchronizer beside the `rst_n` pin.
+  The 950 MHz top moves the tree's root beside the `hclk` port (87 ps); the
+  850 MHz grade keeps its tree as released.
 * STATUS.IDLE is seen by the testbench only at `hclk` edges with a STATUS
   read, since the bench may not reach inside the top; the RTL patch's
   assertion covers every `clk` edge. Six hand-made mutants that leave one
   redundant source out of IDLE (`seq_active` or one accumulate bit) change no
-  port, and no proof shows them redundant. The FLAGS and crossing proofs read
-  release 1.1's AHB slave, without the IDLE synchronizer (verification plan,
-  "Not covered").
+  port, and no proof shows them redundant. From release 1.3 the FLAGS and
+  crossing proofs read the patched slave; they check what a STATUS read
+  returns for IDLE, not what IDLE means (verification plan, "Not covered").
+* 950 MHz grade: the path from `u_seq.lane_fmt[3]` into `u_tile_7`'s
+  `opr_b[13]`, between registers across the levels, reads -0.1 ps at SS when
+  timed flat (R040), where sign-off of both levels, by the tile's views,
+  passes it (+21.0 ps at the top's side). No check judges it. The control
+  reaches that tile about 220 ps after its mean arrival, against the tile's
+  budget of 200 ps kept from 850 MHz; one attempt with 300 ps cost the top's
+  `rst_n` path 16 ps and was not kept (`runs/r040_grade_950.rst`).
+* 950 MHz grade: the tile's hold at FF is +6.7 ps by sign-off, within its
+  +5 ps goal, and timed flat the worst hold path inside a tile reads the same;
+  the top's `rst_n` into `u_tile_0` has +34.2 ps at SS by sign-off. The
+  routed top's repair (`repair_routed_timing`) keeps or undoes whole rounds by
+  its own rules, so a changed start can end elsewhere (+4.7 ps in the attempt
+  above, +15.4 ps in R040's flow).
+* 950 MHz grade: the testbench starts `hclk` 371 ps late in every run, and no
+  run sweeps the offset; a chip that takes the grade needs the kit's SLVT
+  views.
 * The routed netlists are proved equal to the RTL only by sign-off's own
   equivalence check; `make tile-equiv` proves the placed tile.
 * What the testbench does not cover is listed in the verification plan
