@@ -86,5 +86,5 @@ $(TILE_950)/final.gds: $(TILE_950)/final.def $(TILE_950)/klayout.lyt $(TILE_950_
 
 tile-950: $(TILE_950)/final.gds $(TILE_950_VIEWS)
 
-tile-950-signoff: $(TILE_950)/final.gds $(TILE_950)/final.def
+tile-950-signoff: $(TILE_950)/final.gds $(TILE_950)/final.def $(GRADE_SRC)/applied
 	signoff run signoff/vfa_tile_950.toml --out $(B)/signoff/vfa_tile_950
