@@ -308,7 +308,7 @@ reading of a path to be wrong, the row says what closed the path instead.
        closed, not cut: the tile's functional scan-in budget (830 ps) lets its
        hold delays take faster cells.
      - sign-off timing of ``vfa_top_950`` in ``func`` at SS, and the port-slack
-       table of the 950 MHz top (R040, R041)
+       table of the 950 MHz top (R040, R042)
    * - S2
      - Scaling the port budgets with the period (474, 420, 528 ps) eases the
        requirements' 530, 470 and 590 ps, which the neighbours' registers set.
@@ -316,7 +316,7 @@ reading of a path to be wrong, the row says what closed the path instead.
      - The 950 MHz grade keeps every port budget of the requirements; its
        locked limits change only ``clk``'s period and the crossing bound.
      - the locked limits of ``vfa_top_950``; sign-off's ``sdc`` and ``slack``
-       checks of the ports (R040, R041)
+       checks of the ports (R040, R042)
    * - S3
      - Moving the tiles' clock lead only trades slack between ``rst_n``, which
        the tiles capture, and ``wb_flags``, which they launch, and moving the
@@ -329,7 +329,7 @@ reading of a path to be wrong, the row says what closed the path instead.
        inputs 830 ps, so that its own reset tree takes faster cells, and keep
        ``res_flags`` at 715 ps; the top's repair rebuffers its side.
      - the flat fold-loop run and sign-off's port skew of ``vfa_top_950``
-       (R040, R041)
+       (R040, R042)
    * - S4
      - A power allowance of 20% breaks the top's IR share (1.68% x 1.2 =
        2.02%), and the plan named the power figure at SS, where sign-off's is
@@ -338,7 +338,7 @@ reading of a path to be wrong, the row says what closed the path instead.
      - Power at most 15% above 1.2's at each level (tile 5.497 mW, top 175.43
        mW), at sign-off's typical corner, as goals of both configurations.
      - sign-off ``power``, ``ir`` and goals of ``vfa_tile_950`` and
-       ``vfa_top_950`` (R040, R041)
+       ``vfa_top_950`` (R040, R042)
    * - S5
      - A tile utilization bound of 59% leaves too little room for resynthesis
        at a 10.5% shorter period.
@@ -347,7 +347,7 @@ reading of a path to be wrong, the row says what closed the path instead.
        in place (no footprint or route changes), and needed neither sizing nor
        resynthesis; utilization at most 58.5%, as a goal.
      - sign-off's utilization figure of ``vfa_tile_950`` and its goal (R040,
-       R041)
+       R042)
    * - S6
      - At 1052 ps the testbench's ``hclk``, started 370 ps late, meets ``clk``
        edges (first at 260.37 ns), so the crossing and reset tests would run

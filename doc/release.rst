@@ -355,15 +355,15 @@ and parasitics and both constraint files keep 1.1's checksums.
 Release 1.3
 -----------
 
-Release 1.3 is built from commit e3a3989. Run R041 rebuilt both grades in one
+Release 1.3 is built from commit 64955b8. Run R042 rebuilt both grades in one
 clean checkout of that commit: the 850 MHz tile, release 1.1's top and the ECO
 on it, then the 950 MHz tile and top, with the full sign-off of all five
 levels and the own checks on both grades' tops. ``vfa_tile``,
 ``vfa_top_eco``, ``vfa_tile_950`` and ``vfa_top_950`` then passed ``signoff
 run --release`` in the same checkout. The record is
-``runs/r041_release_1_3.rst``; the runs that built the 950 MHz grade (R040)
+``runs/r042_release_1_3.rst``; the runs that built the 950 MHz grade (R040)
 are in ``runs/r040_grade_950.rst``. Releases 1.2 and 1.1 stay buildable from
-their commits, and the 850 MHz grade rebuilds bit for bit at e3a3989.
+their commits, and the 850 MHz grade rebuilds bit for bit at 64955b8.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +403,7 @@ Targets
 ~~~~~~~
 
 ================================= ======================== ======================== ==========
-target                            850 MHz grade (R039)     950 MHz grade (R041)     bound at
+target                            850 MHz grade (R039)     950 MHz grade (R042)     bound at
                                                                                     950 MHz
 ================================= ======================== ======================== ==========
 setup at SS with OCV              tile +52.6, top +36.2 ps tile +23.9, top +19.5 ps +10 ps
@@ -474,7 +474,7 @@ flat
 ======================================== ============ ============ ===========================================
 
 .. [#r] sign-off's figure for the tile, the flat check's for the fold loop
-   (R041).
+   (R042).
 
 Sign-off, which times the tile by the same views, reads the top's ports
 better still: ``rst_n`` into the tiles +34.2 ps, ``wb_flags`` +34.6 ps,
@@ -524,11 +524,11 @@ Still open
 Rebuilding 1.3
 ~~~~~~~~~~~~~~
 
-The same commands as for 1.2, in a clean checkout of e3a3989, and the 950 MHz
-levels' release runs. In run R041:
+The same commands as for 1.2, in a clean checkout of 64955b8, and the 950 MHz
+levels' release runs. In run R042:
 
 ========================================================= ==========================
-step                                                      time in R041
+step                                                      time in R042
 ========================================================= ==========================
 ``make signoff`` (five levels and the own checks)         see the record
 ``signoff run ... --release`` on the four levels          see the record

@@ -448,3 +448,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2307 (top), 2026 (tile)
      - r040_grade_950.rst
+   * - R041
+     - e3a3989
+     - all five
+     - a release try from a clean checkout: make signoff passed vfa_tile, vfa_top and vfa_top_eco, then vfa_tile_950's run found no patched sources (its make target lacked them) and failed its design, bench and simulation checks; stopped, the target fixed in 64955b8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r042_release_1_3.rst

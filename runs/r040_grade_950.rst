@@ -6,7 +6,9 @@ e3a3989 back to 5ad9209, and ended with the full sign-off of both new levels
 with ``--record`` (commit b357083 holds their figures) and ``make
 grade-checks``. It starts from release 1.2's routed tile and routed top (the
 ECO's), as the plan asks, with the same RTL, testbench, outlines, port budgets
-and macros. The release run of 1.3 is R041 (``runs/r041_release_1_3.rst``).
+and macros. The release run of 1.3 is R042 (``runs/r042_release_1_3.rst``);
+R041, the first try at e3a3989, stopped when the 950 MHz tile's sign-off found
+no patched sources in the clean checkout.
 
 Where 1.2 stood at 1052 ps
 --------------------------

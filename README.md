@@ -23,13 +23,13 @@ macros at the left and tiles 0 to 2 at the right: the AHB cells and the
 synchronizer at the top, the IDLE register and its cone at the bottom
 (`eco_cells.png` of the same run, reduced the same way).
 
-![the routed 950 MHz top of run R041 (release 1.3): the same floorplan, with the 950 MHz tiles](doc/images/vfa_top_950.png)
+![the routed 950 MHz top of run R042 (release 1.3): the same floorplan, with the 950 MHz tiles](doc/images/vfa_top_950.png)
 
-The 950 MHz top and tile of run R041 are drawn by `make grade-pictures`
+The 950 MHz top and tile of run R042 are drawn by `make grade-pictures`
 (`build/top_950/pnr/top_950.png` and `tile_950.png`) and reduced the same
 way; the tile is `doc/images/vfa_tile_950.png`.
 
-**Status.** Release 1.3 is built from commit e3a3989. In run R041 a clean
+**Status.** Release 1.3 is built from commit 64955b8. In run R042 a clean
 checkout of that commit rebuilt both grades with `make signoff`: the 850 MHz
 tile, release 1.1's top and the ECO on it (release 1.2), and the 950 MHz tile
 and top. `vfa_tile`, `vfa_top` (the ECO's start), `vfa_top_eco`,
@@ -43,7 +43,7 @@ testbench, outlines, port budgets and macros (release notes, "Release 1.3").
 The 850 MHz grade rebuilds bit for bit: 1.2's and 1.1's hand-off views keep
 R039's checksums. Release 1.2 is built from commit b2455c4 (run R039), 1.1
 from 3548148 (R037) and 1.0 from 046472c (R027). The release notes are
-`doc/release.rst`, and the runs' records `runs/r041_release_1_3.rst`,
+`doc/release.rst`, and the runs' records `runs/r042_release_1_3.rst`,
 `runs/r040_grade_950.rst`, `runs/r039_release_1_2.rst`,
 `runs/r037_release_1_1.rst` and `runs/r027_release_1_0.rst`. The commit after
 each release run changes documents only. The RTL was frozen at ac7489a; since
@@ -58,31 +58,31 @@ one more patch in `grade_950/`. Open items are listed at the end.
 
 | target | specification | 850 MHz grade | run | 950 MHz grade | run |
 |---|---|---|---|---|---|
-| core clock | 1176 ps (850 MHz) and 1052 ps (950.6 MHz), 35 ps setup and 8 ps hold uncertainty | 1176 ps | R039 | 1052 ps | R041 |
-| setup at SS with OCV | met; the 950 MHz grade's goal at least +10 ps a level | tile +52.6 ps, top +36.2 ps | R039 | tile +23.9 ps, top +19.5 ps | R041 |
-| hold at FF (and SS) | met; the 950 MHz grade's goal at least +5 ps | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 | tile +6.7 ps (+20.6), top +10.8 ps (+23.4) | R041 |
-| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 | met | R041 |
-| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps, in both grades | met at SS and FF | R039 | met at SS and FF | R041 |
-| clock crossings | bounded by the faster period | 1176 ps, met | R039 | 1052 ps, met (`ahb_hresetn` +19.5 ps) | R041 |
-| port skew | within 5% of the period; 1.3's goal 47.6 ps at 1052 ps | 49.96 ps (window 58.8 ps) | R039 | 36.4 ps (window 52.6 ps) | R041 |
-| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 | the same, at 1052 ps | R041 |
-| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 | the same | R041 |
-| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 | the same | R041 |
-| fold loop timed flat, every lane pair | met | setup +203.5 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R039 | setup +107.9 ps (SS, pair 1 to 0), hold +184.1 ps (FF, pair 2 to 0) | R041 |
-| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R039 | 4.8 / 7.2 ps; fold-loop registers 13.1 / 12.6 ps | R041 |
-| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 | the same outline | R041 |
-| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 | the same | R041 |
-| tile utilization, routed | 58%; 1.3's goal at most 58.5% | 58.30% (sign-off's figure) | R039 | 58.30% | R041 |
-| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 | the same | R041 |
-| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 | the same | R041 |
-| top channels between tiles | at most 10 um | 8.37 um | R011 | the same | R041 |
-| top routing | signals to M7, power M8 and M9 | as specified | R039 | as specified | R041 |
-| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 | tile 0.19%, top 1.87% | R041 |
-| power, sign-off's figure (typical corner) | 1.3's goals: tile 5.497 mW, top 175.43 mW (15% over 1.2) | tile 4.780 mW, top 152.544 mW | R039 | tile 5.446 mW, top 168.21 mW | R041 |
-| SLVT share | at most 28% a level | 0%, 0% | R039 | tile 4.4%, top 2.4% | R041 |
-| top hold cells | 1.3's bound 1,000 | 823 | R039 | 824 | R041 |
-| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 | the same | R041 |
-| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 | 141,277 (8 x 15,637 + 16,181) | R041 |
+| core clock | 1176 ps (850 MHz) and 1052 ps (950.6 MHz), 35 ps setup and 8 ps hold uncertainty | 1176 ps | R039 | 1052 ps | R042 |
+| setup at SS with OCV | met; the 950 MHz grade's goal at least +10 ps a level | tile +52.6 ps, top +36.2 ps | R039 | tile +23.9 ps, top +19.5 ps | R042 |
+| hold at FF (and SS) | met; the 950 MHz grade's goal at least +5 ps | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 | tile +6.7 ps (+20.6), top +10.8 ps (+23.4) | R042 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 | met | R042 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps, in both grades | met at SS and FF | R039 | met at SS and FF | R042 |
+| clock crossings | bounded by the faster period | 1176 ps, met | R039 | 1052 ps, met (`ahb_hresetn` +19.5 ps) | R042 |
+| port skew | within 5% of the period; 1.3's goal 47.6 ps at 1052 ps | 49.96 ps (window 58.8 ps) | R039 | 36.4 ps (window 52.6 ps) | R042 |
+| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 | the same, at 1052 ps | R042 |
+| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 | the same | R042 |
+| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 | the same | R042 |
+| fold loop timed flat, every lane pair | met | setup +203.5 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R039 | setup +107.9 ps (SS, pair 1 to 0), hold +184.1 ps (FF, pair 2 to 0) | R042 |
+| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R039 | 4.8 / 7.2 ps; fold-loop registers 13.1 / 12.6 ps | R042 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 | the same outline | R042 |
+| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 | the same | R042 |
+| tile utilization, routed | 58%; 1.3's goal at most 58.5% | 58.30% (sign-off's figure) | R039 | 58.30% | R042 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 | the same | R042 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 | the same | R042 |
+| top channels between tiles | at most 10 um | 8.37 um | R011 | the same | R042 |
+| top routing | signals to M7, power M8 and M9 | as specified | R039 | as specified | R042 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 | tile 0.19%, top 1.87% | R042 |
+| power, sign-off's figure (typical corner) | 1.3's goals: tile 5.497 mW, top 175.43 mW (15% over 1.2) | tile 4.780 mW, top 152.544 mW | R039 | tile 5.446 mW, top 168.21 mW | R042 |
+| SLVT share | at most 28% a level | 0%, 0% | R039 | tile 4.4%, top 2.4% | R042 |
+| top hold cells | 1.3's bound 1,000 | 823 | R039 | 824 | R042 |
+| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 | the same | R042 |
+| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 | 141,277 (8 x 15,637 + 16,181) | R042 |
 | release 1.2's ECO | no start cell moved, at most 150 cells added, 1.1's timing targets, port skew at most 50.5 ps, power at most 153.0 mW | 0 moved, 31 added, 1 removed; +36.2 / +12.5 ps; 49.96 ps; 152.544 mW | R039 | | |
 
 Figures come from the runs in `runs/`, each of which names its commit. Paths
@@ -140,7 +140,7 @@ the committed files.
 ## Open items
 
 * The placed design is 28% under the 197,000 cells of the estimate (141,266
-  at 850 MHz, R039; 141,277 at 950 MHz, R041). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
+  at 850 MHz, R039; 141,277 at 950 MHz, R042). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
   reach a size. Widths below 64 are not built: the half-rate convert mode they
   need is not implemented, and the RTL stops elaboration for them.
 * Mutants survive sign-off's draw at both levels. At the top: 13 (a constant
@@ -154,7 +154,7 @@ the committed files.
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
 * The top holds 823 hold cells (R037, kept by the ECO; 1.0 had 1,859), and
-  the 950 MHz top 824 (R041). 111 of them reach
+  the 950 MHz top 824 (R042). 111 of them reach
   scan inputs, on shift paths that join two leaves of the clock tree or start
   at a `scan_in` port; no shift path within a leaf has one. Most of the rest
   sit on the issue inputs, whose hold budget is 0 ps at the mean arrival
@@ -172,7 +172,7 @@ the committed files.
   first and last read by a script, the second by sign-off); the second cost
   117 hold cells (runs R030, R032, R033).
   The 950 MHz top reads 36.4 ps against its 52.6 ps window and its goal of
-  47.6 ps (R041): with the tree in SLVT, the issue registers lead by less.
+  47.6 ps (R042): with the tree in SLVT, the issue registers lead by less.
 * The top's power is 152.544 mW in sign-off's figure (R039; 1.1: 152.541
   mW), within 1.2's bound of 153.0 mW; 1.1's equal to 1.0's within 0.001 mW
   was a miss of 1.1's target of a lower figure: the 1,036 hold
