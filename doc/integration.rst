@@ -366,7 +366,7 @@ carry the clock at 1052 ps and were written one corner a session, like the
 
 Both clock trees run in SLVT except the delay buffers of the schedule and the
 buffers that drive registers, and the ``hclk`` tree's root stands beside its
-port, so the insertion delay is shorter (sign-off's figures of run R040):
+port, so the insertion delay is shorter (sign-off's figures of run R040, the same in the release run R042):
 
 ======== ================= ================= ================= =================
 clock    850 MHz, SS       850 MHz, FF       950 MHz, SS       950 MHz, FF

@@ -530,7 +530,14 @@ levels' release runs. In run R042:
 ========================================================= ==========================
 step                                                      time in R042
 ========================================================= ==========================
-``make signoff`` (five levels and the own checks)         see the record
-``signoff run ... --release`` on the four levels          see the record
-``make handoff``, ``handoff-start``, ``handoff-950``      see the record
+``make ci`` (the README's test command)                   30 minutes, at e3a3989
+                                                          beside R041
+``make signoff`` (five levels and the own checks)         132 minutes (7,923 s)
+``signoff run ... --release`` on the four levels          784, 1,963, 702 and 1,186
+                                                          s, beside ``make signoff``
+``make handoff``, ``handoff-start``, ``handoff-950``      30, 26 and 28 s
 ========================================================= ==========================
+
+``make handoff`` and ``make handoff-start`` wrote 1.2's and 1.1's views with
+R039's checksums, so the 850 MHz grade rebuilt bit for bit; ``make
+handoff-950`` wrote the 950 MHz grade's views with R040's.

@@ -459,3 +459,14 @@ named. Area is standard-cell area in um2.
      - \-
      - \-
      - r042_release_1_3.rst
+   * - R042
+     - 64955b8
+     - tile, top, top (ECO), tile (950), top (950)
+     - release 1.3: make signoff from a clean checkout, SIGNOFF PASS on all five levels and every own check; signoff run --release on vfa_tile, vfa_top_eco, vfa_tile_950 and vfa_top_950; make handoff, handoff-start (R039's checksums) and handoff-950 (R040's)
+     - +19.5 (top 950), +23.9 (tile 950), +36.2 (top 850), +52.6 (tile 850)
+     - 0
+     - +10.8 (FF, top 950), +6.7 (FF, tile 950), +12.5 (FF, top 850), +9.1 (FF, tile 850)
+     - 0
+     - 0
+     - 2307 (top 950), 2026 (tiles), 2305 (top 850)
+     - r042_release_1_3.rst
