@@ -14,7 +14,7 @@ Where 1.2 stood at 1052 ps
 --------------------------
 
 The plan's estimates come from taking 124 ps off each path of 1.2. Timed by
-the project's own session (laypnr, extracted wires, slow corner with OCV, the
+the router's own timing session (extracted wires, slow corner with OCV, the
 tile by its views), 1.2's layouts read as follows at 1176 ps and at 1052 ps,
 and 1.3's as built:
 
@@ -109,7 +109,7 @@ views:
    moves beside the port; the ``hclk`` registers' mean arrival falls from 129
    to 87 ps at SS, and ``ahb_hresetn`` to its synchronizer from -16.5 to
    +20.4 ps. Then repair on extracted wires with routes
-   (``repair_routed_timing``, +20 ps setup and +10 ps hold aimed): five
+   (the router's routed repair, +20 ps setup and +10 ps hold aimed): five
    rounds, of which two were kept, +15.4 ps;
 3. detailed route, fill (with SLVT fillers beside SLVT cells) and GDS, as for
    the ECO.

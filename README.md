@@ -199,7 +199,7 @@ the committed files.
 * 950 MHz grade: the tile's hold at FF is +6.7 ps by sign-off, within its
   +5 ps goal, and timed flat the worst hold path inside a tile reads the same;
   the top's `rst_n` into `u_tile_0` has +34.2 ps at SS by sign-off. The
-  routed top's repair (`repair_routed_timing`) keeps or undoes whole rounds by
+  routed top's repair on extracted wires keeps or undoes whole rounds by
   its own rules, so a changed start can end elsewhere (+4.7 ps in the attempt
   above, +15.4 ps in R040's flow).
 * 950 MHz grade: the testbench starts `hclk` 371 ps late in every run, and no
