@@ -5,7 +5,6 @@ include tools/flat.mk
 FLAT ?= $(B)/flat
 FLAT_SIGNOFF_TILE := $(B)/signoff/vfa_tile
 FLAT_SIGNOFF_TOP := $(B)/signoff/vfa_top
-FLAT_CONSTRAINTS ?= constraints/vfa_top.func.sdc
 TOP_PNR ?= $(B)/top/pnr
 TILE_LEF ?= $(TILE)/vfa_tile.lef
 
@@ -44,6 +43,16 @@ FLAT_TOP_NETLIST ?= $(FLAT)/top/vfa_top.v
 FLAT_TOP_SPEF_SS ?= $(FLAT)/top/estimate.spef
 FLAT_TOP_SPEF_FF ?= $(FLAT)/top/estimate.spef
 
+# The constraints are those that the top's sign-off run read at each corner,
+# with the port delays counted from its reference registers, also where the
+# layouts are timed alone.
+FLAT_SDC_SS ?= $(FLAT_SIGNOFF_TOP)/timing/func/SS/effective.sdc
+FLAT_SDC_FF ?= $(FLAT_SIGNOFF_TOP)/timing/func/FF/effective.sdc
+
+# the grade's goals on every path across the levels, in ps
+FLAT_SETUP_GOAL ?= 0
+FLAT_HOLD_GOAL ?= 0
+
 # Before the top has a clock tree every tile would see one unbuffered net, so
 # clocks stay ideal and the skew is reported as not measured.
 FLAT_CLOCKS ?= $(if $(filter %/2_place.def,$(FLAT_TOP_DEF)),ideal,propagated)
@@ -68,17 +77,19 @@ FLAT_INPUTS := $(filter $(FLAT)/%,$(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) \
 
 # $(1) corner, $(2) constraints, $(3) folder
 flat_env = FLAT_CORNER=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(2) FLAT_REPORT_DIR=$(3) \
+  FLAT_SETUP_GOAL=$(FLAT_SETUP_GOAL) FLAT_HOLD_GOAL=$(FLAT_HOLD_GOAL) \
   FLAT_LIBS='$(if $(filter ss,$(1)),$(CHECK_LIBS_SS),$(CHECK_LIBS_FF)) $(MACRO_LIBS)' \
   FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(call upper,$(1))) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(call upper,$(1)))
 upper = $(subst ff,FF,$(subst ss,SS,$(1)))
 
-# the fold loop and the tiles' clock arrival, flat, one corner a session
+# every path across the levels, the fold loop and the tiles' clock arrival,
+# flat, one corner a session
 flat-timing: flat-ss flat-ff
 
 flat-ss flat-ff: flat-%: $(FLAT_INPUTS) FORCE
 	@mkdir -p $(FLAT)
-	@$(call run_flat,$(call flat_env,$*,$(FLAT_CONSTRAINTS),$(FLAT)),$(FLAT)/flat.$*.log)
+	@$(call run_flat,$(call flat_env,$*,$(FLAT_SDC_$(call upper,$*)),$(FLAT)),$(FLAT)/flat.$*.log)
 
 # Placed cells of every level against the size target, and the SLVT share.
 # The SLVT cells' LEF is read although VT_LIST leaves that flavour out, so
@@ -92,23 +103,37 @@ flat-size: FORCE
 
 # Each check must fail on a bad input, and for its own reason: the fold loop
 # at a 600 ps clock, a fold bus cut by a false path, the clock of lane 1
-# slowed threefold, the parasitics of the placed tile read into the routed
-# one, the top's clock nets taken out of its parasitics, a tile whose cells
-# are all SLVT, and a missing layout.
+# slowed threefold, the tiles' flag outputs into the top held to 100 ps, the
+# core clock's port delays counted from a tile's register or from an issue
+# register, the parasitics of the placed tile read into the routed one, the
+# top's clock nets taken out of its parasitics, a tile whose cells are all
+# SLVT, and a missing layout.
 FLAT_SELFTEST := $(FLAT)/selftest
-FLAT_BREAKS := period cut skew spef clock
+FLAT_BREAKS := period cut skew goal reference far spef clock
 
 flat-selftest: $(addprefix flat-broken-,$(FLAT_BREAKS)) flat-broken-slvt flat-broken-missing
 
-flat_break_period = sed 's/-period [0-9.]* \[get_ports clk\]/-period 600 [get_ports clk]/'
+# the first scan flop of a netlist whose name starts with $(2), and the core
+# clock's port delays counted from the clock pin of register $(1)
+first_register = $$(sed -n 's/^ *SDFH[^ ]* \\\($(2)[^ ]*\) .*/\1/p' $(1) | head -n 1)
+move_reference = sed "/-clock \[get_clocks {clk}\]/s|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {$(1)/CLK}]|"
+
+# the constraints are in ns, as sign-off wrote them
+flat_break_period = sed 's/^create_clock -name clk -period [0-9.]*/create_clock -name clk -period 0.600000/'
 flat_break_cut = sed '$$a set_false_path -through [get_pins u_tile_0/fold_in_*]'
 flat_break_skew = sed '$$a set_timing_derate -early 3.0 -cell_delay [get_cells u_tile_1/clkbuf_*]\nset_timing_derate -late 3.0 -cell_delay [get_cells u_tile_1/clkbuf_*]'
+flat_break_goal = sed '$$a set_max_delay 0.1 -through [get_pins u_tile_*/fold_out_flags*]'
+flat_break_reference = $(call move_reference,u_tile_3/$(call first_register,$(FLAT_TILE_NETLIST),))
+flat_break_far = $(call move_reference,$(call first_register,$(FLAT_TOP_NETLIST),u_issue\.))
 flat_break_spef = cat
 flat_break_clock = cat
 
 FLAT_EXPECT_period := ^FAIL pair 2->0: setup slack
 FLAT_EXPECT_cut := ^FAIL pair 4->0: no setup path found
 FLAT_EXPECT_skew := ^FAIL skew fold-loop registers
+FLAT_EXPECT_goal := ^FAIL class tile_to_top setup
+FLAT_EXPECT_reference := ^FAIL reference clk u_tile_3/.*: a register inside u_tile_3
+FLAT_EXPECT_far := ^FAIL reference clk u_issue\..* off the mean
 FLAT_EXPECT_spef := ^FAIL parasitics that do not fit the netlist
 FLAT_EXPECT_clock := ^FAIL clock driver .* has no parasitics
 
@@ -135,8 +160,8 @@ $(FLAT_SELFTEST)/clock/vfa_top.spef: $(FLAT_INPUTS) FORCE
 
 $(addprefix flat-broken-,$(FLAT_BREAKS)): flat-broken-%: $(FLAT_INPUTS) FORCE
 	@mkdir -p $(FLAT_SELFTEST)/$*
-	$(flat_break_$*) $(FLAT_CONSTRAINTS) > $(FLAT_SELFTEST)/$*/vfa_top.sdc
-	@if [ $* != spef ] && [ $* != clock ] && cmp -s $(FLAT_CONSTRAINTS) $(FLAT_SELFTEST)/$*/vfa_top.sdc; then \
+	$(flat_break_$*) $(FLAT_SDC_SS) > $(FLAT_SELFTEST)/$*/vfa_top.sdc
+	@if [ $* != spef ] && [ $* != clock ] && cmp -s $(FLAT_SDC_SS) $(FLAT_SELFTEST)/$*/vfa_top.sdc; then \
 	  echo "flat-selftest: the $* break left the constraints unchanged"; exit 1; \
 	fi
 	@if ( $(call run_flat,$(call flat_env,ss,$(FLAT_SELFTEST)/$*/vfa_top.sdc,$(FLAT_SELFTEST)/$*),$(FLAT_SELFTEST)/$*/flat.log) ) \
