@@ -14,11 +14,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_propagated_clock [all_clocks]
 
-# extracted wires of the top's own nets
+# extracted wires of the top's own nets; extraction alone leaves the timer
+# without them, so they are read back
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(VIEW_LIB).spef
 if {[info exists ::env(VIEW_SPEF)]} {
-  write_spef $::env(VIEW_SPEF)
+  set spef $::env(VIEW_SPEF)
 }
+write_spef $spef
+read_spef $spef
 
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
