@@ -5,6 +5,7 @@ B := build
 
 include flow/common/platform.mk
 include tools/tools.mk
+include flow/common/ocv.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL := $(call design_files,designs/vfa_tile.json)
@@ -87,6 +88,20 @@ $(TILE)/vfa_tile.ff.lib: $(TILE)/views.sum
 
 tile-views: $(TILE_VIEWS)
 
+# views with the on-chip variation of the tile's own paths, for the hand-off
+# and the comparison with flat timing; the 850 MHz top keeps reading the above
+TILE_OCV_VIEWS := $(TILE)/vfa_tile.ocv.ss.lib $(TILE)/vfa_tile.ocv.tt.lib $(TILE)/vfa_tile.ocv.ff.lib
+
+$(TILE)/ocv.sum: $(TILE_VIEW_SOURCE) FORCE
+	$(call stamp,$< flow/tile/views.tcl flow/common/setup.tcl $(OCV_SCRIPTS) $(TOOL_FILES),$(VT_LIST))
+
+$(TILE)/vfa_tile.ocv.%.lib: $(TILE)/ocv.sum
+	$(call ocv_view,$(TILE_ENV) SDC_FUNC= STAGE_IN=$(TILE_VIEW_SOURCE) $(if $(filter-out ss,$*),CORNER_LIBS='$(LIBS_$(call corner_upper,$*))'),$*,$(TILE),vfa_tile,$@)
+
+tile-ocv-views: $(TILE_OCV_VIEWS)
+
+.PHONY: tile-ocv-views
+
 # early sign-off and floorplan check of the placed tile
 TILE_EARLY_INPUTS := signoff/vfa_tile.toml signoff/vfa_tile.limits.toml designs/vfa_tile.json constraints/vfa_tile.func.sdc constraints/vfa_tile.shift.sdc
 
@@ -144,6 +159,7 @@ include flow/eco/eco.mk
 include grade_950/grade.mk
 include flow/tile_950/tile_950.mk
 include flow/top_950/top_950.mk
+include tests/views.mk
 
 all: tile top-synth top-early $(TOP_TARGETS) eco tile-950 top-950
 
@@ -256,7 +272,8 @@ bumps-check-selftest: $(BUMPS_DEF)
 # every level to GDS and its whole sign-off run, each tile ahead of its top
 # since the top's levels check reads the tile's verdict: the 850 MHz tile,
 # release 1.1's top, which is the ECO's start, the ECO's top, then the 950 MHz
-# tile and top; the project's own checks judge both grades' tops
+# tile and top; the project's own checks judge both grades' tops, flat timing
+# included, and the hand-off views of both grades against flat timing
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
@@ -266,6 +283,8 @@ signoff:
 	$(MAKE) scan scan-selftest scan-routed-tile formal formal-selftest
 	$(MAKE) eco-checks
 	$(MAKE) grade-checks
+	$(MAKE) handoff handoff-950
+	$(MAKE) views-compare views-compare-selftest
 
 .PHONY: signoff
 

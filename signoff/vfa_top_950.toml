@@ -27,7 +27,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "vfa_tile"
 lef = "build/tile_950/vfa_tile.lef"
 gds = "build/tile_950/final.gds"
-lib = { slow = "build/tile_950/vfa_tile.ss.lib", typical = "build/tile_950/vfa_tile.tt.lib", fast = "build/tile_950/vfa_tile.ff.lib" }
+lib = { slow = "build/tile_950/vfa_tile.ocv.ss.lib", typical = "build/tile_950/vfa_tile.ocv.tt.lib", fast = "build/tile_950/vfa_tile.ocv.ff.lib" }
 report = "build/signoff/vfa_tile_950/report.json"
 
 # issue registers clocked ahead of the mean on purpose (specification, Clocking)

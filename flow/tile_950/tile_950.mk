@@ -65,6 +65,16 @@ $(TILE_950)/vfa_tile.ff.lib: $(TILE_950)/views.sum
 
 tile-950-views: $(TILE_950_VIEWS)
 
+# views with the on-chip variation of the tile's own paths, which the 950 MHz
+# top's repair and sign-off read
+TILE_950_OCV_VIEWS := $(TILE_950)/vfa_tile.ocv.ss.lib $(TILE_950)/vfa_tile.ocv.tt.lib $(TILE_950)/vfa_tile.ocv.ff.lib
+
+$(TILE_950)/ocv.sum: $(TILE_950)/5_final.odb FORCE
+	$(call stamp,$< flow/tile/views.tcl flow/common/setup.tcl $(OCV_SCRIPTS) $(TOOL_FILES),$(GRADE_VT))
+
+$(TILE_950)/vfa_tile.ocv.%.lib: $(TILE_950)/ocv.sum
+	$(call ocv_view,$(TILE_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_$(call corner_upper,$*))',$*,$(TILE_950),vfa_tile,$@)
+
 # GDS, as for the 850 MHz tile, with the fast flavour's cells
 TILE_950_GDS_CELLS := $(foreach vt,$(GRADE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_950_CELL_LEFS := $(foreach vt,$(GRADE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -84,7 +94,7 @@ $(TILE_950)/final.gds: $(TILE_950)/final.def $(TILE_950)/klayout.lyt $(TILE_950_
 	  grep -i -E 'error|warning' $(TILE_950)/logs/5_gds.log | head -n 20; exit 1; fi
 	python3 flow/common/gds_strip_dates.py $@
 
-tile-950: $(TILE_950)/final.gds $(TILE_950_VIEWS)
+tile-950: $(TILE_950)/final.gds $(TILE_950_VIEWS) $(TILE_950_OCV_VIEWS)
 
 tile-950-signoff: $(TILE_950)/final.gds $(TILE_950)/final.def $(GRADE_SRC)/applied
 	signoff run signoff/vfa_tile_950.toml --out $(B)/signoff/vfa_tile_950

@@ -112,25 +112,20 @@ top-signoff: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds $(TILE_VIEWS) $(TILE_
 HANDOFF ?= $(B)/handoff_start
 TOP_VIEW_SOURCE ?= $(TOP_PNR)/5_final.odb
 HANDOFF_TOP ?= $(TOP_FINAL)
-TOP_VIEW_INPUTS := $(TOP_VIEW_SOURCE) $(TILE_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(TOOL_FILES)
+TOP_VIEW_INPUTS := $(TOP_VIEW_SOURCE) $(TILE_LEF) $(TILE_OCV_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(OCV_SCRIPTS) $(TOOL_FILES)
 TOP_VIEW_ENV := DESIGN=vfa_top SDC_FUNC= STAGE_IN=$(TOP_VIEW_SOURCE) CELL_LEFS='$(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)'
-HANDOFF_FILES := vfa_top.gds vfa_top.lef vfa_top.ss.lib vfa_top.tt.lib vfa_top.ff.lib vfa_top.spef vfa_top.v \
+HANDOFF_FILES := vfa_top.gds vfa_top.lef vfa_top.ocv.ss.lib vfa_top.ocv.tt.lib vfa_top.ocv.ff.lib vfa_top.spef vfa_top.v \
   vfa_tile.v vfa_tile.spef vfa_top.func.sdc vfa_top.shift.sdc
 
 $(HANDOFF)/views.sum: $(TOP_VIEW_INPUTS) FORCE
 	$(call stamp,$(TOP_VIEW_INPUTS),$(VT_LIST))
 
-$(HANDOFF)/vfa_top.lef $(HANDOFF)/vfa_top.ss.lib $(HANDOFF)/vfa_top.spef &: $(HANDOFF)/views.sum
-	$(call run_pnr,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_SS) $(MACRO_LIBS) $(TILE)/vfa_tile.ss.lib' VIEW_CORNER=ss \
-	  VIEW_LEF=$(HANDOFF)/vfa_top.lef VIEW_LIB=$(HANDOFF)/vfa_top.ss.lib VIEW_SPEF=$(HANDOFF)/vfa_top.spef,flow/top/views.tcl,$(HANDOFF)/logs/views.ss.log,$(PNR_CHECKS_VIEWS))
+$(HANDOFF)/vfa_top.lef $(HANDOFF)/vfa_top.ocv.ss.lib $(HANDOFF)/vfa_top.spef &: $(HANDOFF)/views.sum
+	$(call ocv_view,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_SS) $(MACRO_LIBS) $(TILE)/vfa_tile.ocv.ss.lib' \
+	  VIEW_LEF=$(HANDOFF)/vfa_top.lef VIEW_SPEF=$(HANDOFF)/vfa_top.spef,ss,$(HANDOFF),vfa_top,$(HANDOFF)/vfa_top.ocv.ss.lib)
 
-$(HANDOFF)/vfa_top.tt.lib: $(HANDOFF)/views.sum
-	$(call run_pnr,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_TT) $(MACRO_LIBS) $(TILE)/vfa_tile.tt.lib' VIEW_CORNER=tt \
-	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF)/logs/views.tt.log,$(PNR_CHECKS_VIEWS))
-
-$(HANDOFF)/vfa_top.ff.lib: $(HANDOFF)/views.sum
-	$(call run_pnr,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_FF) $(MACRO_LIBS) $(TILE)/vfa_tile.ff.lib' VIEW_CORNER=ff \
-	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF)/logs/views.ff.log,$(PNR_CHECKS_VIEWS))
+$(HANDOFF)/vfa_top.ocv.%.lib: $(HANDOFF)/views.sum
+	$(call ocv_view,$(TOP_VIEW_ENV) LIBS_SS='$(LIBS_$(call corner_upper,$*)) $(MACRO_LIBS) $(TILE)/vfa_tile.ocv.$*.lib',$*,$(HANDOFF),vfa_top,$@)
 
 $(HANDOFF)/vfa_top.gds: $(HANDOFF_TOP)/final.gds
 	@mkdir -p $(@D)

@@ -7,12 +7,12 @@ TILE_950_LEF := $(TILE_950)/vfa_tile.lef
 
 TOP_950_COMMON := flow/top/settings.tcl flow/top_950/settings.tcl flow/common/setup.tcl flow/common/vt_swap.tcl \
   flow/top/load.tcl flow/top/clock_figures.tcl flow/top/report.tcl $(TOOL_FILES)
-TOP_950_BLOCKS := $(TILE_950)/vfa_tile.ss.lib $(TILE_950)/vfa_tile.ff.lib $(MACRO_LIB_FF)
+TOP_950_BLOCKS := $(TILE_950)/vfa_tile.ocv.ss.lib $(TILE_950)/vfa_tile.ocv.ff.lib $(MACRO_LIB_FF)
 
 # the start's flavours with the layout, the fast one after its cells
 TOP_950_SWAP_ENV := DESIGN=vfa_top TOP_DIR=$(TOP_950_PNR) SDC_FUNC=$(GRADE_SDC_TOP) \
-  LIBS_SS='$(LIBS_SS) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ss.lib' \
-  LIBS_FF='$(LIBS_FF) $(MACRO_LIB_FF) $(TILE_950)/vfa_tile.ff.lib' \
+  LIBS_SS='$(LIBS_SS) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ocv.ss.lib' \
+  LIBS_FF='$(LIBS_FF) $(MACRO_LIB_FF) $(TILE_950)/vfa_tile.ocv.ff.lib' \
   SLVT_LEF=$(SLVT_LEF) SLVT_LIBS_SS='$(call SLVT_LIBS,SS)' SLVT_LIBS_FF='$(call SLVT_LIBS,FF)'
 
 .PHONY: top-950 top-950-signoff
@@ -30,8 +30,8 @@ $(TOP_950_PNR)/1_swap.odb: $(TOP_950_PNR)/swap.sum
 # the hclk root beside its port, then repair, hold included, on extracted
 # wires with the routes of what changes
 TOP_950_ENV := DESIGN=vfa_top TOP_DIR=$(TOP_950_PNR) SDC_FUNC=$(GRADE_SDC_TOP) \
-  LIBS_SS='$(GRADE_LIBS_SS) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ss.lib' \
-  LIBS_FF='$(GRADE_LIBS_FF) $(MACRO_LIB_FF) $(TILE_950)/vfa_tile.ff.lib'
+  LIBS_SS='$(GRADE_LIBS_SS) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ocv.ss.lib' \
+  LIBS_FF='$(GRADE_LIBS_FF) $(MACRO_LIB_FF) $(TILE_950)/vfa_tile.ocv.ff.lib'
 
 $(TOP_950_PNR)/repair.sum: $(TOP_950_PNR)/1_swap.odb FORCE
 	$(call stamp,$< $(TOP_950_BLOCKS) $(TOP_950_COMMON) $(GRADE_SDC_TOP) flow/top_950/repair.tcl,$(GRADE_VT))
@@ -77,33 +77,28 @@ $(TOP_950)/final.gds: $(TOP_950)/final.def $(TOP_950_PNR)/klayout.lyt $(TOP_950_
 top-950: $(TOP_950)/final.def $(TOP_950)/final.gds
 
 # sign-off of the 950 MHz top, after the 950 MHz tile's
-top-950-signoff: $(TOP_950)/final.def $(TOP_950)/final.gds $(GRADE_SRC)/applied $(ECO_SYNTH)/vfa_top.v $(TILE_950_VIEWS) $(TILE_950)/final.gds
+top-950-signoff: $(TOP_950)/final.def $(TOP_950)/final.gds $(GRADE_SRC)/applied $(ECO_SYNTH)/vfa_top.v $(TILE_950_OCV_VIEWS) $(TILE_950_LEF) $(TILE_950)/final.gds
 	signoff run signoff/vfa_top_950.toml --out $(B)/signoff/vfa_top_950
 
 # hand-off views of the 950 MHz grade, both levels, each corner in a session
 # of its own, with the layouts, netlists, parasitics and constraints
 HANDOFF_950 := $(B)/handoff_950
-TOP_950_VIEW_INPUTS := $(TOP_950_PNR)/6_final.odb $(TILE_950_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(TOOL_FILES)
+TOP_950_VIEW_INPUTS := $(TOP_950_PNR)/6_final.odb $(TILE_950_OCV_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(OCV_SCRIPTS) $(TOOL_FILES)
 TOP_950_VIEW_ENV := DESIGN=vfa_top SDC_FUNC= STAGE_IN=$(TOP_950_PNR)/6_final.odb VIEW_PERIOD=1052 \
   CELL_LEFS='$(TILE_950_CELL_LEFS) $(MACRO_LEFS) $(TILE_950_LEF)'
-HANDOFF_950_FILES := vfa_top.gds vfa_top.lef vfa_top.ss.lib vfa_top.tt.lib vfa_top.ff.lib vfa_top.spef vfa_top.v \
-  vfa_top.func.sdc vfa_top.shift.sdc vfa_tile.gds vfa_tile.lef vfa_tile.ss.lib vfa_tile.tt.lib vfa_tile.ff.lib \
+HANDOFF_950_FILES := vfa_top.gds vfa_top.lef vfa_top.ocv.ss.lib vfa_top.ocv.tt.lib vfa_top.ocv.ff.lib vfa_top.spef vfa_top.v \
+  vfa_top.func.sdc vfa_top.shift.sdc vfa_tile.gds vfa_tile.lef vfa_tile.ocv.ss.lib vfa_tile.ocv.tt.lib vfa_tile.ocv.ff.lib \
   vfa_tile.spef vfa_tile.v vfa_tile.func.sdc vfa_tile.shift.sdc
 
 $(HANDOFF_950)/views.sum: $(TOP_950_VIEW_INPUTS) FORCE
 	$(call stamp,$(TOP_950_VIEW_INPUTS),$(GRADE_VT))
 
-$(HANDOFF_950)/vfa_top.lef $(HANDOFF_950)/vfa_top.ss.lib $(HANDOFF_950)/vfa_top.spef &: $(HANDOFF_950)/views.sum
-	$(call run_pnr,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_SS) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ss.lib' VIEW_CORNER=ss \
-	  VIEW_LEF=$(HANDOFF_950)/vfa_top.lef VIEW_LIB=$(HANDOFF_950)/vfa_top.ss.lib VIEW_SPEF=$(HANDOFF_950)/vfa_top.spef,flow/top/views.tcl,$(HANDOFF_950)/logs/views.ss.log,$(PNR_CHECKS_VIEWS))
+$(HANDOFF_950)/vfa_top.lef $(HANDOFF_950)/vfa_top.ocv.ss.lib $(HANDOFF_950)/vfa_top.spef &: $(HANDOFF_950)/views.sum
+	$(call ocv_view,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_SS) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ocv.ss.lib' \
+	  VIEW_LEF=$(HANDOFF_950)/vfa_top.lef VIEW_SPEF=$(HANDOFF_950)/vfa_top.spef,ss,$(HANDOFF_950),vfa_top,$(HANDOFF_950)/vfa_top.ocv.ss.lib)
 
-$(HANDOFF_950)/vfa_top.tt.lib: $(HANDOFF_950)/views.sum
-	$(call run_pnr,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_TT) $(MACRO_LIBS) $(TILE_950)/vfa_tile.tt.lib' VIEW_CORNER=tt \
-	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF_950)/logs/views.tt.log,$(PNR_CHECKS_VIEWS))
-
-$(HANDOFF_950)/vfa_top.ff.lib: $(HANDOFF_950)/views.sum
-	$(call run_pnr,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_FF) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ff.lib' VIEW_CORNER=ff \
-	  VIEW_LIB=$@,flow/top/views.tcl,$(HANDOFF_950)/logs/views.ff.log,$(PNR_CHECKS_VIEWS))
+$(HANDOFF_950)/vfa_top.ocv.%.lib: $(HANDOFF_950)/views.sum
+	$(call ocv_view,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_$(call corner_upper,$*)) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ocv.$*.lib',$*,$(HANDOFF_950),vfa_top,$@)
 
 $(HANDOFF_950)/vfa_top.gds: $(TOP_950)/final.gds
 $(HANDOFF_950)/vfa_top.v: $(TOP_950)/final.v
@@ -111,16 +106,16 @@ $(HANDOFF_950)/vfa_top.func.sdc: constraints/vfa_top_950.func.sdc
 $(HANDOFF_950)/vfa_top.shift.sdc: constraints/vfa_top_950.shift.sdc
 $(HANDOFF_950)/vfa_tile.gds: $(TILE_950)/final.gds
 $(HANDOFF_950)/vfa_tile.lef: $(TILE_950)/vfa_tile.lef
-$(HANDOFF_950)/vfa_tile.ss.lib: $(TILE_950)/vfa_tile.ss.lib
-$(HANDOFF_950)/vfa_tile.tt.lib: $(TILE_950)/vfa_tile.tt.lib
-$(HANDOFF_950)/vfa_tile.ff.lib: $(TILE_950)/vfa_tile.ff.lib
+$(HANDOFF_950)/vfa_tile.ocv.ss.lib: $(TILE_950)/vfa_tile.ocv.ss.lib
+$(HANDOFF_950)/vfa_tile.ocv.tt.lib: $(TILE_950)/vfa_tile.ocv.tt.lib
+$(HANDOFF_950)/vfa_tile.ocv.ff.lib: $(TILE_950)/vfa_tile.ocv.ff.lib
 $(HANDOFF_950)/vfa_tile.spef: $(TILE_950)/final.spef
 $(HANDOFF_950)/vfa_tile.v: $(TILE_950)/final.v
 $(HANDOFF_950)/vfa_tile.func.sdc: constraints/vfa_tile_950.func.sdc
 $(HANDOFF_950)/vfa_tile.shift.sdc: constraints/vfa_tile_950.shift.sdc
 
 $(addprefix $(HANDOFF_950)/,vfa_top.gds vfa_top.v vfa_top.func.sdc vfa_top.shift.sdc vfa_tile.gds vfa_tile.lef \
-  vfa_tile.ss.lib vfa_tile.tt.lib vfa_tile.ff.lib vfa_tile.spef vfa_tile.v vfa_tile.func.sdc vfa_tile.shift.sdc):
+  vfa_tile.ocv.ss.lib vfa_tile.ocv.tt.lib vfa_tile.ocv.ff.lib vfa_tile.spef vfa_tile.v vfa_tile.func.sdc vfa_tile.shift.sdc):
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -134,8 +129,8 @@ handoff-950: $(HANDOFF_950)/SHA256SUMS
 GRADE_CLOCK_REPORTS := $(TOP_950_PNR)/reports/clock_schedule.ss.txt $(TOP_950_PNR)/reports/clock_schedule.ff.txt
 
 $(GRADE_CLOCK_REPORTS): $(TOP_950_PNR)/reports/clock_schedule.%.txt: $(TOP_950_PNR)/6_final.odb flow/top/clock_report.tcl FORCE
-	$(call run_pnr,$(TOP_950_ENV) CORNER_LIBS='$(call grade_libs,$(if $(filter ss,$*),SS,FF)) $(MACRO_LIBS) $(TILE_950)/vfa_tile.$*.lib' \
-	  LIBS_SS='$(TILE_950)/vfa_tile.$*.lib' STAGE_IN=$(TOP_950_PNR)/6_final.odb REPORT_CORNER=$* REPORT_FILE=$@ \
+	$(call run_pnr,$(TOP_950_ENV) CORNER_LIBS='$(call grade_libs,$(if $(filter ss,$*),SS,FF)) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ocv.$*.lib' \
+	  LIBS_SS='$(TILE_950)/vfa_tile.ocv.$*.lib' STAGE_IN=$(TOP_950_PNR)/6_final.odb REPORT_CORNER=$* REPORT_FILE=$@ \
 	  REPORT_INPUT='$(CLOCK_REPORT_INPUT)',flow/top/clock_report.tcl,$(TOP_950_PNR)/reports/clock_report.$*.log,$(PNR_CHECKS_VIEWS))
 
 grade-clock-report: $(GRADE_CLOCK_REPORTS)
@@ -175,7 +170,7 @@ GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_RTL='$(addprefix $(GRADE_SRC)/,$
   CHECK_LIMITS=signoff/vfa_top_950.limits.toml CHECK_TILE=$(TILE_950) CHECK_CELL_LEFS='$(TILE_950_CELL_LEFS)' \
   CHECK_LIBS_SS='$(GRADE_LIBS_SS)' CHECK_LIBS_FF='$(GRADE_LIBS_FF)' \
   ROUTED_TOP_NETLIST=$(TOP_950)/final.v LATENCY_PLUSARGS='$(GRADE_BENCH_PLUSARGS)' \
-  FLAT=$(GRADE_CHECKS)/flat FLAT_CONSTRAINTS=$(GRADE_SDC_TOP) FLAT_TOP_DEF=$(TOP_950)/final.def \
+  FLAT=$(GRADE_CHECKS)/flat FLAT_SETUP_GOAL=10 FLAT_HOLD_GOAL=5 FLAT_TOP_DEF=$(TOP_950)/final.def \
   FLAT_SIGNOFF_TILE=$(B)/signoff/vfa_tile_950 FLAT_SIGNOFF_TOP=$(B)/signoff/vfa_top_950 \
   TOP_CHECK_DEF=$(TOP_950)/final.def INPUTS_TOP=$(TOP_950_PNR)/6_final.odb INPUTS_DIR=$(GRADE_CHECKS)/inputs \
   BUMPS_DEF=$(TOP_950)/final.def BUMPS_CONFIG=signoff/vfa_top_950.toml SELFTEST_DIR=$(GRADE_CHECKS)/selftest
