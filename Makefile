@@ -284,7 +284,7 @@ signoff:
 	$(MAKE) eco-checks
 	$(MAKE) grade-checks
 	$(MAKE) handoff handoff-950
-	$(MAKE) views-compare views-compare-selftest
+	$(MAKE) views-compare views-compare-selftest views-writer
 
 .PHONY: signoff
 

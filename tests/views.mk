@@ -72,3 +72,17 @@ views-compare-selftest: $(VIEWS_COMPARE_CLOCK_ONLY) $(VIEWS_COMPARE)/950/flat.ss
 	  || { cat $(VIEWS_COMPARE_SELFTEST)/result.txt; \
 	       echo "views-compare-selftest: the clock-only tile views fail, but on no tile input group"; exit 1; }
 	@echo "views-compare-selftest: the clock-only tile views fail the comparison, as they must"
+
+# The model writer's view of the 950 MHz tile at SS, written once without and
+# once with the constraints' derates, and the two compared by timing group.
+VIEWS_WRITER := $(VIEWS_COMPARE)/writer
+
+views-writer: $(TILE_950)/5_final.odb
+	$(call run_pnr,$(TILE_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_SS)' VIEW_CORNER=ss \
+	  VIEW_LIB=$(VIEWS_WRITER)/vfa_tile.plain.ss.lib WRITER_LIB=$(VIEWS_WRITER)/vfa_tile.derated.ss.lib \
+	  WRITER_REPORT=$(VIEWS_WRITER)/writer.txt,tests/views/writer_derates.tcl,$(VIEWS_WRITER)/writer.log,$(PNR_CHECKS_VIEWS))
+	head -n 4 $(VIEWS_WRITER)/writer.txt
+	python3 tests/views/writer_diff.py $(VIEWS_WRITER)/vfa_tile.plain.ss.lib $(VIEWS_WRITER)/vfa_tile.derated.ss.lib \
+	  | tee $(VIEWS_WRITER)/groups.txt
+
+.PHONY: views-writer
