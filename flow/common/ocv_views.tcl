@@ -3,27 +3,36 @@ source flow/$level/views.tcl
 if {![file isfile $::env(VIEW_LIB)]} {
   error "no view written at $::env(VIEW_LIB)"
 }
+if {[[[ord::get_db_block] findNet clk] getWire] eq "NULL"} {
+  error "the view's checks are taken from extracted wires, and $::env(DESIGN) is not routed"
+}
 
 set inputs [all_inputs -no_clocks]
 set clocks [all_clocks]
 
-# worst setup and hold path from each input, launched at the port by the
-# clock that captures it
+# worst setup and hold constraint from each input and edge, launched at the
+# port by the clock that captures it, as the model writer tables them at
+# zero transition: data minus clock plus the check
 proc measure {pass} {
   foreach clock $::clocks {
     set name [get_name $clock]
+    set period [get_property $clock period]
     set_input_delay 0 -clock $clock $::inputs
     foreach port $::inputs {
       set pin [get_full_name $port]
-      foreach delay {max min} {
-        set ends [find_timing_paths -from $port -to $clock -path_delay $delay \
-          -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-        if {[llength $ends] == 0} {
-          continue
+      foreach {check delay} {setup max hold min} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
+            -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+          if {[llength $ends] == 0} {
+            continue
+          }
+          set end [lindex $ends 0]
+          set slack [get_property $end slack]
+          set value [expr {$check eq "setup" ? $period - $slack : -$slack}]
+          dict set ::worst $pin $name $check $edge $pass \
+            [list [format %.2f $value] [get_full_name [get_property $end endpoint]]]
         }
-        set end [lindex $ends 0]
-        set endpoint [get_full_name [get_property $end endpoint]]
-        dict set ::worst $pass $pin $name $delay [list [get_property $end slack] $endpoint]
       }
     }
     unset_input_delay -clock $clock $::inputs
@@ -35,6 +44,30 @@ proc measure {pass} {
 report_parasitic_annotation
 set worst {}
 measure plain
+
+# The router's extraction reads data wires about a tenth above the sign-off
+# extraction, so early data paths come out slow and hold checks kinder than
+# sign-off's. Early data paths are timed on the wires' least capacitance
+# instead, extracted without the layers above and below. Clock nets extract
+# alike in both and keep the full extraction, which leaves setup checks as
+# they were.
+set data_nets {}
+foreach net [get_nets *] {
+  set clock 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[sta::is_clock $pin]} {
+      set clock 1
+      break
+    }
+  }
+  if {!$clock} {
+    lappend data_nets $net
+  }
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -context_depth 0
+set early_spef [file rootname $::env(VIEW_LIB)].early.spef
+write_spef -nets $data_nets $early_spef
+read_spef -min $early_spef
 
 # derates of the constraints: cells and wires, and the buffer macro's own
 set_timing_derate -early 0.95 -cell_delay
@@ -48,54 +81,36 @@ if {[llength $macro]} {
 }
 measure derated
 
-# shares by pin and clock
+# The writer applies the derates to the checks it tables, at every
+# transition, but not to the delay arcs, which stay those of the plain view.
+set derated_lib [file rootname $::env(VIEW_LIB)].derated.lib
+write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN) $derated_lib
+
+# figures by pin, clock, check and edge
 set rows {}
 set failures {}
-set moved {}
 set skipped {}
 foreach port $inputs {
   set pin [get_full_name $port]
-  set timed 0
-  foreach clock $clocks {
-    set name [get_name $clock]
-    set found {}
-    foreach pass {plain derated} {
-      foreach delay {max min} {
-        if {[dict exists $worst $pass $pin $name $delay]} {
-          lappend found $pass.$delay
-        }
-      }
-    }
-    if {[llength $found] == 0} {
-      continue
-    }
-    if {[llength $found] != 4} {
-      lappend failures "$pin $name: only [join $found {, }] found"
-      continue
-    }
-    set row [list $pin $name]
-    set ends {}
-    foreach delay {max min} {
-      lassign [dict get $worst plain $pin $name $delay] plain plain_end
-      lassign [dict get $worst derated $pin $name $delay] derated derated_end
-      set share [format %.2f [expr {$plain - $derated}]]
-      if {$share == 0} {
-        set share 0.00
-      }
-      if {$share < 0} {
-        lappend failures "$pin $name $delay: share $share ps is negative"
-      }
-      if {$plain_end ne $derated_end} {
-        lappend moved "$pin $name $delay: $plain_end without derates, $derated_end with"
-      }
-      lappend row $share
-      lappend ends $derated_end
-    }
-    lappend rows [concat $row $ends]
-    set timed 1
-  }
-  if {!$timed} {
+  if {![dict exists $worst $pin]} {
     lappend skipped $pin
+    continue
+  }
+  dict for {name checks} [dict get $worst $pin] {
+    dict for {check edges} $checks {
+      dict for {edge passes} $edges {
+        if {![dict exists $passes plain] || ![dict exists $passes derated]} {
+          lappend failures "$pin $name $check $edge: found [dict keys $passes] only"
+          continue
+        }
+        lassign [dict get $passes plain] plain
+        lassign [dict get $passes derated] derated endpoint
+        if {$derated < $plain} {
+          lappend failures "$pin $name $check $edge: $derated ps with derates, below $plain ps without"
+        }
+        lappend rows [list $pin $name $check $edge $plain $derated $endpoint]
+      }
+    }
   }
 }
 
@@ -104,21 +119,18 @@ puts "inputs without a checked path (no setup or hold arc): [llength $skipped]"
 foreach pin $skipped {
   puts "  $pin"
 }
-puts "worst endpoint not the same with derates: [llength $moved]"
-foreach line $moved {
-  puts "  $line"
-}
 if {[llength $failures] || [llength $rows] == 0} {
   foreach line $failures {
-    puts "SHARE FAIL $line"
+    puts "CHECK FAIL $line"
   }
-  error "derate shares failed: [llength $failures] figures wrong, [llength $rows] rows"
+  error "derated checks failed: [llength $failures] figures wrong, [llength $rows] rows"
 }
 
 set table [open $::env(VIEW_SHARES) w]
-puts $table "pin clock setup_ps hold_ps setup_endpoint hold_endpoint"
+puts $table "derated_view $derated_lib"
+puts $table "pin clock check edge plain_ps derated_ps endpoint"
 foreach row $rows {
   puts $table [join $row " "]
 }
 close $table
-puts "shares written to $::env(VIEW_SHARES)"
+puts "checks written to $::env(VIEW_SHARES)"
