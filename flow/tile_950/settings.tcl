@@ -12,3 +12,15 @@ set grade_swap_rounds 20
 
 # recovery takes back cells with 15 ps more than the margin
 set grade_recover_spare 15
+
+# Timed flat at the 950 MHz top (R042), some pins are reached later, or must
+# be left earlier, than the budgets of the tile's own constraints: the
+# control inputs by 97 ps at u_tile_7, rst_n and the result outputs by 11 to
+# 18 ps. The paths behind them are swapped against these delays, in ps, which
+# cover the overrun and the flat goal; sign-off keeps the budgets.
+set grade_port_swaps {
+  input  300 {op_valid op_wb op_src[*] op_span[*] op_code[*] op_fmt[*] op_dst_fmt[*] op_rm[*] op_fz op_dn op_sat}
+  input  810 {rst_n}
+  output 645 {res_data[*]}
+  output 735 {res_flags[*]}
+}

@@ -32,6 +32,18 @@ puts [format "clock tree swapped: setup %.1f ps at SS, hold %.1f ps at FF" [wors
 vt_swap_paths slow $grade_setup_margin $grade_hold_margin $grade_swap_rounds
 vt_recover slow $grade_setup_margin $grade_recover_spare
 vt_hold_recover fast $grade_hold_margin slow $grade_setup_margin $grade_swap_rounds
+
+# the paths behind the pins that the top reaches late, then the budgets again
+set outside [at_mean_arrival clk]
+foreach {direction delay ports} $grade_port_swaps {
+  set_${direction}_delay {*}$outside -max $delay [get_ports $ports]
+}
+puts [format "port swaps: setup %.1f ps at SS against the top's arrivals" [worst_slack -max -corner slow]]
+vt_swap_paths slow $grade_setup_margin $grade_hold_margin $grade_swap_rounds
+vt_hold_recover fast $grade_hold_margin slow $grade_setup_margin $grade_swap_rounds
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
 vt_counts
 vt_by_unit $report_dir/1_swap.vt_units.txt
 puts [format "swapped: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
