@@ -3,6 +3,7 @@ source flow/top_950/settings.tcl
 set ::clock_tree_built 1
 source flow/top/load.tcl
 source flow/top/clock_figures.tcl
+source flow/common/vt_swap.tcl
 set results $::env(TOP_DIR)
 set report_dir $results/reports
 set block [ord::get_db_block]
@@ -62,6 +63,14 @@ unset_dont_use $top_hold_cells
 repair_routed_timing -setup_margin $grade_setup_margin -hold_margin $grade_hold_margin -skip_antennas \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 set_dont_use $top_hold_cells
+
+# The repair's own buffers come in its first flavour. Paths it leaves under
+# the margin, such as a tile's flags out to wb_flags, take faster flavours
+# on the extracted wires, which a swap keeps.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+vt_swap_paths ss $grade_setup_margin $grade_hold_margin $grade_swap_rounds
+vt_hold_recover ff $grade_hold_margin ss $grade_setup_margin $grade_swap_rounds
+vt_counts
 
 write_db $results/2_repair.odb
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
