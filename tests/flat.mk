@@ -1,6 +1,6 @@
 include tools/flat.mk
 
-.PHONY: flat flat-timing flat-ss flat-ff flat-size flat-selftest
+.PHONY: flat flat-timing flat-ss flat-ff flat-views flat-views-ss flat-views-ff flat-size flat-selftest
 
 FLAT ?= $(B)/flat
 FLAT_SIGNOFF_TILE := $(B)/signoff/vfa_tile
@@ -90,6 +90,20 @@ flat-timing: flat-ss flat-ff
 flat-ss flat-ff: flat-%: $(FLAT_INPUTS) FORCE
 	@mkdir -p $(FLAT)
 	@$(call run_flat,$(call flat_env,$*,$(FLAT_SDC_$(call upper,$*)),$(FLAT)),$(FLAT)/flat.$*.log)
+
+# The same classes timed by views, as the top's sign-off reads them: the top's
+# netlist and parasitics with the tile's Liberty view of the corner. Each run
+# also times the worst flat path of every class from the same start through
+# the same tile pins, from the table that flat-ss or flat-ff writes, so the
+# flat run of that corner must come first.
+FLAT_TILE_LIB_SS ?= $(CHECK_TILE)/vfa_tile.ss.lib
+FLAT_TILE_LIB_FF ?= $(CHECK_TILE)/vfa_tile.ff.lib
+
+flat-views: flat-views-ss flat-views-ff
+
+flat-views-ss flat-views-ff: flat-views-%: FORCE
+	@$(call run_flat,$(call flat_env,$*,$(FLAT_SDC_$(call upper,$*)),$(FLAT)) FLAT_SIDE=views \
+	  FLAT_TILE_LIB=$(FLAT_TILE_LIB_$(call upper,$*)) FLAT_PATHS=$(FLAT)/flat.$*.classes.tsv,$(FLAT)/views.$*.log)
 
 # Placed cells of every level against the size target, and the SLVT share.
 # The SLVT cells' LEF is read although VT_LIST leaves that flavour out, so

@@ -113,7 +113,7 @@ ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) CHECK_RTL='$(ECO_RTL)' CHECK_RTL_ROOT=$(EC
 
 eco-checks: $(ECO_SRC)/applied $(ECO_FINAL)/final.def
 	$(MAKE) eco-bench-selftest
-	$(MAKE) xcheck xcheck-selftest scan-routed-top latency latency-selftest flat flat-selftest \
+	$(MAKE) xcheck xcheck-selftest scan-routed-top latency latency-selftest flat flat-views flat-selftest \
 	  top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest $(ECO_CHECK_VARS)
 
 .PHONY: eco-checks

@@ -171,13 +171,14 @@ GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_RTL='$(addprefix $(GRADE_SRC)/,$
   CHECK_LIBS_SS='$(GRADE_LIBS_SS)' CHECK_LIBS_FF='$(GRADE_LIBS_FF)' \
   ROUTED_TOP_NETLIST=$(TOP_950)/final.v LATENCY_PLUSARGS='$(GRADE_BENCH_PLUSARGS)' \
   FLAT=$(GRADE_CHECKS)/flat FLAT_SETUP_GOAL=10 FLAT_HOLD_GOAL=5 FLAT_TOP_DEF=$(TOP_950)/final.def \
+  FLAT_TILE_LIB_SS=$(TILE_950)/vfa_tile.ocv.ss.lib FLAT_TILE_LIB_FF=$(TILE_950)/vfa_tile.ocv.ff.lib \
   FLAT_SIGNOFF_TILE=$(B)/signoff/vfa_tile_950 FLAT_SIGNOFF_TOP=$(B)/signoff/vfa_top_950 \
   TOP_CHECK_DEF=$(TOP_950)/final.def INPUTS_TOP=$(TOP_950_PNR)/6_final.odb INPUTS_DIR=$(GRADE_CHECKS)/inputs \
   BUMPS_DEF=$(TOP_950)/final.def BUMPS_CONFIG=signoff/vfa_top_950.toml SELFTEST_DIR=$(GRADE_CHECKS)/selftest
 
 grade-checks: grade-src $(TOP_950)/final.def
 	$(MAKE) grade-bench-selftest
-	$(MAKE) xcheck xcheck-selftest scan-routed-tile scan-routed-top latency latency-selftest flat flat-selftest \
+	$(MAKE) xcheck xcheck-selftest scan-routed-tile scan-routed-top latency latency-selftest flat flat-views flat-selftest \
 	  top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest $(GRADE_CHECK_VARS)
 
 .PHONY: grade-checks

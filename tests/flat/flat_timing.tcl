@@ -1,6 +1,7 @@
 set started [clock seconds]
 set failures {}
 set corner "(no corner)"
+set run_label $corner
 
 proc fail {text} {
   lappend ::failures $text
@@ -14,10 +15,10 @@ proc finish {} {
   if {[llength $::failures]} {
     set count [llength $::failures]
     set listed [expr {$count > 50 ? " (the first 50 listed)" : ""}]
-    puts "FLAT FAIL $::corner: $count failures$listed, run time $seconds s"
+    puts "FLAT FAIL $::run_label: $count failures$listed, run time $seconds s"
     exit 1
   }
-  puts "FLAT PASS $::corner: run time $seconds s"
+  puts "FLAT PASS $::run_label: run time $seconds s"
   exit 0
 }
 
@@ -54,17 +55,34 @@ if {$corner ni {ss ff}} {
   fail "FLAT_CORNER is $corner, not ss or ff"
   finish
 }
+set run_label $corner
+set flat_side flat
+if {[info exists ::env(FLAT_SIDE)]} {
+  set flat_side $::env(FLAT_SIDE)
+}
+if {$flat_side ni {flat views}} {
+  fail "FLAT_SIDE is $flat_side, not flat or views"
+  finish
+}
+if {$flat_side eq "views"} {
+  set run_label "$corner by views"
+}
 set clocks [input FLAT_CLOCKS]
 if {$clocks ni {propagated ideal}} {
   fail "FLAT_CLOCKS is $clocks, not propagated or ideal"
   finish
 }
 set libs [input_files FLAT_LIBS]
-set tile_netlist [input_files FLAT_TILE_NETLIST]
 set top_netlist [input_files FLAT_TOP_NETLIST]
 set sdc [input_files FLAT_SDC]
-set tile_spef [input_files FLAT_TILE_SPEF]
 set top_spef [input_files FLAT_TOP_SPEF]
+if {$flat_side eq "flat"} {
+  set tile_netlist [input_files FLAT_TILE_NETLIST]
+  set tile_spef [input_files FLAT_TILE_SPEF]
+} else {
+  set tile_lib [input_files FLAT_TILE_LIB]
+  set flat_paths [input_files FLAT_PATHS]
+}
 set report_dir [input FLAT_REPORT_DIR]
 set goal [dict create setup [input_number FLAT_SETUP_GOAL] hold [input_number FLAT_HOLD_GOAL]]
 set skew_limit 100.0
@@ -72,23 +90,35 @@ set skew_limit 100.0
 # the faster grade's goals, noted at every grade
 set margin [dict create setup 10.0 hold 5.0]
 
-puts "flat timing at $corner, clocks $clocks"
-puts "tile netlist $tile_netlist, parasitics $tile_spef"
+if {$flat_side eq "flat"} {
+  puts "flat timing at $corner, clocks $clocks"
+  puts "tile netlist $tile_netlist, parasitics $tile_spef"
+} else {
+  puts "timing by views at $corner, clocks $clocks"
+  puts "tile view $tile_lib"
+  puts "flat paths $flat_paths"
+}
 puts "top netlist $top_netlist, parasitics $top_spef"
 puts "constraints $sdc"
 puts "goals setup [dict get $goal setup] ps, hold [dict get $goal hold] ps"
 
-# design, both levels as netlists
+# design, both levels as netlists, or the top with the tile's view
 foreach lib $libs {
   read_liberty $lib
 }
-read_verilog $tile_netlist
-read_verilog $top_netlist
-if {[info commands ::ord::get_db] ne ""} {
-  # without -hier the router's timer flattens the tiles' ports away
-  link_design -hier vfa_top
-} else {
+if {$flat_side eq "views"} {
+  read_liberty $tile_lib
+  read_verilog $top_netlist
   link_design vfa_top
+} else {
+  read_verilog $tile_netlist
+  read_verilog $top_netlist
+  if {[info commands ::ord::get_db] ne ""} {
+    # without -hier the router's timer flattens the tiles' ports away
+    link_design -hier vfa_top
+  } else {
+    link_design vfa_top
+  }
 }
 
 set lanes {0 1 2 3 4 5 6 7}
@@ -190,8 +220,10 @@ proc ports_on {direction clock} {
 
 # parasitics
 read_spef $top_spef
-foreach lane $lanes {
-  read_spef -path u_tile_$lane $tile_spef
+if {$flat_side eq "flat"} {
+  foreach lane $lanes {
+    read_spef -path u_tile_$lane $tile_spef
+  }
 }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated [dict create]
@@ -243,7 +275,7 @@ proc in_tile {name} {
 # (those behind the buffer macros' clock taps differ most), so the reference
 # may lie 4 ps further from the flat mean than the nearest register does.
 set reference_limit 4.0
-set clock_report [open $report_dir/flat.$corner.clock.rpt w]
+set clock_report [open $report_dir/$flat_side.$corner.clock.rpt w]
 set top_registers [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -322,6 +354,69 @@ proc paths {check args} {
     -group_path_count 1000000 -endpoint_path_count 1
 }
 
+# The tile pins where a path leaves a tile and where it enters one, read from
+# its report as the worst path's pins are. Flat, a tile pin is the tile's port
+# whose net inside the tile reaches the path's first or last pin there. By
+# views it is a pin of the path itself.
+proc tile_of {name} {
+  if {[regexp {^(u_tile_[0-9]+)/} $name -> instance]} {
+    return $instance
+  }
+  return ""
+}
+
+proc tile_pin {pin direction} {
+  set name [get_full_name $pin]
+  if {[regexp {^u_tile_[0-9]+/[^/]+$} $name]} {
+    return $name
+  }
+  set instance [tile_of $name]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set port [get_pins -quiet $instance/[string range $net [string length $instance/] end]]
+  if {[llength $port] == 1 && [get_property $port direction] eq $direction} {
+    return [get_full_name $port]
+  }
+  return -
+}
+
+proc crossings {check args} {
+  with_output_to_variable text {
+    report_checks {*}$args -path_delay [dict get $::side $check] -format full -fields {input_pin} \
+      -digits 1 -no_line_splits
+  }
+  set exit -
+  set entry -
+  set previous ""
+  set previous_tile ""
+  foreach line [split $text "\n"] {
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {![regexp {\s[v^] (\S+) \((?!net\))} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      return [list - -]
+    }
+    set tile [tile_of $name]
+    if {$previous ne "" && $tile ne $previous_tile} {
+      if {$previous_tile ne "" && $exit eq "-"} {
+        set exit [tile_pin $previous output]
+      }
+      if {$tile ne ""} {
+        set entry [tile_pin $pin input]
+      }
+    }
+    set previous $pin
+    set previous_tile $tile
+  }
+  list $exit $entry
+}
+
 # The timer drops the paths of one search at the next, so each search is
 # summed up at once: endpoints, those below the goal, and the worst path.
 proc summarize {check ends} {
@@ -375,8 +470,12 @@ proc report_path {title check slack args} {
   }
 }
 
-# a path's start as its register or port, and its end as a pin or port
+# a path's start as its register, tile pin or port, and its end as a pin or
+# port
 proc start_of {name} {
+  if {[regexp {^u_tile_[0-9]+/[^/]+$} $name]} {
+    return [get_pins $name]
+  }
   if {[string first / $name] >= 0} {
     return [get_cells -of_objects [get_pins $name]]
   }
@@ -401,15 +500,16 @@ proc judge {class check summary {optional 0}} {
     }
     return
   }
+  # flat timing is the judge; the views only stand beside it
   dict with summary {
-    set verdict [expr {$below ? "fail" : "pass"}]
+    set verdict [expr {$::flat_side eq "views" ? "not judged" : $below ? "fail" : "pass"}]
     set note ""
     if {$limit < [dict get $::margin $check] && $slack < [dict get $::margin $check]} {
       set note [format ", below %+.0f ps" [dict get $::margin $check]]
     }
     puts [format "worst %s %s: %+.1f ps, endpoints %d, %d below the %.0f ps goal, %s%s, from %s to %s" \
       $check $class $slack $count $below $limit $verdict $note $start $end]
-    if {$below} {
+    if {$below && $::flat_side eq "flat"} {
       fail [format "class %s %s: worst %+.1f ps, %d of %d endpoints below the %.0f ps goal" \
         $class $check $slack $below $count $limit]
     }
@@ -417,7 +517,7 @@ proc judge {class check summary {optional 0}} {
   }
 }
 
-set report_file [open $report_dir/flat.$corner.paths.rpt w]
+set report_file [open $report_dir/$flat_side.$corner.paths.rpt w]
 
 # register clock pins by level and clock; the buffer macros count as the top's
 set tile_clock clk
@@ -438,6 +538,18 @@ foreach clock [all_clocks] {
 }
 set tile_inputs [get_pins -filter "direction == input" u_tile_*/*]
 set tile_outputs [get_pins -filter "direction == output" u_tile_*/*]
+
+# By views a path out of a tile starts at the view's clock pin, and a path
+# into one ends at the setup or hold check of the view's input pin.
+if {$flat_side eq "views"} {
+  set tile_starts [lmap pin $tile_inputs {
+    if {![sta::is_clock $pin]} continue
+    set pin
+  }]
+  set into_tile_pins [list -to $tile_inputs]
+} else {
+  set into_tile_pins [list -through $tile_inputs]
+}
 set other_clocks [lmap clock [all_clocks] {
   if {[get_name $clock] eq $tile_clock} continue
   get_name $clock
@@ -474,7 +586,11 @@ proc sort_paths {check ends classify} {
 
 # Paths between clk and hclk are bounded by their own maximum delay, and have
 # no hold check, so any that cross a level boundary form a class of their own.
+# The worst path of each class goes to a table with its tile pins, which the
+# run by views reads to time the same path.
 set optional {crossing through_tile}
+set class_file [open $report_dir/$flat_side.$corner.classes.tsv w]
+puts $class_file "# top $top_netlist constraints $sdc"
 foreach check $checks {
   set summaries [dict create top_to_tile {} input_to_tile {} tile_to_top {} tile_to_output {} \
     tile_to_tile {} crossing {} through_tile {}]
@@ -486,14 +602,98 @@ foreach check $checks {
   foreach {class starts} [list top_to_tile [dict get $top_starts $tile_clock] \
                                input_to_tile [ports_on input $tile_clock] crossing $crossing_starts] {
     if {[llength $starts]} {
-      sort_paths $check [paths $check -from $starts -through $tile_inputs] [list into_tile $class]
+      sort_paths $check [paths $check -from $starts {*}$into_tile_pins] [list into_tile $class]
     }
   }
   sort_paths $check [paths $check -from $tile_starts -through $tile_outputs] out_of_tile
 
   dict for {class summary} $summaries {
     judge $class $check $summary [expr {$class in $optional}]
+    if {[dict size $summary]} {
+      set start [dict get $summary start]
+      set end [dict get $summary end]
+      lassign [crossings $check -from [start_of $start] -to [end_of $end]] exit entry
+      puts $class_file [join [list $class $check [format %.1f [dict get $summary slack]] [dict get $summary count] \
+        $start $end $exit $entry] \t]
+    }
   }
+}
+close $class_file
+
+# By views, the flat run's worst path of each class is timed again from the
+# same start through the same tile pins. The fold loop, hold inside the tiles
+# and the tiles' clock arrival are timed flat alone, so the run ends here.
+if {$flat_side eq "views"} {
+  set stream [open $flat_paths]
+  gets $stream header
+  if {$header ne "# top $top_netlist constraints $sdc"} {
+    fail "flat paths $flat_paths were timed on other inputs: $header"
+  }
+  foreach input [list $top_netlist $sdc] {
+    if {[file mtime $flat_paths] < [file mtime $input]} {
+      fail "flat paths $flat_paths are older than $input"
+    }
+  }
+  set flat_worst [dict create]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 8} {
+      fail "flat paths: line not understood: $line"
+      continue
+    }
+    dict set flat_worst [lindex $fields 0],[lindex $fields 1] $fields
+  }
+  close $stream
+
+  set same_file [open $report_dir/views.$corner.same.tsv w]
+  foreach check $checks {
+    foreach class {top_to_tile input_to_tile tile_to_top tile_to_output tile_to_tile} {
+      set title "class $class $check on the flat path"
+      if {![dict exists $flat_worst $class,$check]} {
+        fail "$title: the flat run gives no path"
+        continue
+      }
+      lassign [dict get $flat_worst $class,$check] - - flat_slack - start end exit entry
+      set leaves [string match tile_* $class]
+      set enters [string match *_tile $class]
+      if {($leaves && $exit eq "-") || ($enters && $entry eq "-")} {
+        fail "$title: no tile pin found on the flat path from $start to $end"
+        continue
+      }
+      if {$leaves} {
+        set clock_pins [lmap pin [get_pins -filter "direction == input" [tile_of $exit]/*] {
+          if {![sta::is_clock $pin]} continue
+          set pin
+        }]
+        set query [list -from $clock_pins -through [get_pins $exit]]
+      } else {
+        set query [list -from [start_of $start]]
+      }
+      if {$enters} {
+        lappend query -to [get_pins $entry]
+      } else {
+        lappend query -to [end_of $end]
+      }
+      set ends [paths $check {*}$query]
+      if {![llength $ends]} {
+        fail "$title: no path by views from $start through $exit $entry"
+        continue
+      }
+      set slack [get_property [lindex $ends 0] slack]
+      foreach path_end $ends {
+        set slack [expr {min($slack, [get_property $path_end slack])}]
+      }
+      set pins [lsearch -all -inline -not -exact [list $exit $entry] -]
+      puts [format "worst %s %s on the flat path: %+.1f ps by views, %+.1f ps flat, from %s through %s" \
+        $check $class $slack $flat_slack $start [join $pins " and "]]
+      puts $same_file [join [list $class $check $flat_slack [format %.1f $slack] $start $end $exit $entry] \t]
+      report_path $title $check $slack {*}$query
+    }
+  }
+  close $same_file
+  close $report_file
+  close $clock_report
+  finish
 }
 
 # fold loop, every sending and receiving lane
