@@ -23,6 +23,7 @@ def read_session(path, side, corner):
     if not lines or lines[0].split("\t") != ["session", side, corner]:
         raise Unread(f"{path}: not a {side} session at {corner}")
     groups = {}
+    crossings = {}
     seconds = None
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
@@ -42,10 +43,16 @@ def read_session(path, side, corner):
                 "start": fields[8],
                 "end": fields[9],
             }
+        elif kind == "crossing" and len(fields) == 4:
+            crossings[(fields[1], fields[2])] = int(fields[3])
         elif kind not in ("input", "reference", "unannotated_drivers", "ports", "dropped_sdc_lines"):
             raise Unread(f"{path}:{number}: unparsed line '{line[:80]}'")
     if seconds is None:
         raise Unread(f"{path}: the session did not finish")
+    for key, count in crossings.items():
+        if key not in groups:
+            raise Unread(f"{path}: crossing paths counted for {key[0]} {key[1]}, which has no group line")
+        groups[key]["crossings"] = count
     if not groups:
         raise Unread(f"{path}: no groups")
     return groups, seconds
@@ -82,6 +89,7 @@ def main():
     args = parser.parse_args()
 
     failures = []
+    notes = []
     rows = {}
     corners = []
     seconds = 0
@@ -109,6 +117,10 @@ def main():
             direction = (flat or views)["direction"]
             row = rows.setdefault(key, {"direction": direction})
             row[corner] = (views, flat, pessimism, reason)
+            for side, group in (("views", views), ("flat timing", flat)):
+                if group and group.get("crossings"):
+                    notes.append(f"{args.grade} {level} {name} at {corner}: {group['crossings']} endpoint(s) "
+                                 f"by {side} held by the crossing bound, left out")
             if reason:
                 failures.append((level != "tile", name, corner,
                                  f"{args.grade} {level} {name} ({direction}) at {corner}: {reason}"))
@@ -148,6 +160,8 @@ def main():
                     out.write(border + "\n")
             out.write(border + "\n")
 
+    for note in sorted(notes):
+        print(f"note {note}")
     for *_, failure in sorted(failures):
         print(f"FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"

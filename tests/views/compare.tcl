@@ -291,6 +291,23 @@ proc judge {level name direction objects query} {
   }
   set ends [find_timing_paths {*}$query -path_delay $::delay -group_path_count 1000000 \
     -endpoint_path_count 1 -sort_by_slack]
+
+  # A path from one clock to the other is held by the crossing bound, which
+  # ignores clock latency and which no view can carry, so it is counted and
+  # left to the flat check and sign-off.
+  set crossings 0
+  set kept {}
+  foreach end $ends {
+    if {[get_name [get_property $end startpoint_clock]] ne [get_name [get_property $end endpoint_clock]]} {
+      incr crossings
+    } else {
+      lappend kept $end
+    }
+  }
+  set ends $kept
+  if {$crossings} {
+    emit crossing $level $name $crossings
+  }
   if {![llength $ends]} {
     emit group $level $name $direction [llength $objects] $idle 0 - - -
     return
@@ -305,7 +322,8 @@ proc judge {level name direction objects query} {
     [format %.2f [get_property $worst slack]] [get_full_name [get_property $worst startpoint]] \
     [get_full_name [get_property $worst endpoint]]
   with_output_to_variable text {
-    report_checks {*}$query -path_delay $::delay -format full_clock_expanded -digits 1
+    report_checks -from [get_property $worst startpoint] -to [get_property $worst endpoint] \
+      -path_delay $::delay -format full_clock_expanded -digits 1
   }
   puts $::report "$level $name $direction\n$text"
 }
