@@ -284,7 +284,8 @@ signoff:
 	$(MAKE) eco-checks
 	$(MAKE) grade-checks
 	$(MAKE) handoff handoff-950
-	$(MAKE) views-compare views-compare-selftest views-writer
+	$(MAKE) views-compare-selftest views-writer
+	$(MAKE) views-compare
 
 .PHONY: signoff
 

@@ -360,3 +360,83 @@ reading of a path to be wrong, the row says what closed the path instead.
      - the bench at 1052 ps in sign-off of both 950 MHz levels, ``make
        grade-bench-selftest``, and the patch's diff in ``runs/r040_grade_950.rst``
 
+
+Release 1.4
+-----------
+
+The plan's section on release 1.4 (flat timing judged across the levels, and
+views that carry the block's on-chip variation) was reviewed against the
+requirements and the design as built at release 1.3. Its first draft wrote the
+views with the constraints' derates in effect and set the integrating level's
+derate on the tile to 1.0. The five findings are rows V1 to V5. Where a run
+showed a finding's premise to be wrong, the row says what was measured and
+what was built instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - New tile views or a changed top constraint file would rebuild the
+       released 850 MHz layouts, since every stage of 1.1's top and the ECO's
+       edit stage record the tile's LEF and Liberty and the top's SDC by
+       content, and the sign-off figures would change with the views and hide
+       the drift.
+     - serious
+     - The new views are ``vfa_tile.ocv.*.lib`` and ``vfa_top.ocv.*.lib``.
+       The 850 MHz flows and sign-off runs read the views and constraints they
+       were built with, and the integrating level's derate on the tile is
+       unchanged.
+     - ``make handoff`` and ``handoff-start`` in the release run, with GDS,
+       DEF and netlists at R039's checksums (R045)
+   * - V2
+     - The model writer was taken to set every derate aside, so a view
+       written with the derates in effect would change nothing, and setting
+       the tile's derate at the top to 1.0 would drop the early 0.95 on the
+       tile's clock-to-output arcs.
+     - serious
+     - Measured, the writer applies the derates to the checks it tables
+       (setup, hold, minimum period, pulse width) at every transition and not
+       to delay arcs (``make views-writer``). The view step therefore takes
+       each setup and hold check from a second model written in the same
+       session with the derates set, keeps the delay arcs of the plain model,
+       and times early data paths on the wires' least capacitance. The
+       integrating level keeps its derate on the delay arcs.
+     - ``make views-writer`` and ``make views-compare``, which holds every
+       tile pin group and top port group within 2 ps of flat at SS setup and
+       FF hold (R043, R045)
+   * - V3
+     - Flat port paths timed against the mean arrival of every register of
+       the flat design, the tiles' included, would not match sign-off's
+       reference, the top's own registers.
+     - serious
+     - The flat run reads the constraints as the top's sign-off read them,
+       with its reference registers, and holds each reference to the mean
+       arrival of the top's own registers.
+     - the flat check's self-test, with a reference moved into a tile and one
+       moved to an issue register (R045)
+   * - V4
+     - At 950 MHz the paths into the tiles would not reach +10 ps flat by the
+       top's repair alone: ``rst_n`` into ``u_tile_0`` and the control into
+       ``u_tile_7``.
+     - serious
+     - Every class was timed flat before anything changed (R043). The tile's
+       paths behind the pins that the top reaches late take faster flavours
+       against the top's arrivals, within the tile's power and hold goals, and
+       the top's repair ends with a swap round on the paths it leaves under
+       its margin.
+     - the flat run of the 950 MHz top by class, before (R043) and after
+       (R045)
+   * - V5
+     - An ECO on an 850 MHz level to close a path that fails flat would move
+       the ECO's frozen start or 1.2's GDS without a configuration of its own.
+     - serious
+     - No 850 MHz layout changes in 1.4. A path that fails flat there is
+       listed as a miss of that grade; none does.
+     - the flat run of the 850 MHz top (R043, R045), the pending list and the
+       README

@@ -32,9 +32,9 @@ file                   contents
 ``vfa_top.lef``        the abstract, with pins on M6 and M7 at the die edge, VDD
                        and VSS on M9, and every layer from M1 to M9 blocked over
                        the die
-``vfa_top.ss.lib``,    timing models at the slow, typical and fast corners, each
-``.tt.lib``,           written with that corner alone loaded
-``.ff.lib``
+``vfa_top.ocv.ss.lib``, timing models at the slow, typical and fast corners, each
+``.ocv.tt.lib``,       written with that corner alone loaded (from release 1.4;
+``.ocv.ff.lib``        earlier releases shipped ``vfa_top.ss.lib`` and so on)
 ``vfa_top.v``          the routed netlist, with ``vfa_tile`` and
                        ``fakeregfile_64x64`` as instances
 ``vfa_tile.v``         the routed tile netlist, for gate-level simulation and flat
@@ -45,11 +45,28 @@ file                   contents
 ``vfa_top.shift.sdc``  the same, scan shift mode
 ====================== ==============================================================
 
-The timing models hold the clocks and the buffer macro's derate only. Port
-delays, drivers, loads, uncertainty and on-chip variation are the integrating
-level's. The clocks are propagated when the models are written, so every
-setup, hold and clock-to-output arc counts from the clock pin and includes the
-insertion delay given under "Clocks".
+The timing models hold the block's own timing. The clocks are propagated
+when they are written, on the top's extracted wires, so every setup, hold and
+clock-to-output arc counts from the clock pin and includes the insertion delay
+given under "Clocks". From release 1.4 the setup and hold checks also carry
+the on-chip variation of the block's own paths behind each input: they are
+written with the constraints' derates in effect (5% on cells and wires, 10%
+on the buffer macro), at every transition of their tables, and with the early
+data paths on the wires' least capacitance. The clock-to-output arcs are
+written without derates. The integrating level applies its own derate to them,
+as flat timing does, and its port delays, drivers, loads and uncertainty. Two
+kinds of path are not in the models: the crossing bounds of ``ahb_hresetn``
+into the ``clk`` side and of ``rst_n`` into the ``hclk`` side, which ignore
+clock latency (``set_max_delay -ignore_clock_latency`` of the constraint
+files, to be kept at the integrating level), and the 10% of the buffer macro
+on a clock-to-output arc, since no port arc passes through a macro.
+
+The models of releases 1.1 to 1.3 were written without the top's wires, whose
+parasitics the views script extracted but did not read back, and their checks
+held no on-chip variation. They are replaced by 1.4's. Compared with flat
+timing on the same endpoints, by pin group at SS setup and FF hold, the 1.4
+models read at most 2 ps kinder except on the groups listed in the README
+(``make views-compare``, run R045).
 
 Pins
 ----
@@ -353,8 +370,8 @@ core clock                      views
                                 of release 1.0)
 1052 ps (950.6 MHz) or slower   ``make handoff-950``: ``vfa_top`` and
                                 ``vfa_tile`` each with GDS, LEF, Liberty at
-                                SS, TT and FF, netlist, SPEF and both
-                                constraint files
+                                SS, TT and FF (``*.ocv.*.lib`` from 1.4), netlist,
+                                SPEF and both constraint files
 =============================== ===============================================
 
 The 950 MHz top's abstract equals the 850 MHz one but for the SLVT implant

@@ -656,3 +656,75 @@ the receiving clock's mean register arrival, which the crossing bound (timed
 with clock latency left out) takes in full. SLVT in the ``clk`` tree and the
 ``hclk`` root beside its port bring those means from 455 and 175 ps to 349 and
 87 ps at SS. ``scan_in`` in functional mode is closed, not cut.
+
+Release 1.4: flat timing judged across the levels, and views that carry the block's on-chip variation
+--------------------------------------------------------------------------------------------------------
+
+Both grades are signed off level by level, and the top is timed through the
+tile's Liberty views. In 1.3 those views held the clocks alone, so every path
+into a tile read kinder by views than flat, by the derate's share of the
+tile's own data and clock paths (R043: 10 to 27 ps at 950 MHz). Release 1.4
+makes the flat run the judge of every path that the views time, at both
+grades, makes the views no kinder than flat, and closes the 950 MHz grade
+flat. The RTL, the testbench, the limits and the 850 MHz layouts do not
+change.
+
+Flat timing
+~~~~~~~~~~~
+
+The flat run reads both levels' netlists and parasitics from their sign-off
+runs and the constraints as the top's sign-off read them at each corner, so
+that port delays count from the same reference registers. It checks that
+each reference is a ``clk`` or ``hclk`` register of the top, no further from
+the mean arrival of the top's own registers than the nearest one is, plus
+4 ps (the spread between the two timers' clock arrivals). It judges five
+classes of path:
+
+================== ===============================================================
+class              paths
+================== ===============================================================
+``top_to_tile``    a top register or buffer macro into a tile register
+``tile_to_top``    a tile register into a top register
+``tile_to_tile``   a tile into a tile through the top (the fold loop)
+``input_to_tile``  a top input port into a tile register
+``tile_to_output`` a tile register to a top output port
+================== ===============================================================
+
+Setup is judged at SS and hold at SS and FF, and hold inside each tile at FF.
+The goals are +10 ps setup and +5 ps hold at 950 MHz, and met at 850 MHz,
+where the figures against +10 / +5 are reported. A class with no timed
+endpoint fails. The same classes are timed by the tile's views beside flat,
+and not judged.
+
+Views
+~~~~~
+
+The new views are ``vfa_tile.ocv.{ss,tt,ff}.lib`` and
+``vfa_top.ocv.{ss,tt,ff}.lib``. The model writer applies the derates to the
+checks it tables, at every transition, and not to delay arcs (R043). The view
+step writes the plain view as before, times the early data paths on the
+wires' least capacitance (the router's extraction reads data wires about 10%
+above sign-off's, which made hold checks kinder), writes a second model with
+the constraints' derates in effect, and takes every setup, hold, recovery and
+removal table from the second and every delay arc from the first. The
+integrating level keeps its derate on the delay arcs. The 950 MHz top's
+repair and sign-off and both grades' hand-offs read the new views. The
+850 MHz flows and sign-off runs keep 1.3's, so that no released layout moves.
+
+A comparison times every tile pin group and top port group by views and flat
+at SS setup and FF hold, on the same endpoints. The worst slack by views may
+be at most 2 ps better than flat. Paths held by a crossing bound, which
+ignores clock latency and which no view can carry, are left out and listed.
+
+The 950 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The top starts again from the ECO's routed top with the new tile views. Timed
+flat, the control into ``u_tile_7`` reached the tile 97 ps after its 200 ps
+budget, and ``rst_n`` 18 ps after its 780 ps, while the tile's own slack on
+those paths was spent on RVT logic. The tile's swap step therefore ends with
+one more round against the top's arrivals (control inputs 300 ps, ``rst_n``
+810 ps, ``res_data`` 645 ps and ``res_flags`` 735 ps), and its budgets stay
+as they are for sign-off. The top's repair ends with a swap round on the paths
+it leaves under its margin, since its new buffers come in RVT. Every 1.3 goal
+still holds.

@@ -118,6 +118,12 @@ netlists and the proofs as before. From release 1.3 it also runs them on the
 at 1052 ps with ``hclk`` 371 ps late, the flat check on the grade's
 constraints and both 950 MHz levels' sign-off netlists and parasitics, and the
 size check with the SLVT cells. The proofs read release 1.2's patched RTL.
+From release 1.4 the flat check judges every path across the levels at both
+grades (950 MHz: +10 ps setup and +5 ps hold; 850 MHz: met, with +10 / +5
+reported), and ``make signoff`` writes both hand-offs and compares their views
+with flat timing (``make views-compare``). Both run in the router's timer,
+which reads an output's reference register at its early arrival; sign-off's
+timer reads it at its late one (R044).
 
 =================== ================================== =============================== =========
 command             checks                             self-test input                 runs in
@@ -147,9 +153,32 @@ command             checks                             self-test input          
                     netlist and on the routed top
                     netlist, against the plan and
                     the bounds
-``make flat``       fold loop timed flat, both         placed parasitics, a moved      sign-off
-                    corners; skew; size and SLVT       clock, SLVT over the limit,
-                    share                              a missing file
+``make flat``       every path across the levels       placed parasitics, a moved      sign-off
+                    timed flat on sign-off's           clock, the fold loop at 600
+                    netlists and parasitics with the   ps, a cut fold bus, the flag
+                    top's sign-off constraints, by     outputs held to 100 ps, the
+                    class (top into tile, tile into    reference moved into a tile
+                    top, fold loop, input ports into   and to an issue register, the
+                    tiles, tiles to output ports):     clock nets' parasitics taken
+                    setup at SS, hold at SS and FF,    out, SLVT over the limit, a
+                    hold inside each tile at FF,       missing file
+                    against the grade's goals; the
+                    reference registers; skew; size
+                    and SLVT share; the same classes
+                    by the tile's views beside it,
+                    not judged (``flat-views``)
+``make              each tile pin group and top port   1.3's clock-only tile view at   sign-off
+views-compare``     group at SS setup and FF hold by   950 MHz, which reads up to 27
+                    views (the top's netlist with the  ps kinder than flat
+                    tile's views, or the top's view    (``views-compare-selftest``)
+                    alone) against flat on the same
+                    endpoints: views at most 2 ps
+                    better; crossing-bound paths left
+                    out and listed
+``make              the model writer's view of the     none: a measurement, run by     sign-off
+views-writer``      950 MHz tile written with and      ``make signoff``
+                    without the derates, compared by
+                    timing group
 ``tile-check``,     floorplan against the limits and   a tile routed to M6; 5 um       CI,
 ``top-check``       settings: aspect, pins, slots,     channels; a macro in R0         sign-off
                     channels, macro orientation
