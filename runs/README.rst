@@ -470,3 +470,25 @@ named. Area is standard-cell area in um2.
      - 0
      - 2307 (top 950), 2026 (tiles), 2305 (top 850)
      - r042_release_1_3.rst
+   * - R043
+     - 148293b
+     - tile, top (ECO), tile (950), top (950)
+     - R042's layouts timed flat by class and by views, the views against flat by pin group, the model writer with and without derates; nothing changed
+     - -0.1 (flat, control into u_tile_7, 950); +43.5 (flat, 850)
+     - \-
+     - +6.7 (FF, inside the tiles, flat, 950), +9.1 (850)
+     - \-
+     - \-
+     - \-
+     - r043_flat_measure.rst
+   * - R044
+     - 538c45f
+     - tile (950), top (950)
+     - the views with on-chip variation, the 950 MHz tile's swaps against the top's flat arrivals, the top rebuilt with a last swap round; sign-off runs recorded; every class flat met at 950 MHz
+     - +19.5 (top 950), +24.0 (tile 950); flat +11.2 (tile to wb_flags[1])
+     - 0
+     - +10.8 (FF, top 950), +6.7 (FF, tile 950)
+     - 0
+     - 0
+     - 2317 (top 950), 2026 (tile 950)
+     - r044_views_and_grade.rst

@@ -31,10 +31,10 @@ vfa_tile_950,core_area_um2,3496.28
 vfa_tile_950,die_area_um2,3723.44
 vfa_tile_950,excepted_endpoints,0
 vfa_tile_950,exceptions,2
-vfa_tile_950,hold_slack_ns,0.00666
+vfa_tile_950,hold_slack_ns,0.006706
 vfa_tile_950,period_ns,1.052
-vfa_tile_950,power_mw,5.44628
-vfa_tile_950,setup_slack_ns,0.023938
+vfa_tile_950,power_mw,5.47114
+vfa_tile_950,setup_slack_ns,0.024025
 vfa_tile_950,synth_cells,13776
 vfa_tile_950,tile_aspect,4
 vfa_tile_950,timed_endpoints,6678
@@ -67,20 +67,20 @@ vfa_top_950,bench_latency_horizontal_fp16,21
 vfa_top_950,bench_latency_horizontal_fp32,17
 vfa_top_950,bench_latency_horizontal_fp64,13
 vfa_top_950,bench_latency_horizontal_fp8,25
-vfa_top_950,cell_area_um2,2306.77
+vfa_top_950,cell_area_um2,2316.79
 vfa_top_950,core_area_um2,58984.7
 vfa_top_950,die_area_um2,63258.1
 vfa_top_950,excepted_endpoints,120
 vfa_top_950,exceptions,11
-vfa_top_950,hold_slack_ns,0.010788
+vfa_top_950,hold_slack_ns,0.010808
 vfa_top_950,max_delays_ns,1.052
 vfa_top_950,period_ns,1.052
-vfa_top_950,power_mw,168.207
+vfa_top_950,power_mw,168.451
 vfa_top_950,setup_slack_ns,0.019481
 vfa_top_950,synth_cells,6596
 vfa_top_950,timed_endpoints,20080
 vfa_top_950,top_aspect,1.70404
-vfa_top_950,wire_length_um,251147
+vfa_top_950,wire_length_um,251160
 vfa_top_eco,bench_adds_per_cycle,1
 vfa_top_eco,bench_latency_elementwise,5
 vfa_top_eco,bench_latency_horizontal_bf16,21
