@@ -83,6 +83,7 @@ views-writer: $(TILE_950)/5_final.odb
 	  WRITER_REPORT=$(VIEWS_WRITER)/writer.txt,tests/views/writer_derates.tcl,$(VIEWS_WRITER)/writer.log,$(PNR_CHECKS_VIEWS))
 	head -n 4 $(VIEWS_WRITER)/writer.txt
 	python3 tests/views/writer_diff.py $(VIEWS_WRITER)/vfa_tile.plain.ss.lib $(VIEWS_WRITER)/vfa_tile.derated.ss.lib \
-	  | tee $(VIEWS_WRITER)/groups.txt
+	  > $(VIEWS_WRITER)/groups.txt
+	cat $(VIEWS_WRITER)/groups.txt
 
 .PHONY: views-writer
