@@ -407,9 +407,10 @@ what was built instead.
        session with the derates set, keeps the delay arcs of the plain model,
        and times early data paths on the wires' least capacitance. The
        integrating level keeps its derate on the delay arcs.
-     - ``make views-writer`` and ``make views-compare``, which holds every
-       tile pin group and top port group within 2 ps of flat at SS setup and
-       FF hold (R043, R045)
+     - ``make views-writer`` (R043, R045) and ``make views-compare``, which
+       compares every tile pin group and top port group with flat at SS
+       setup and FF hold; in R045 five groups read more than 2 ps kinder than
+       flat and fail it (README, "Open items"), so V2 is not closed for them
    * - V3
      - Flat port paths timed against the mean arrival of every register of
        the flat design, the tiles' included, would not match sign-off's

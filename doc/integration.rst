@@ -24,26 +24,26 @@ Everything before that section is the 850 MHz grade's.
 Views
 -----
 
-====================== ==============================================================
-file                   contents
-====================== ==============================================================
-``vfa_top.gds``        the layout, with the tiles merged in and the buffer macros
-                       placed as the kit's abstract cells
-``vfa_top.lef``        the abstract, with pins on M6 and M7 at the die edge, VDD
-                       and VSS on M9, and every layer from M1 to M9 blocked over
-                       the die
-``vfa_top.ocv.ss.lib``, timing models at the slow, typical and fast corners, each
-``.ocv.tt.lib``,       written with that corner alone loaded (from release 1.4;
-``.ocv.ff.lib``        earlier releases shipped ``vfa_top.ss.lib`` and so on)
-``vfa_top.v``          the routed netlist, with ``vfa_tile`` and
-                       ``fakeregfile_64x64`` as instances
-``vfa_tile.v``         the routed tile netlist, for gate-level simulation and flat
-                       timing
-``vfa_top.spef``,      extracted parasitics of the top's own nets and of one tile,
-``vfa_tile.spef``      which serves all eight copies (read with ``read_spef -path``)
-``vfa_top.func.sdc``   the constraints the top was closed to, functional mode
-``vfa_top.shift.sdc``  the same, scan shift mode
-====================== ==============================================================
+========================= ==============================================================
+file                      contents
+========================= ==============================================================
+``vfa_top.gds``           the layout, with the tiles merged in and the buffer macros
+                          placed as the kit's abstract cells
+``vfa_top.lef``           the abstract, with pins on M6 and M7 at the die edge, VDD
+                          and VSS on M9, and every layer from M1 to M9 blocked over
+                          the die
+``vfa_top.ocv.ss.lib``,   timing models at the slow, typical and fast corners, each
+``.ocv.tt.lib``,          written with that corner alone loaded (from release 1.4;
+``.ocv.ff.lib``           earlier releases shipped ``vfa_top.ss.lib`` and so on)
+``vfa_top.v``             the routed netlist, with ``vfa_tile`` and
+                          ``fakeregfile_64x64`` as instances
+``vfa_tile.v``            the routed tile netlist, for gate-level simulation and flat
+                          timing
+``vfa_top.spef``,         extracted parasitics of the top's own nets and of one tile,
+``vfa_tile.spef``         which serves all eight copies (read with ``read_spef -path``)
+``vfa_top.func.sdc``      the constraints the top was closed to, functional mode
+``vfa_top.shift.sdc``     the same, scan shift mode
+========================= ==============================================================
 
 The timing models hold the block's own timing. The clocks are propagated
 when they are written, on the top's extracted wires, so every setup, hold and
@@ -67,6 +67,18 @@ held no on-chip variation. They are replaced by 1.4's. Compared with flat
 timing on the same endpoints, by pin group at SS setup and FF hold, the 1.4
 models read at most 2 ps kinder except on the groups listed in the README
 (``make views-compare``, run R045).
+
+At the output ports the top's models are pessimistic. Timed by them with the
+port budgets, the output groups read 12 to 42 ps harsher than flat timing at
+SS setup (R045), and three read below zero: ``wb_flags`` -10.3 ps at 950 MHz
+and -11.0 ps at 850 MHz, ``wb_be`` -13.2 ps at 950 MHz, where flat timing of
+the same endpoints reads +11.2, +11.4 and +22.7 ps. A clock-to-output arc
+carries the top's whole insertion delay, to which the integrating level's late
+derate applies, and a model cannot credit the clock path that the launching
+register shares with the register the port delays count from. That cause is
+reasoned and was not split path by path. An integrating level that reads
+these outputs below zero by the models should time them flat, with the
+netlists and parasitics of the hand-off, before it acts on them.
 
 Pins
 ----
@@ -383,40 +395,42 @@ carry the clock at 1052 ps and were written one corner a session, like the
 
 Both clock trees run in SLVT except the delay buffers of the schedule and the
 buffers that drive registers, and the ``hclk`` tree's root stands beside its
-port, so the insertion delay is shorter (sign-off's figures of run R040, the same in the release run R042):
+port, so the insertion delay is shorter (sign-off's figures of the release run R045; R040 and R042 read
+the same but for 201.2 ps at FF):
 
 ======== ================= ================= ================= =================
 clock    850 MHz, SS       850 MHz, FF       950 MHz, SS       950 MHz, FF
 ======== ================= ================= ================= =================
-``clk``  455.2 ps          234.5 ps          349.3 ps          201.2 ps
+``clk``  455.2 ps          234.5 ps          349.3 ps          201.3 ps
 ``hclk`` 175.0 ps          92.2 ps           86.7 ps           52.8 ps
 ======== ================= ================= ================= =================
 
 The issue registers lead the mean arrival of all ``clk`` registers by 57.9
 ps on average at SS (41.7 to 79.1 ps) and by 37.4 ps at FF (24.1 to 50.6 ps),
 and the other registers by 87.3 and 56.2 ps (``make grade-clock-report``,
-R040). The port budgets are the requirements', as at 850 MHz. The worst
-slack of each interface at 1052 ps, from the sign-off run of R040 (``make
-grade-port-slacks``):
+R040 and R045 alike). The port budgets are the requirements', as at 850 MHz.
+The worst slack of each interface at 1052 ps, from the sign-off run of the
+release run R045 (``make grade-port-slacks``):
 
 ==================== ======== ============ ==========
 interface            clock    setup at SS  hold at FF
 ==================== ======== ============ ==========
-issue operands       ``clk``  +258.9 ps    +12.6 ps
-issue predicate      ``clk``  +170.9 ps    +39.4 ps
-issue fields         ``clk``  +49.8 ps     +27.9 ps
-credit               ``clk``  +272.1 ps    +101.3 ps
-writeback flags      ``clk``  +34.6 ps     +104.9 ps
-writeback            ``clk``  +32.9 ps     +82.6 ps
-core reset           ``clk``  +34.2 ps     +41.2 ps
+issue operands       ``clk``  +258.7 ps    +12.7 ps
+issue predicate      ``clk``  +170.8 ps    +39.5 ps
+issue fields         ``clk``  +49.7 ps     +27.9 ps
+credit               ``clk``  +272.3 ps    +101.2 ps
+writeback flags      ``clk``  +41.8 ps     +106.3 ps
+writeback            ``clk``  +41.1 ps     +82.4 ps
+core reset           ``clk``  +33.6 ps     +40.5 ps
 fabric reset         ``hclk`` +19.5 ps     +22.9 ps
 AHB inputs           ``hclk`` +729.7 ps    +18.6 ps
 AHB outputs          ``hclk`` +596.0 ps    +56.8 ps
-scan inputs          ``clk``  +32.9 ps     +12.2 ps
-scan outputs         ``clk``  +52.5 ps     +97.0 ps
+scan inputs          ``clk``  +25.9 ps     +12.3 ps
+scan outputs         ``clk``  +52.1 ps     +90.2 ps
 ==================== ======== ============ ==========
 
-The top draws 168.21 mW at the typical corner on the workload at 1052 ps
-(the tile 5.446 mW), and its IR drop is 1.87% (R040). Scan, resets, test
+The top draws 168.45 mW at the typical corner on the workload at 1052 ps
+(the tile 5.471 mW), and its IR drop is 1.87% (R045; 1.3: 168.21 and 5.446
+mW). Scan, resets, test
 modes and the bump table are the 850 MHz grade's.
 

@@ -94,20 +94,20 @@ Operations and formats
 Formats
 ~~~~~~~
 
-=========== ==== ========== ============ ======== ===============================
-format      code bits (s/e/m) bias      elements default NaN
+=========== ==== ============ ========== ======== ===============================
+format      code bits (s/e/m) bias       elements default NaN
                                          per lane
-=========== ==== ========== ============ ======== ===============================
-FP64        0    1/11/52    1023         1        ``0x7FF8000000000000``
-FP32        1    1/8/23     127          2        ``0x7FC00000``
-FP16        2    1/5/10     15           4        ``0x7E00``
-BF16        3    1/8/7      127          4        ``0x7FC0``
-FP8 E4M3    4    1/4/3      7            8        ``0x7F``
-FP8 E5M2    5    1/5/2      15           8        ``0x7E``
-INT64       8    signed     \-           1        \-
-INT32       9    signed     \-           2        \-
-INT16       10   signed     \-           4        \-
-=========== ==== ========== ============ ======== ===============================
+=========== ==== ============ ========== ======== ===============================
+FP64        0    1/11/52      1023       1        ``0x7FF8000000000000``
+FP32        1    1/8/23       127        2        ``0x7FC00000``
+FP16        2    1/5/10       15         4        ``0x7E00``
+BF16        3    1/8/7        127        4        ``0x7FC0``
+FP8 E4M3    4    1/4/3        7          8        ``0x7F``
+FP8 E5M2    5    1/5/2        15         8        ``0x7E``
+INT64       8    signed       \-         1        \-
+INT32       9    signed       \-         2        \-
+INT16       10   signed       \-         4        \-
+=========== ==== ============ ========== ======== ===============================
 
 E4M3 has no infinity. Its only NaN encodings are ``S.1111.111``, and its largest
 finite magnitude is 448. E5M2 follows the IEEE 754 rules for its exponent range
@@ -118,22 +118,22 @@ Codes 6, 7 and 11 to 15 are illegal.
 Operations
 ~~~~~~~~~~
 
-======= ==== ============================================ ========================
-op      code result per element                            legal source formats
-======= ==== ============================================ ========================
-ADD     0    a + b                                        FP64 FP32 FP16 BF16
-SUB     1    a - b                                        FP64 FP32 FP16 BF16
-CMPEQ   2    all ones if a = b, else 0                    FP64 to E5M2
-CMPLT   3    all ones if a < b, else 0                    FP64 to E5M2
-CMPLE   4    all ones if a <= b, else 0                   FP64 to E5M2
-CMPUN   5    all ones if a or b is NaN, else 0            FP64 to E5M2
-MIN     6    minimumNumber(a, b)                          FP64 to E5M2
-MAX     7    maximumNumber(a, b)                          FP64 to E5M2
-CVT     8    a converted to ``iss_dst_fmt``               pairs below
+======= ==== ============================================= ========================
+op      code result per element                             legal source formats
+======= ==== ============================================= ========================
+ADD     0    a + b                                         FP64 FP32 FP16 BF16
+SUB     1    a - b                                         FP64 FP32 FP16 BF16
+CMPEQ   2    all ones if a = b, else 0                     FP64 to E5M2
+CMPLT   3    all ones if a < b, else 0                     FP64 to E5M2
+CMPLE   4    all ones if a <= b, else 0                    FP64 to E5M2
+CMPUN   5    all ones if a or b is NaN, else 0             FP64 to E5M2
+MIN     6    minimumNumber(a, b)                           FP64 to E5M2
+MAX     7    maximumNumber(a, b)                           FP64 to E5M2
+CVT     8    a converted to ``iss_dst_fmt``                pairs below
 HADD    9    sum of the active elements of A, in element 0 FP64 FP32 FP16 BF16
-HMIN    10   minimumNumber over the active elements of A  FP64 to E5M2
-HMAX    11   maximumNumber over the active elements of A  FP64 to E5M2
-======= ==== ============================================ ========================
+HMIN    10   minimumNumber over the active elements of A   FP64 to E5M2
+HMAX    11   maximumNumber over the active elements of A   FP64 to E5M2
+======= ==== ============================================= ========================
 
 "FP64 to E5M2" means the six floating-point formats. Codes 12 to 15 are illegal.
 Horizontal operations read source A only.

@@ -541,3 +541,168 @@ step                                                      time in R042
 ``make handoff`` and ``make handoff-start`` wrote 1.2's and 1.1's views with
 R039's checksums, so the 850 MHz grade rebuilt bit for bit; ``make
 handoff-950`` wrote the 950 MHz grade's views with R040's.
+
+Release 1.4
+-----------
+
+Release 1.4 is built from commit 6085cf2. Run R045 rebuilt both grades in one
+clean checkout of that commit, as 1.3 was, with the full sign-off of all five
+levels and the own checks on both grades' tops, the flat check judged at
+both grades among them. ``vfa_tile``, ``vfa_top_eco``, ``vfa_tile_950`` and
+``vfa_top_950`` then passed ``signoff run --release`` in the same checkout.
+The record is ``runs/r045_release_1_4.rst``; the measurement before any
+change (R043) and the runs that built the views and closed the 950 MHz grade
+flat (R044) are in ``runs/r043_flat_measure.rst`` and
+``runs/r044_views_and_grade.rst``.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Both grades are signed off level by level, and the top is timed through the
+tile's Liberty views. In 1.3 those views held the clocks alone, and the flat
+check judged only the fold loop, so a path between registers across the
+levels could pass by views and fail flat: at 950 MHz ``u_seq.lane_fmt[3]``
+into ``u_tile_7`` read +21.0 ps by views and -0.1 ps flat (R040). 1.4 makes
+the flat run the judge of every path across the levels at both grades, gives
+the views the block's own on-chip variation, and closes the 950 MHz grade
+flat (plan, "Release 1.4: flat timing judged across the levels, and views
+that carry the block's on-chip variation"). The RTL, the testbench, the
+limits and the 850 MHz layouts do not change.
+
+* **Flat timing, judged.** ``make flat`` and both grades' own checks time five
+  classes flat on sign-off's netlists and parasitics, with the constraints that
+  the top's sign-off read at each corner: top registers into tile registers,
+  tile registers into top registers, the fold loop (every lane pair), input
+  ports into tile registers and tile registers to output ports, the port
+  budgets as delays from the top's sign-off reference registers. Setup is
+  judged at SS and hold at SS and FF, hold inside each tile at FF. The goals
+  are +10 ps setup and +5 ps hold at 950 MHz; at 850 MHz a class must be met,
+  and its figure against +10 / +5 is reported. A class with no timed endpoint,
+  an unread report or a missing parasitics file fails, and the self-test fails
+  on a class under its goal and on a moved reference.
+* **Views with the block's on-chip variation.** The model writer, which the
+  plan took to set every derate aside, applies the derates to the checks it
+  tables and not to delay arcs (R043, ``make views-writer``). The view step
+  writes the plain view, times the early data paths on the wires' least
+  capacitance, writes a second model with the constraints' derates in effect
+  (5% on cells and wires, 10% on the buffer macro) and takes every check from
+  the second and every delay arc from the first. The new views are
+  ``vfa_tile.ocv.{ss,tt,ff}.lib`` and ``vfa_top.ocv.{ss,tt,ff}.lib``; the
+  950 MHz top's repair and sign-off and the hand-offs of both grades read
+  them, and the 850 MHz flows and sign-off runs keep 1.3's.
+* **The top's views carry its wires.** From 1.1 to 1.3 the top's views script
+  extracted the parasitics and never read them back, so every hand-off view of
+  the top was timed without wires (a clock-to-output arc of 432 ps read 844 ps
+  with them). 1.4's are timed on the extracted wires.
+* **Views against flat.** ``make views-compare`` times each tile pin group and
+  top port group by views and flat, at SS setup and FF hold, in both grades;
+  a group whose views read more than 2 ps better than flat, or with no timed
+  endpoint, fails. Its self-test fails on 1.3's clock-only tile view.
+* **The 950 MHz grade closed flat.** The tile's swap step ends with a round
+  against the top's arrivals on the paths behind its control, reset and result
+  pins (control inputs 300 ps, ``rst_n`` 810 ps, ``res_data`` 645 ps,
+  ``res_flags`` 735 ps), while sign-off keeps the tile's budgets. The top
+  starts again from the ECO's routed top with the new tile views, and its
+  repair ends with a swap round on the paths under its margin.
+
+Targets
+~~~~~~~
+
+The 950 MHz grade against 1.3, and the 850 MHz grade as released (sign-off's
+figures; the flat rows by the flat check, SS setup / SS hold / FF hold):
+
+================================= ======================== ======================== ======================== ==========
+target                            850 MHz grade (R045)     950 MHz, 1.3 (R042)      950 MHz, 1.4 (R045)      bound at
+                                                                                                             950 MHz
+================================= ======================== ======================== ======================== ==========
+setup at SS with OCV              tile +52.6, top +36.2 ps tile +23.9, top +19.5 ps tile +24.0, top +19.5 ps +10 ps
+hold at FF / SS                   tile +9.1 / +28.3,       tile +6.7 / +20.6,       tile +6.7 / +20.7,       +5 ps
+                                  top +12.5 / +28.1 ps     top +10.8 / +23.4 ps     top +10.8 / +23.5 ps
+flat, top registers into tiles    +43.5 / +37.5 / +92.2    -0.1 / +109.9 / +97.2    +34.2 / +95.3 / +90.7    +10 / +5
+flat, tiles into top registers    +262.5 / +144.3 / +72.4  +141.5 / +152.8 / +75.4  +144.5 / +147.2 / +65.8  +10 / +5
+flat, fold loop                   +203.5 / +400.2 / +183.8 +107.9 / +393.9 / +184.1 +112.4 / +386.4 / +178.8 +10 / +5
+flat, input ports into tiles      +15.8 / +122.1 / +38.2   +19.6 / +126.1 / +43.4   +26.8 / +127.0 / +45.9   +10 / +5
+flat, tiles to output ports       +11.4 / +112.3 / +67.5   +8.6 / +94.3 / +61.4     +11.2 / +88.2 / +61.3    +10 / +5
+flat, hold inside each tile, FF   +9.1 ps                  +6.7 ps                  +6.7 ps                  +5 ps
+port skew                         49.96 ps                 36.4 ps                  36.4 ps                  47.6 ps
+power (sign-off, typical)         tile 4.780, top 152.544  tile 5.446, top 168.21   tile 5.471, top 168.45   5.497,
+                                  mW                       mW                       mW                       175.43 mW
+SLVT share (own size check)       0%, 0%                   tile 4.4%, top 2.4%      tile 5.7%, top 2.5%      28%
+tile utilization, routed          58.30%                   58.30%                   58.30%                   58.5%
+IR drop                           tile 0.17%, top 1.68%    tile 0.19%, top 1.87%    tile 0.20%, top 1.87%    1%, 2%
+top hold cells                    823                      824                      825                      1,000
+latency and rate                  5 / 13 / 17 / 21 / 21 /  the same                 the same                 the same
+                                  25, 1.0 a cycle
+================================= ======================== ======================== ======================== ==========
+
+The 950 MHz flat figures of 1.3 are R043's, timed on R042's layouts before
+anything changed; 1.3 judged only the fold loop. The worst path of each class
+and its figure by views are in the run's record.
+
+Views against flat
+~~~~~~~~~~~~~~~~~~
+
+By pin group, at SS setup and FF hold (``make views-compare``, R045), every
+tile pin group and top port group of both grades reads at most 2 ps kinder
+by the 1.4 views than flat, except five:
+
+======= ============================ ======== =====================================
+grade   group                        check    views kinder than flat by
+======= ============================ ======== =====================================
+950 MHz tile ``fold_out_act``        FF hold  3.65 ps
+950 MHz top ``scan_in``              SS setup 3.44 ps
+850 MHz top ``scan_in``              SS setup 5.71 ps
+850 MHz top ``iss_rm``               SS setup 2.08 ps
+850 MHz top ``iss_tag``              SS setup 2.20 ps
+======= ============================ ======== =====================================
+
+With 1.3's clock-only views, the tile's input groups read 6 to 29 ps kinder
+than flat at SS setup (the comparison's self-test, R045). The top's output
+groups read 12 to 42 ps harsher by the views than flat, and three of them
+below zero (``wb_flags`` -10.3 and -11.0 ps, ``wb_be`` -13.2 ps): the hand-off
+views are pessimistic there, and flat timing is the judge (integration
+notes).
+
+Still open
+~~~~~~~~~~
+
+* The five view groups above fail the comparison, and ``make signoff`` ends
+  with that failure; one attempt was made on the ``scan_in`` gaps (the views
+  from sign-off's parasitics), none on the others. The ``fold_out_act`` gap
+  is the writer's early clock-to-output arc, which the view step keeps as
+  written; changing the tile's view would also move the 950 MHz top's repair.
+* ``make views-compare`` stops at the first grade that fails, so the 850 MHz
+  comparison of R045 was run by hand after ``make signoff``.
+* The flat check and the comparison read the router's timer; sign-off's timer
+  reads output ports about 36 ps kinder at SS (R044).
+* The 950 MHz grade's thinnest figures are a tile's flags to ``wb_flags[1]``
+  flat (+11.2 ps against +10), hold inside each tile (+6.7 ps against +5) and
+  the tile's power (5.471 of 5.497 mW).
+* The open items of 1.3: the 850 MHz grade's port skew against 1.1's own
+  target, the size gap, the buffer macro's typical-only view, the mutant
+  survivors, the routed netlists' equivalence by sign-off alone, the
+  testbench gaps and the repeated instance blocks (README, "Open items").
+
+Rebuilding 1.4
+~~~~~~~~~~~~~~
+
+The same commands as for 1.3, in a clean checkout of 6085cf2. In run R045:
+
+========================================================= ==========================
+step                                                      time in R045
+========================================================= ==========================
+``make ci`` (the README's test command)                   26 minutes, beside R045
+``make signoff`` (five levels, the own checks, the views) 148 minutes (8,873 s), to
+                                                          its failing last step
+``signoff run ... --release`` on the four levels          875, 1,764, 648 and 1,077
+                                                          s, beside ``make signoff``
+``make handoff``, ``handoff-start``, ``handoff-950``      7, 50 and 8 s
+``make views-compare-850``                                30 s
+========================================================= ==========================
+
+``make handoff`` and ``make handoff-start`` wrote 1.2's and 1.1's GDS and top
+netlists with the checksums of R039's record, which holds their first eight
+digits, and new timing models; sign-off's ``record`` check found every figure
+of the 850 MHz levels equal to R039's. ``make handoff-950`` wrote the 950 MHz
+grade's 18 views. The full checksums, the DEF files' among them, are in the
+run's record.

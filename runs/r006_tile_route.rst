@@ -16,17 +16,17 @@ R007 took the die to 2200 sites (core 118.80 um wide) and set the adjustments
 by layer (M2 0.1, M3 0.25, M4 0, M5 0.25), which freed the horizontal M4
 tracks. Overflow fell to zero and the bench builds with the macro's model.
 
-====================== =========== ==========
-figure                 R006        R007
-====================== =========== ==========
-utilization            57.33%      58.21%
-setup WNS at SS        +35.7 ps    +37.9 ps
-hold WNS at FF         +9.5 ps     +9.0 ps
-global-route overflow  289 edges   0
-router markers         0           0
-IR drop                not run     0.16%
+====================== ======================================================= ==========
+figure                 R006                                                    R007
+====================== ======================================================= ==========
+utilization            57.33%                                                  58.21%
+setup WNS at SS        +35.7 ps                                                +37.9 ps
+hold WNS at FF         +9.5 ps                                                 +9.0 ps
+global-route overflow  289 edges                                               0
+router markers         0                                                       0
+IR drop                not run                                                 0.16%
 failed checks          bench, coverage, mutants, gatesim, power, ir, record    record
-====================== =========== ==========
+====================== ======================================================= ==========
 
 The only failure left is ``record``, which needs the run's figures in
 ``runs/signoff.csv``. Clock latency is 265 ps at SS with 13 ps of skew and

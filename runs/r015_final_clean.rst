@@ -1,5 +1,5 @@
 R015: make signoff and make handoff from a clean checkout, final state
-=====================================================================
+======================================================================
 
 Commit dbf45d8, cloned into an empty folder with an empty build folder and an
 empty HOME, then ``make signoff && make handoff``. It took 34 minutes (06:55

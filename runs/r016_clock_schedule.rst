@@ -1,5 +1,5 @@
 R016 to R022: hold repair at the top's inputs, by the clock schedule
-==================================================================
+====================================================================
 
 R016 is the first build of this series, from an empty build folder at commit
 5ecb2c8 (the tile with the flush-to-zero change of its adder slot and compare
@@ -41,25 +41,25 @@ be confined to a few registers, but the issue registers can be moved ahead.
 Runs
 ----
 
-==== ================================================== ======== ======== ======== ==========
-run  change                                             hold     setup    worst    hold cells
+==== ================================================== ======== ======== ========= ==========
+run  change                                             hold     setup    worst     hold cells
                                                         (FF)     (SS)     path
-==== ================================================== ======== ======== ======== ==========
-R016 baseline                                           +6.5     +44.6    rst_n    6,208
+==== ================================================== ======== ======== ========= ==========
+R016 baseline                                           +6.5     +44.6    rst_n     6,208
                                                                           crossing
 R017 the 17 issue clock gates on the macro taps, behind +8.8     -21.4    sequencer 2,432
      delay buffers, 70 ps ahead of the others; the                        to tile 7
      others wait 4 buffers for the same mean
-R018 R017 with hold repaired by HB1 to HB4              \-       \-       \-       1,603
+R018 R017 with hold repaired by HB1 to HB4              \-       \-       \-        1,603
      (route-stage only: setup -23.9 ps)
-R019 R018, scan chains stitched by clock group, lag 35  +2.3     -9.0     wb_flags 1,853
-R020 chains as before, lag 30 (2 waits)                 -7.3 SS  +3.0     issue to 1,976
+R019 R018, scan chains stitched by clock group, lag 35  +2.3     -9.0     wb_flags  1,853
+R020 chains as before, lag 30 (2 waits)                 -7.3 SS  +3.0     issue to  1,976
                                                                           queue
-R021 R020 with 60 ps advance, constraints read again    \-       -10.3    wb_flags 1,943
+R021 R020 with 60 ps advance, constraints read again    \-       -10.3    wb_flags  1,943
      at global route, delay cells in routed repair
-R022 only the 16 operand slice gates ahead, lag 60      +8.8     +25.4    scan_in  2,009
+R022 only the 16 operand slice gates ahead, lag 60      +8.8     +25.4    scan_in   2,009
      (3 waits)                                                            to tile 0
-==== ================================================== ======== ======== ======== ==========
+==== ================================================== ======== ======== ========= ==========
 
 R017 showed the trade. Moving a third of the top's registers ahead moves the
 mean ahead by a third of the advance, so the others wait longer for the same

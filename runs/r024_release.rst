@@ -1,5 +1,5 @@
 R023 to R026: sign-off of the new clock schedule, clean checkout and release
-===========================================================================
+============================================================================
 
 R023 signed off both levels level by level in the working build at 2ada315
 (the issue registers ahead of the mean, delay cells for hold, the handshake

@@ -1,5 +1,5 @@
 R043: flat timing and views of release 1.3, measured
-===================================================
+====================================================
 
 R043 timed R042's layouts (release 1.3, both grades) before anything of
 release 1.4 changed, on sign-off's netlists and parasitics of R042 and with

@@ -109,15 +109,15 @@ With the crossing bound left out (ahb_hresetn and rst_n into the other clock's
 synchronizer), the comparison on the final layouts fails these groups, which
 are listed in the README:
 
-======= ==================== ======== ================================================
-grade   group                corner   views kinder than flat by
-======= ==================== ======== ================================================
-950 MHz tile ``fold_out_act`` FF hold  3.65 ps, the writer's early clock-to-output arc
-950 MHz top ``scan_in``       SS setup 3.44 ps, the router's extraction in the top's view
-850 MHz top ``scan_in``       SS setup 5.71 ps, as above
-850 MHz top ``iss_rm``        SS setup 2.08 ps, not split
-850 MHz top ``iss_tag``       SS setup 2.20 ps, not split
-======= ==================== ======== ================================================
+======= ========================== ======== ===================================================
+grade   group                      check    views kinder than flat by
+======= ========================== ======== ===================================================
+950 MHz tile ``fold_out_act``      FF hold  3.65 ps, the writer's early clock-to-output arc
+950 MHz top ``scan_in``            SS setup 3.44 ps, the router's extraction in the top's view
+850 MHz top ``scan_in``            SS setup 5.71 ps, as above
+850 MHz top ``iss_rm``             SS setup 2.08 ps, not split
+850 MHz top ``iss_tag``            SS setup 2.20 ps, not split
+======= ========================== ======== ===================================================
 
 The ``fold_out_act`` gap was traced to the launching tile's clock-to-output
 arc alone (180.3 ps in the view, 3.6 ps slower than flat reaches the same top

@@ -23,66 +23,83 @@ macros at the left and tiles 0 to 2 at the right: the AHB cells and the
 synchronizer at the top, the IDLE register and its cone at the bottom
 (`eco_cells.png` of the same run, reduced the same way).
 
-![the routed 950 MHz top of run R042 (release 1.3): the same floorplan, with the 950 MHz tiles](doc/images/vfa_top_950.png)
+![the routed 950 MHz top of run R045 (release 1.4): the same floorplan, with the 950 MHz tiles](doc/images/vfa_top_950.png)
 
-The 950 MHz top and tile of run R042 are drawn by `make grade-pictures`
+The 950 MHz top and tile of run R045 are drawn by `make grade-pictures`
 (`build/top_950/pnr/top_950.png` and `tile_950.png`) and reduced the same
 way; the tile is `doc/images/vfa_tile_950.png`.
 
-**Status.** Release 1.3 is built from commit 64955b8. In run R042 a clean
+**Status.** Release 1.4 is built from commit 6085cf2. In run R045 a clean
 checkout of that commit rebuilt both grades with `make signoff`: the 850 MHz
 tile, release 1.1's top and the ECO on it (release 1.2), and the 950 MHz tile
 and top. `vfa_tile`, `vfa_top` (the ECO's start), `vfa_top_eco`,
-`vfa_tile_950` and `vfa_top_950` passed sign-off (SIGNOFF PASS) together with
-every own check, and `signoff run --release` then passed on `vfa_tile`,
-`vfa_top_eco`, `vfa_tile_950` and `vfa_top_950` in the same checkout. 1.3 adds
-the 950 MHz grade (`clk` at 1052 ps), closed from 1.2's routed tile and top
-with threshold flavours swapped by slack, both clock trees in SLVT, the `hclk`
-root beside its port and repair on the routed top, with the same RTL,
-testbench, outlines, port budgets and macros (release notes, "Release 1.3").
-The 850 MHz grade rebuilds bit for bit: 1.2's and 1.1's hand-off views keep
-R039's checksums. Release 1.2 is built from commit b2455c4 (run R039), 1.1
-from 3548148 (R037) and 1.0 from 046472c (R027). The release notes are
-`doc/release.rst`, and the runs' records `runs/r042_release_1_3.rst`,
+`vfa_tile_950` and `vfa_top_950` passed sign-off (SIGNOFF PASS), and
+`signoff run --release` then passed on `vfa_tile`, `vfa_top_eco`,
+`vfa_tile_950` and `vfa_top_950` in the same checkout. Every own check passed,
+the judged flat runs of both grades among them, except the comparison of the
+views with flat timing, which fails on five listed groups (open items): `make
+signoff` ends with that failure at its last step, which stopped at the 950
+MHz grade, and the 850 MHz comparison was run by hand in the same checkout
+afterwards. 1.4 makes the flat run the judge of every path across the levels at both grades, writes views whose
+checks carry the block's own on-chip variation, and closes the 950 MHz grade
+flat: the 950 MHz tile's paths behind the pins that the top reaches late take
+faster flavours, and the top is repaired again with the new views (release
+notes, "Release 1.4"). The 850 MHz layouts are 1.2's: the GDS and top
+netlists of both of its hand-offs keep the checksums of R039's record, sign-off
+found every figure of its three levels equal to R039's, and only the timing
+views are new. Release 1.3 is built from commit 64955b8 (run R042), 1.2 from
+b2455c4 (R039), 1.1 from 3548148 (R037) and 1.0 from 046472c (R027). The
+release notes are `doc/release.rst`, and the runs' records
+`runs/r045_release_1_4.rst`, `runs/r044_views_and_grade.rst`,
+`runs/r043_flat_measure.rst`, `runs/r042_release_1_3.rst`,
 `runs/r040_grade_950.rst`, `runs/r039_release_1_2.rst`,
 `runs/r037_release_1_1.rst` and `runs/r027_release_1_0.rst`. The commit after
-each release run changes documents only. The RTL was frozen at ac7489a; since
+each release run changes documents only (in 1.4, the documents and the
+pending list). The RTL was frozen at ac7489a; since
 then three changes were made, each with its reason and test (a lone subnormal
 partial of a reduction is flushed under CTRL.FZ, the FLAGS and CTRL handshakes
 wait eight `hclk` edges after a fabric reset, and, in 1.1, the six FLAGS bits
 take `clk` without a clock gate). `rtl/` is locked as at 1.1 and `tb/` as at
 1.0; 1.2's change to both is the patches in `eco/`, and 1.3's bench offset is
-one more patch in `grade_950/`. Open items are listed at the end.
+one more patch in `grade_950/`, locked as released. Open items are listed at
+the end.
 
 ## Targets and measured results
 
 | target | specification | 850 MHz grade | run | 950 MHz grade | run |
 |---|---|---|---|---|---|
-| core clock | 1176 ps (850 MHz) and 1052 ps (950.6 MHz), 35 ps setup and 8 ps hold uncertainty | 1176 ps | R039 | 1052 ps | R042 |
-| setup at SS with OCV | met; the 950 MHz grade's goal at least +10 ps a level | tile +52.6 ps, top +36.2 ps | R039 | tile +23.9 ps, top +19.5 ps | R042 |
-| hold at FF (and SS) | met; the 950 MHz grade's goal at least +5 ps | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 | tile +6.7 ps (+20.6), top +10.8 ps (+23.4) | R042 |
-| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 | met | R042 |
-| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps, in both grades | met at SS and FF | R039 | met at SS and FF | R042 |
-| clock crossings | bounded by the faster period | 1176 ps, met | R039 | 1052 ps, met (`ahb_hresetn` +19.5 ps) | R042 |
-| port skew | within 5% of the period; 1.3's goal 47.6 ps at 1052 ps | 49.96 ps (window 58.8 ps) | R039 | 36.4 ps (window 52.6 ps) | R042 |
-| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 | the same, at 1052 ps | R042 |
-| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 | the same | R042 |
-| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 | the same | R042 |
-| fold loop timed flat, every lane pair | met | setup +203.5 ps (SS, pair 3 to 1), hold +183.8 ps (FF, pair 2 to 0) | R039 | setup +107.9 ps (SS, pair 1 to 0), hold +184.1 ps (FF, pair 2 to 0) | R042 |
-| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R039 | 4.8 / 7.2 ps; fold-loop registers 13.1 / 12.6 ps | R042 |
-| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 | the same outline | R042 |
-| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 | the same | R042 |
-| tile utilization, routed | 58%; 1.3's goal at most 58.5% | 58.30% (sign-off's figure) | R039 | 58.30% | R042 |
-| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 | the same | R042 |
-| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 | the same | R042 |
-| top channels between tiles | at most 10 um | 8.37 um | R011 | the same | R042 |
-| top routing | signals to M7, power M8 and M9 | as specified | R039 | as specified | R042 |
-| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 | tile 0.19%, top 1.87% | R042 |
-| power, sign-off's figure (typical corner) | 1.3's goals: tile 5.497 mW, top 175.43 mW (15% over 1.2) | tile 4.780 mW, top 152.544 mW | R039 | tile 5.446 mW, top 168.21 mW | R042 |
-| SLVT share | at most 28% a level | 0%, 0% | R039 | tile 4.4%, top 2.4% | R042 |
-| top hold cells | 1.3's bound 1,000 | 823 | R039 | 824 | R042 |
-| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 | the same | R042 |
-| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 | 141,277 (8 x 15,637 + 16,181) | R042 |
+| core clock | 1176 ps (850 MHz) and 1052 ps (950.6 MHz), 35 ps setup and 8 ps hold uncertainty | 1176 ps | R039 | 1052 ps | R045 |
+| setup at SS with OCV | met; the 950 MHz grade's goal at least +10 ps a level | tile +52.6 ps, top +36.2 ps | R039 | tile +24.0 ps, top +19.5 ps | R045 |
+| hold at FF (and SS) | met; the 950 MHz grade's goal at least +5 ps | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 | tile +6.7 ps (+20.7), top +10.8 ps (+23.5) | R045 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 | met | R045 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps, in both grades | met at SS and FF | R039 | met at SS and FF | R045 |
+| clock crossings | bounded by the faster period | 1176 ps, met | R039 | 1052 ps, met (`ahb_hresetn` +19.5 ps) | R045 |
+| port skew | within 5% of the period; 1.3's goal 47.6 ps at 1052 ps | 49.96 ps (window 58.8 ps) | R039 | 36.4 ps (window 52.6 ps) | R045 |
+| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 | the same, at 1052 ps | R045 |
+| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 | the same | R045 |
+| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 | the same | R045 |
+| flat, top registers into tiles (setup SS / hold SS / hold FF) | 950 MHz: setup at least +10 ps, hold at least +5 ps; 850 MHz: met, figures against +10 / +5 | +43.5 / +37.5 / +92.2 ps | R045 | +34.2 / +95.3 / +90.7 ps | R045 |
+| flat, tiles into top registers | as above | +262.5 / +144.3 / +72.4 ps | R045 | +144.5 / +147.2 / +65.8 ps | R045 |
+| flat, fold loop (tile into tile), every lane pair | as above | +203.5 / +400.2 / +183.8 ps | R045 | +112.4 / +386.4 / +178.8 ps | R045 |
+| flat, input ports into tiles (port budgets) | as above | +15.8 / +122.1 / +38.2 ps | R045 | +26.8 / +127.0 / +45.9 ps | R045 |
+| flat, tiles to output ports (port budgets) | as above | +11.4 / +112.3 / +67.5 ps | R045 | +11.2 / +88.2 / +61.3 ps | R045 |
+| flat, hold inside each tile at FF | as above | +9.1 ps | R045 | +6.7 ps | R045 |
+| flat port reference | the mean arrival of the top's own registers | `u_seq.lane_src[12]`, 8.1 ps after it at SS | R045 | the same register, 7.4 ps after it | R045 |
+| views against flat, each tile pin group and top port group | views at most 2 ps better than flat (SS setup, FF hold) | 3 groups miss (open items) | R045 | 2 groups miss (open items) | R045 |
+| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R045 | 4.9 / 7.1 ps; fold-loop registers 13.2 / 12.6 ps | R045 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 | the same outline | R045 |
+| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 | the same | R045 |
+| tile utilization, routed | 58%; 1.3's goal at most 58.5% | 58.30% (sign-off's figure) | R039 | 58.30% | R045 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 | the same | R045 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 | the same | R045 |
+| top channels between tiles | at most 10 um | 8.37 um | R011 | the same | R045 |
+| top routing | signals to M7, power M8 and M9 | as specified | R039 | as specified | R045 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 | tile 0.20%, top 1.87% (VDD), 1.45% (VSS) | R045 |
+| power, sign-off's figure (typical corner) | 1.3's goals: tile 5.497 mW, top 175.43 mW (15% over 1.2) | tile 4.780 mW, top 152.544 mW | R039 | tile 5.471 mW, top 168.45 mW | R045 |
+| SLVT share | at most 28% a level | 0%, 0% | R039 | tile 5.7%, top 2.5% | R045 |
+| top hold cells | 1.3's bound 1,000 | 823 | R039 | 825 | R045 |
+| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 | the same | R045 |
+| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 | 141,332 (8 x 15,637 + 16,236) | R045 |
 | release 1.2's ECO | no start cell moved, at most 150 cells added, 1.1's timing targets, port skew at most 50.5 ps, power at most 153.0 mW | 0 moved, 31 added, 1 removed; +36.2 / +12.5 ps; 49.96 ps; 152.544 mW | R039 | | |
 
 Figures come from the runs in `runs/`, each of which names its commit. Paths
@@ -128,7 +145,8 @@ the committed files.
 | `make handoff-950` | the 950 MHz grade's hand-off views of both levels in `build/handoff_950/` |
 | `make grade-clock-report`, `make grade-port-slacks`, `make grade-pictures` | `top-clock-report`, `top-port-slacks` and pictures of the 950 MHz top and tile |
 | `make eco-clock-report`, `make eco-port-slacks` | `top-clock-report` and `top-port-slacks` on the ECO's top |
-| `make flat` | flat timing of the fold loop and the size and Vt checks |
+| `make flat` | flat timing of every path across the levels by class, the reference registers, the size and Vt checks; `make flat-views` times the same classes by the tile's views |
+| `make views-compare` | each tile pin group and top port group by views against flat, both grades, with `make views-compare-selftest`; `make views-writer` writes the 950 MHz tile's view with and without the derates and compares them |
 | `make latency` | the testbench's latencies and rate on the RTL and on the routed netlists of both levels, against the plan and the bounds |
 | `make formal` | the FLAGS responder proof and the crossing proof of both clock domains and resets, with `make formal-selftest` |
 | `make top-clock-report` | the routed top's clock schedule at SS and FF: register groups against the mean arrival, macro and tile clock pins, hold cells by path start and those ending at scan inputs |
@@ -140,7 +158,7 @@ the committed files.
 ## Open items
 
 * The placed design is 28% under the 197,000 cells of the estimate (141,266
-  at 850 MHz, R039; 141,277 at 950 MHz, R042). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
+  at 850 MHz, R039; 141,332 at 950 MHz, R045). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
   reach a size. Widths below 64 are not built: the half-rate convert mode they
   need is not implemented, and the RTL stops elaboration for them.
 * Mutants survive sign-off's draw at both levels. At the top: 13 (a constant
@@ -154,7 +172,7 @@ the committed files.
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
 * The top holds 823 hold cells (R037, kept by the ECO; 1.0 had 1,859), and
-  the 950 MHz top 824 (R042). 111 of them reach
+  the 950 MHz top 825 (R045). 111 of them (113 at 950 MHz) reach
   scan inputs, on shift paths that join two leaves of the clock tree or start
   at a `scan_in` port; no shift path within a leaf has one. Most of the rest
   sit on the issue inputs, whose hold budget is 0 ps at the mean arrival
@@ -172,7 +190,7 @@ the committed files.
   first and last read by a script, the second by sign-off); the second cost
   117 hold cells (runs R030, R032, R033).
   The 950 MHz top reads 36.4 ps against its 52.6 ps window and its goal of
-  47.6 ps (R042): with the tree in SLVT, the issue registers lead by less.
+  47.6 ps (R045): with the tree in SLVT, the issue registers lead by less.
 * The top's power is 152.544 mW in sign-off's figure (R039; 1.1: 152.541
   mW), within 1.2's bound of 153.0 mW; 1.1's equal to 1.0's within 0.001 mW
   was a miss of 1.1's target of a lower figure: the 1,036 hold
@@ -189,19 +207,57 @@ the committed files.
   port, and no proof shows them redundant. From release 1.3 the FLAGS and
   crossing proofs read the patched slave; they check what a STATUS read
   returns for IDLE, not what IDLE means (verification plan, "Not covered").
-* 950 MHz grade: the path from `u_seq.lane_fmt[3]` into `u_tile_7`'s
-  `opr_b[13]`, between registers across the levels, reads -0.1 ps at SS when
-  timed flat (R040), where sign-off of both levels, by the tile's views,
-  passes it (+21.0 ps at the top's side). No check judges it. The control
-  reaches that tile about 220 ps after its mean arrival, against the tile's
-  budget of 200 ps kept from 850 MHz; one attempt with 300 ps cost the top's
-  `rst_n` path 16 ps and was not kept (`runs/r040_grade_950.rst`).
-* 950 MHz grade: the tile's hold at FF is +6.7 ps by sign-off, within its
-  +5 ps goal, and timed flat the worst hold path inside a tile reads the same;
-  the top's `rst_n` into `u_tile_0` has +34.2 ps at SS by sign-off. The
-  routed top's repair on extracted wires keeps or undoes whole rounds by
-  its own rules, so a changed start can end elsewhere (+4.7 ps in the attempt
-  above, +15.4 ps in R040's flow).
+* Views against flat timing (`make views-compare`, R045): five pin groups
+  read more than 2 ps kinder by views than flat, and the comparison fails on
+  them. 950 MHz: the tile's `fold_out_act` at FF hold by 3.65 ps, traced to
+  the launching tile's early clock-to-output arc as the model writer builds
+  it (sign-off's parasitics did not change it), and the top's `scan_in` at SS
+  setup by 3.44 ps. 850 MHz: the top's `scan_in` by 5.71 ps and `iss_rm` and
+  `iss_tag` by 2.08 and 2.20 ps at SS setup. The `scan_in` gaps come from the
+  router's extraction in the top's view session; a trial that wrote the views
+  from sign-off's parasitics closed the 950 MHz one but left six AHB input
+  groups of the 850 MHz top 2.6 ps kind, and was not kept
+  (`runs/r044_views_and_grade.rst`). That is the only attempt made on these
+  groups, fewer than the three that would let them stand as limits; the
+  `iss_rm` and `iss_tag` gaps were not split. The groups are also rows of
+  `signoff/pending`. Paths held by the crossing bounds (`ahb_hresetn` and
+  `rst_n` into the other clock's synchronizer) are not in any view and are
+  left out of the comparison. `make views-compare` runs the 950 MHz grade
+  first and stops on its failure, so in R045 the 850 MHz comparison was run
+  by hand (`make views-compare-850`) in the release checkout.
+* The top's hand-off views are pessimistic at the output ports: timed by them
+  with the port budgets, the output groups read 12 to 42 ps harsher than flat
+  at SS setup, and `wb_flags` reads -10.3 ps (950 MHz) and -11.0 ps (850
+  MHz) and `wb_be` -13.2 ps (950 MHz), where flat timing reads +11.2, +11.4
+  and +22.7 ps (R045). Each clock-to-output arc carries the whole insertion
+  delay under the integrating level's late derate, with no credit for the
+  clock path that the launching register shares with the port delays'
+  reference register; that cause is reasoned, not split path by path. An
+  integrator who times these outputs by the views sees them fail, and flat
+  timing is the judge (integration notes).
+* The flat check and the comparison run in the router's timer, which takes a
+  port delay's reference register at its early arrival for an output's setup
+  check, with the common clock path credited; sign-off's timer takes its late
+  arrival. Output ports read about 36 ps kinder at SS by sign-off (a tile's
+  flags to `wb_flags[2]`: +35.7 ps by sign-off, -0.3 ps by the same views in
+  the router's timer, R044). The flat judge is the stricter of the two.
+* The views' hold checks time the early data paths on the wires' least
+  capacitance, below sign-off's extraction on 99.4% of nets, since the
+  router's extraction reads data wires about 10% above it. That is pessimism
+  beyond the derates, and the model writer, which the plan took to set every
+  derate aside, was found to apply them to the checks and not to the delay
+  arcs (R043). The hand-off views of the top from 1.1 to 1.3 were written
+  without the top's wires; 1.4's replace them.
+* 950 MHz grade: the thinnest figures are the flat path from a tile's flags to
+  `wb_flags[1]` (+11.2 ps against +10), hold inside each tile (+6.7 ps at FF,
+  flat and by sign-off, against +5) and the tile's power (5.471 mW of 5.497).
+  The tile's last swap round against the top's arrivals left 11 endpoints at
+  -5.5 ps against those harder delays, every cell on them already SLVT; by
+  the tile's own budgets they pass.
+* 950 MHz grade: the routed top's repair on extracted wires keeps or undoes
+  whole rounds by its own rules, so a changed start can end elsewhere
+  (R040: +15.4 ps in the flow; R044: +3.8 ps with the first new views, before
+  the tile's swaps).
 * 950 MHz grade: the testbench starts `hclk` 371 ps late in every run, and no
   run sweeps the offset; a chip that takes the grade needs the kit's SLVT
   views.
