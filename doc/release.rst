@@ -667,10 +667,13 @@ Still open
 ~~~~~~~~~~
 
 * The five view groups above fail the comparison, and ``make signoff`` ends
-  with that failure; one attempt was made on the ``scan_in`` gaps (the views
-  from sign-off's parasitics), none on the others. The ``fold_out_act`` gap
-  is the writer's early clock-to-output arc, which the view step keeps as
-  written; changing the tile's view would also move the 950 MHz top's repair.
+  with that failure. R044 tried the views from sign-off's parasitics, and
+  R046, after the release, three early readings of the clock nets: with the
+  top's clock nets on the least capacitance, every 850 MHz group passes and
+  no layout moves (``runs/r046_views_probe.rst``); that change is for the
+  next release. The ``fold_out_act`` gap is the writer's early
+  clock-to-output arc, which the view step keeps as written; changing the
+  tile's view would also move the 950 MHz top's repair.
 * ``make views-compare`` stops at the first grade that fails, so the 850 MHz
   comparison of R045 was run by hand after ``make signoff``.
 * The flat check and the comparison read the router's timer; sign-off's timer

@@ -503,3 +503,14 @@ named. Area is standard-cell area in um2.
      - 0
      - 2317 (top 950), 2026 (tiles), 2305 (top 850)
      - r045_release_1_4.rst
+   * - R046
+     - f1daeab
+     - top (ECO), tile
+     - after the release, on R045's build: three early readings of the clock nets in the view step, against the 850 MHz top's view groups that read kinder than flat; the top's clock nets on the least capacitance pass all 56 groups, not kept in 1.4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r046_views_probe.rst

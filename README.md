@@ -50,7 +50,7 @@ found every figure of its three levels equal to R039's, and only the timing
 views are new. Release 1.3 is built from commit 64955b8 (run R042), 1.2 from
 b2455c4 (R039), 1.1 from 3548148 (R037) and 1.0 from 046472c (R027). The
 release notes are `doc/release.rst`, and the runs' records
-`runs/r045_release_1_4.rst`, `runs/r044_views_and_grade.rst`,
+`runs/r046_views_probe.rst` (after the release), `runs/r045_release_1_4.rst`, `runs/r044_views_and_grade.rst`,
 `runs/r043_flat_measure.rst`, `runs/r042_release_1_3.rst`,
 `runs/r040_grade_950.rst`, `runs/r039_release_1_2.rst`,
 `runs/r037_release_1_1.rst` and `runs/r027_release_1_0.rst`. The commit after
@@ -217,9 +217,14 @@ the committed files.
   router's extraction in the top's view session; a trial that wrote the views
   from sign-off's parasitics closed the 950 MHz one but left six AHB input
   groups of the 850 MHz top 2.6 ps kind, and was not kept
-  (`runs/r044_views_and_grade.rst`). That is the only attempt made on these
-  groups, fewer than the three that would let them stand as limits; the
-  `iss_rm` and `iss_tag` gaps were not split. The groups are also rows of
+  (`runs/r044_views_and_grade.rst`). After the release, R046 tried three
+  early readings of the clock nets in the view step on R045's build
+  (`runs/r046_views_probe.rst`): with the top's clock nets on the least
+  capacitance, as the data nets are, all 56 groups of the 850 MHz grade pass,
+  with the top's inputs 8 to 27 ps harsher and no layout moved, since only the
+  top's hand-off views change; it is not in 1.4, was not run at 950 MHz, and
+  does not reach `fold_out_act`, whose gap is in a clock-to-output arc that
+  the view step keeps as written (one attempt on it, R044). The groups are also rows of
   `signoff/pending`. Paths held by the crossing bounds (`ahb_hresetn` and
   `rst_n` into the other clock's synchronizer) are not in any view and are
   left out of the comparison. `make views-compare` runs the 950 MHz grade
