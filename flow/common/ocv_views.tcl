@@ -48,10 +48,14 @@ measure plain
 # The router's extraction reads data wires about a tenth above the sign-off
 # extraction, so early data paths come out slow and hold checks kinder than
 # sign-off's. Early data paths are timed on the wires' least capacitance
-# instead, extracted without the layers above and below. Clock nets extract
-# alike in both and keep the full extraction, which leaves setup checks as
-# they were.
-set data_nets {}
+# instead, extracted without the layers above and below. The tile's clock
+# nets keep the full extraction, which leaves its setup checks as they were.
+# The top's clock nets take the least capacitance too: a setup check's
+# capture clock is an early path, and at the top it runs through the top's
+# own tree, on whose extraction the top's input groups read up to 5.7 ps
+# kinder than flat (runs R045 and R046). The tile's views feed the 950 MHz
+# top's repair and stay as they were.
+set early_nets {}
 foreach net [get_nets *] {
   set clock 0
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -60,13 +64,13 @@ foreach net [get_nets *] {
       break
     }
   }
-  if {!$clock} {
-    lappend data_nets $net
+  if {!$clock || $::env(DESIGN) eq "vfa_top"} {
+    lappend early_nets $net
   }
 }
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -context_depth 0
 set early_spef [file rootname $::env(VIEW_LIB)].early.spef
-write_spef -nets $data_nets $early_spef
+write_spef -nets $early_nets $early_spef
 read_spef -min $early_spef
 
 # derates of the constraints: cells and wires, and the buffer macro's own
