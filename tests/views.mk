@@ -53,7 +53,12 @@ views_compare_files = $(foreach corner,ss ff,--corner $(corner) $(addprefix $(VI
 views-compare-950 views-compare-850: views-compare-%: $(foreach side,views flat block,$(foreach corner,ss ff,$(VIEWS_COMPARE)/%/$(side).$(corner).tsv))
 	python3 tests/views/compare.py --grade '$* MHz' $(call views_compare_files,$*) --rst $(VIEWS_COMPARE)/$*/table.rst
 
-views-compare: views-compare-950 views-compare-850
+# both grades are compared before the verdict, so that one grade's failure
+# does not leave the other's table unwritten
+views-compare:
+	@rc=0; $(MAKE) --no-print-directory views-compare-950 || rc=1; \
+	  $(MAKE) --no-print-directory views-compare-850 || rc=1; \
+	  if [ $$rc -ne 0 ]; then echo "views-compare: a grade's comparison failed (above)"; fi; exit $$rc
 
 # Release 1.3's tile views hold the clocks alone, so the tiles' inputs read
 # kinder by them than flat, and the comparison must fail there.
