@@ -337,7 +337,10 @@ run_formal = { rm -rf $(FORMAL)/$(1)_$(2); \
 
 # The crossing proof's cover task searches to its full depth of 90 steps:
 # 214 s at release 1.0, 269 s at 1.1 on a quiet machine, and over 600 s in a
-# CI run beside a sign-off run, so it has 1200 s.
+# CI run beside a sign-off run, so it has 1200 s. The crossing fault tasks
+# have as long: field_alone ended, failing as it must, after 387 s in a CI
+# run beside a release run, and was cut off after 600 s in one beside
+# another (release 1.4).
 formal: eco-src FORCE
 	@mkdir -p $(FORMAL)
 	@status=0; \
@@ -358,7 +361,7 @@ formal-selftest: eco-src FORCE
 	done; \
 	for fault in $(CROSSING_FAULTS); do \
 	  tests/formal/break_crossing.sh $$fault $(FORMAL)/faults/$$fault $(FORMAL_RTL) || status=1; \
-	  $(call run_formal,crossing,$$fault,600,--fails $$(cat $(FORMAL)/faults/$$fault/expected)) \
+	  $(call run_formal,crossing,$$fault,1200,--fails $$(cat $(FORMAL)/faults/$$fault/expected)) \
 	    || { echo "formal-selftest: the crossing proof does not fail on $$fault as it must"; status=1; }; \
 	done; \
 	for proof in flags_resp crossing; do \
