@@ -393,7 +393,7 @@ what was built instead.
        were built with, and the integrating level's derate on the tile is
        unchanged.
      - ``make handoff`` and ``handoff-start`` in the release run, with GDS,
-       DEF and netlists at R039's checksums (R045)
+       DEF and netlists at R039's checksums (R047)
    * - V2
      - The model writer was taken to set every derate aside, so a view
        written with the derates in effect would change nothing, and setting
@@ -407,10 +407,12 @@ what was built instead.
        session with the derates set, keeps the delay arcs of the plain model,
        and times early data paths on the wires' least capacitance. The
        integrating level keeps its derate on the delay arcs.
-     - ``make views-writer`` (R043, R045) and ``make views-compare``, which
+     - ``make views-writer`` (R043, R047) and ``make views-compare``, which
        compares every tile pin group and top port group with flat at SS
-       setup and FF hold; in R045 five groups read more than 2 ps kinder than
-       flat and fail it (README, "Open items"), so V2 is not closed for them
+       setup and FF hold; in R047 one group, the 950 MHz tile's
+       ``fold_out_act`` at FF hold, reads more than 2 ps kinder than flat and
+       fails it (README, "Open items"; five in R045), so V2 is not closed for
+       it
    * - V3
      - Flat port paths timed against the mean arrival of every register of
        the flat design, the tiles' included, would not match sign-off's
@@ -420,7 +422,7 @@ what was built instead.
        with its reference registers, and holds each reference to the mean
        arrival of the top's own registers.
      - the flat check's self-test, with a reference moved into a tile and one
-       moved to an issue register (R045)
+       moved to an issue register (R047)
    * - V4
      - At 950 MHz the paths into the tiles would not reach +10 ps flat by the
        top's repair alone: ``rst_n`` into ``u_tile_0`` and the control into
@@ -432,12 +434,12 @@ what was built instead.
        the top's repair ends with a swap round on the paths it leaves under
        its margin.
      - the flat run of the 950 MHz top by class, before (R043) and after
-       (R045)
+       (R047)
    * - V5
      - An ECO on an 850 MHz level to close a path that fails flat would move
        the ECO's frozen start or 1.2's GDS without a configuration of its own.
      - serious
      - No 850 MHz layout changes in 1.4. A path that fails flat there is
        listed as a miss of that grade; none does.
-     - the flat run of the 850 MHz top (R043, R045), the pending list and the
+     - the flat run of the 850 MHz top (R043, R047), the pending list and the
        README

@@ -52,7 +52,8 @@ given under "Clocks". From release 1.4 the setup and hold checks also carry
 the on-chip variation of the block's own paths behind each input: they are
 written with the constraints' derates in effect (5% on cells and wires, 10%
 on the buffer macro), at every transition of their tables, and with the early
-data paths on the wires' least capacitance. The clock-to-output arcs are
+data paths on the wires' least capacitance (at the top, the early clock paths
+too). The clock-to-output arcs are
 written without derates. The integrating level applies its own derate to them,
 as flat timing does, and its port delays, drivers, loads and uncertainty. Two
 kinds of path are not in the models: the crossing bounds of ``ahb_hresetn``
@@ -65,12 +66,13 @@ The models of releases 1.1 to 1.3 were written without the top's wires, whose
 parasitics the views script extracted but did not read back, and their checks
 held no on-chip variation. They are replaced by 1.4's. Compared with flat
 timing on the same endpoints, by pin group at SS setup and FF hold, the 1.4
-models read at most 2 ps kinder except on the groups listed in the README
-(``make views-compare``, run R045).
+models read at most 2 ps kinder except on the group listed in the README
+(``make views-compare``, run R047), and the top's input groups 2 to 27 ps
+harsher.
 
 At the output ports the top's models are pessimistic. Timed by them with the
 port budgets, the output groups read 12 to 42 ps harsher than flat timing at
-SS setup (R045), and three read below zero: ``wb_flags`` -10.3 ps at 950 MHz
+SS setup (R047), and three read below zero: ``wb_flags`` -10.3 ps at 950 MHz
 and -11.0 ps at 850 MHz, ``wb_be`` -13.2 ps at 950 MHz, where flat timing of
 the same endpoints reads +11.2, +11.4 and +22.7 ps. A clock-to-output arc
 carries the top's whole insertion delay, to which the integrating level's late
@@ -395,7 +397,7 @@ carry the clock at 1052 ps and were written one corner a session, like the
 
 Both clock trees run in SLVT except the delay buffers of the schedule and the
 buffers that drive registers, and the ``hclk`` tree's root stands beside its
-port, so the insertion delay is shorter (sign-off's figures of the release run R045; R040 and R042 read
+port, so the insertion delay is shorter (sign-off's figures of the release runs R045 and R047; R040 and R042 read
 the same but for 201.2 ps at FF):
 
 ======== ================= ================= ================= =================
@@ -408,9 +410,9 @@ clock    850 MHz, SS       850 MHz, FF       950 MHz, SS       950 MHz, FF
 The issue registers lead the mean arrival of all ``clk`` registers by 57.9
 ps on average at SS (41.7 to 79.1 ps) and by 37.4 ps at FF (24.1 to 50.6 ps),
 and the other registers by 87.3 and 56.2 ps (``make grade-clock-report``,
-R040 and R045 alike). The port budgets are the requirements', as at 850 MHz.
+R040, R045 and R047 alike). The port budgets are the requirements', as at 850 MHz.
 The worst slack of each interface at 1052 ps, from the sign-off run of the
-release run R045 (``make grade-port-slacks``):
+release run R047 (``make grade-port-slacks``):
 
 ==================== ======== ============ ==========
 interface            clock    setup at SS  hold at FF
@@ -430,7 +432,7 @@ scan outputs         ``clk``  +52.1 ps     +90.2 ps
 ==================== ======== ============ ==========
 
 The top draws 168.45 mW at the typical corner on the workload at 1052 ps
-(the tile 5.471 mW), and its IR drop is 1.87% (R045; 1.3: 168.21 and 5.446
+(the tile 5.471 mW), and its IR drop is 1.87% (R047; 1.3: 168.21 and 5.446
 mW). Scan, resets, test
 modes and the bump table are the 850 MHz grade's.
 

@@ -545,15 +545,19 @@ handoff-950`` wrote the 950 MHz grade's views with R040's.
 Release 1.4
 -----------
 
-Release 1.4 is built from commit 6085cf2. Run R045 rebuilt both grades in one
+Release 1.4 is built from commit 3fee201. Run R047 rebuilt both grades in one
 clean checkout of that commit, as 1.3 was, with the full sign-off of all five
 levels and the own checks on both grades' tops, the flat check judged at
 both grades among them. ``vfa_tile``, ``vfa_top_eco``, ``vfa_tile_950`` and
 ``vfa_top_950`` then passed ``signoff run --release`` in the same checkout.
-The record is ``runs/r045_release_1_4.rst``; the measurement before any
+The record is ``runs/r047_release_1_4.rst``; the measurement before any
 change (R043) and the runs that built the views and closed the 950 MHz grade
 flat (R044) are in ``runs/r043_flat_measure.rst`` and
-``runs/r044_views_and_grade.rst``.
+``runs/r044_views_and_grade.rst``. The first release run, R045 at 6085cf2
+(``runs/r045_release_1_4.rst``), passed the same and failed the views
+comparison on five groups; R046 (``runs/r046_views_probe.rst``) traced four
+of them to the view step, which 27e8b09 changes, and 3fee201 makes the
+comparison run both grades before its verdict.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -586,7 +590,9 @@ limits and the 850 MHz layouts do not change.
   writes the plain view, times the early data paths on the wires' least
   capacitance, writes a second model with the constraints' derates in effect
   (5% on cells and wires, 10% on the buffer macro) and takes every check from
-  the second and every delay arc from the first. The new views are
+  the second and every delay arc from the first. At the top the clock nets
+  take the least capacitance in that early reading too, since a setup check's
+  capture clock runs early through the top's own tree. The new views are
   ``vfa_tile.ocv.{ss,tt,ff}.lib`` and ``vfa_top.ocv.{ss,tt,ff}.lib``; the
   950 MHz top's repair and sign-off and the hand-offs of both grades read
   them, and the 850 MHz flows and sign-off runs keep 1.3's.
@@ -609,10 +615,11 @@ Targets
 ~~~~~~~
 
 The 950 MHz grade against 1.3, and the 850 MHz grade as released (sign-off's
-figures; the flat rows by the flat check, SS setup / SS hold / FF hold):
+figures; the flat rows by the flat check, SS setup / SS hold / FF hold; R047's
+figures equal R045's):
 
 ================================= ======================== ======================== ======================== ==========
-target                            850 MHz grade (R045)     950 MHz, 1.3 (R042)      950 MHz, 1.4 (R045)      bound at
+target                            850 MHz grade (R047)     950 MHz, 1.3 (R042)      950 MHz, 1.4 (R047)      bound at
                                                                                                              950 MHz
 ================================= ======================== ======================== ======================== ==========
 setup at SS with OCV              tile +52.6, top +36.2 ps tile +23.9, top +19.5 ps tile +24.0, top +19.5 ps +10 ps
@@ -642,40 +649,37 @@ and its figure by views are in the run's record.
 Views against flat
 ~~~~~~~~~~~~~~~~~~
 
-By pin group, at SS setup and FF hold (``make views-compare``, R045), every
+By pin group, at SS setup and FF hold (``make views-compare``, R047), every
 tile pin group and top port group of both grades reads at most 2 ps kinder
-by the 1.4 views than flat, except five:
+by the 1.4 views than flat, except the 950 MHz tile's ``fold_out_act`` at FF
+hold (3.65 ps). In R045, before the top's clock nets took the least
+capacitance in the early reading, four more failed:
 
-======= ============================ ======== =====================================
-grade   group                        check    views kinder than flat by
-======= ============================ ======== =====================================
-950 MHz tile ``fold_out_act``        FF hold  3.65 ps
-950 MHz top ``scan_in``              SS setup 3.44 ps
-850 MHz top ``scan_in``              SS setup 5.71 ps
-850 MHz top ``iss_rm``               SS setup 2.08 ps
-850 MHz top ``iss_tag``              SS setup 2.20 ps
-======= ============================ ======== =====================================
+======= ============================ ======== ================== ==================
+grade   group                        check    R045               R047
+======= ============================ ======== ================== ==================
+950 MHz tile ``fold_out_act``        FF hold  3.65 ps kinder     3.65 ps kinder
+950 MHz top ``scan_in``              SS setup 3.44 ps kinder     5.2 ps harsher
+850 MHz top ``scan_in``              SS setup 5.71 ps kinder     7.4 ps harsher
+850 MHz top ``iss_rm``               SS setup 2.08 ps kinder     24.8 ps harsher
+850 MHz top ``iss_tag``              SS setup 2.20 ps kinder     24.7 ps harsher
+======= ============================ ======== ================== ==================
 
 With 1.3's clock-only views, the tile's input groups read 6 to 29 ps kinder
-than flat at SS setup (the comparison's self-test, R045). The top's output
-groups read 12 to 42 ps harsher by the views than flat, and three of them
-below zero (``wb_flags`` -10.3 and -11.0 ps, ``wb_be`` -13.2 ps): the hand-off
-views are pessimistic there, and flat timing is the judge (integration
-notes).
+than flat at SS setup (the comparison's self-test). The top's input groups
+read 2 to 27 ps harsher by the 1.4 views than flat, the issue fields most, and
+its output groups 12 to 42 ps harsher, three of them below zero (``wb_flags``
+-10.3 and -11.0 ps, ``wb_be`` -13.2 ps): the hand-off views are pessimistic
+there, and flat timing is the judge (integration notes).
 
 Still open
 ~~~~~~~~~~
 
-* The five view groups above fail the comparison, and ``make signoff`` ends
-  with that failure. R044 tried the views from sign-off's parasitics, and
-  R046, after the release, three early readings of the clock nets: with the
-  top's clock nets on the least capacitance, every 850 MHz group passes and
-  no layout moves (``runs/r046_views_probe.rst``); that change is for the
-  next release. The ``fold_out_act`` gap is the writer's early
-  clock-to-output arc, which the view step keeps as written; changing the
-  tile's view would also move the 950 MHz top's repair.
-* ``make views-compare`` stops at the first grade that fails, so the 850 MHz
-  comparison of R045 was run by hand after ``make signoff``.
+* The tile's ``fold_out_act`` fails the comparison, and ``make signoff``
+  ends with that failure. Its gap is the writer's early clock-to-output arc,
+  which the view step keeps as written; sign-off's parasitics did not change
+  it (R044), and changing the tile's view would also move the 950 MHz top's
+  repair.
 * The flat check and the comparison read the router's timer; sign-off's timer
   reads output ports about 36 ps kinder at SS (R044).
 * The 950 MHz grade's thinnest figures are a tile's flags to ``wb_flags[1]``
@@ -689,18 +693,18 @@ Still open
 Rebuilding 1.4
 ~~~~~~~~~~~~~~
 
-The same commands as for 1.3, in a clean checkout of 6085cf2. In run R045:
+The same commands as for 1.3, in a clean checkout of 3fee201. In run R047:
 
 ========================================================= ==========================
-step                                                      time in R045
+step                                                      time in R047
 ========================================================= ==========================
-``make ci`` (the README's test command)                   26 minutes, beside R045
-``make signoff`` (five levels, the own checks, the views) 148 minutes (8,873 s), to
+``make ci`` (the README's test command)                   about 50 minutes at 6d64533,
+                                                          beside R047
+``make signoff`` (five levels, the own checks, the views) 154 minutes (9,270 s), to
                                                           its failing last step
-``signoff run ... --release`` on the four levels          875, 1,764, 648 and 1,077
+``signoff run ... --release`` on the four levels          1,037, 1,987, 645 and 1,169
                                                           s, beside ``make signoff``
-``make handoff``, ``handoff-start``, ``handoff-950``      7, 50 and 8 s
-``make views-compare-850``                                30 s
+``make handoff``, ``handoff-start``, ``handoff-950``      9, 47 and 7 s
 ========================================================= ==========================
 
 ``make handoff`` and ``make handoff-start`` wrote 1.2's and 1.1's GDS and top

@@ -123,11 +123,10 @@ grades (950 MHz: +10 ps setup and +5 ps hold; 850 MHz: met, with +10 / +5
 reported), and ``make signoff`` writes both hand-offs and compares their views
 with flat timing (``make views-compare``). Both run in the router's timer,
 which reads an output's reference register at its early arrival; sign-off's
-timer reads it at its late one (R044). In the release run R045 the flat check
-passed every class at both grades, and the comparison failed on five groups,
-which stand as listed misses (README, "Open items"); ``make views-compare``
-stops at the first grade that fails, so the 850 MHz grade's comparison was
-run on its own after ``make signoff``.
+timer reads it at its late one (R044). In the release run R047 the flat check
+passed every class at both grades, and the comparison failed on one group,
+which stands as a listed miss (README, "Open items"); ``make views-compare``
+compares both grades before its verdict.
 
 =================== ================================== =============================== =========
 command             checks                             self-test input                 runs in
@@ -173,7 +172,7 @@ command             checks                             self-test input          
                     not judged (``flat-views``)
 ``views-compare``   each tile pin group and top port   1.3's clock-only tile view at   sign-off
                     group at SS setup and FF hold by   950 MHz, which reads up to 29
-                    views (the top's netlist with the  ps kinder than flat (R045)
+                    views (the top's netlist with the  ps kinder than flat (R047)
                     tile's views, or the top's view    (``views-compare-selftest``)
                     alone) against flat on the same
                     endpoints: views at most 2 ps

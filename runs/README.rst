@@ -495,7 +495,7 @@ named. Area is standard-cell area in um2.
    * - R045
      - 6085cf2
      - tile, top, top (ECO), tile (950), top (950)
-     - release 1.4: make signoff from a clean checkout, SIGNOFF PASS on all five levels and every own check, the judged flat runs of both grades included; the views comparison fails its five listed groups (the 850 MHz one run by hand after make signoff stopped at the 950 MHz one); signoff run --release on vfa_tile, vfa_top_eco, vfa_tile_950 and vfa_top_950; make handoff, handoff-start (R039's GDS and netlists) and handoff-950
+     - release 1.4, first release run (R047 is the run of record): make signoff from a clean checkout, SIGNOFF PASS on all five levels and every own check, the judged flat runs of both grades included; the views comparison fails its five listed groups (the 850 MHz one run by hand after make signoff stopped at the 950 MHz one); signoff run --release on vfa_tile, vfa_top_eco, vfa_tile_950 and vfa_top_950; make handoff, handoff-start (R039's GDS and netlists) and handoff-950
      - +19.5 (top 950), +24.0 (tile 950), +36.2 (top 850), +52.6 (tile 850); flat +11.2 (950), +11.4 (850)
      - 0
      - +10.8 (FF, top 950), +6.7 (FF, tile 950), +12.5 (FF, top 850), +9.1 (FF, tile 850)
@@ -506,7 +506,7 @@ named. Area is standard-cell area in um2.
    * - R046
      - f1daeab
      - top (ECO), tile
-     - after the release, on R045's build: three early readings of the clock nets in the view step, against the 850 MHz top's view groups that read kinder than flat; the top's clock nets on the least capacitance pass all 56 groups, not kept in 1.4
+     - after the release, on R045's build: three early readings of the clock nets in the view step, against the 850 MHz top's view groups that read kinder than flat; the top's clock nets on the least capacitance pass all 56 groups at 850 MHz and all but the tile's fold_out_act at 950 MHz; taken into 27e8b09
      - \-
      - \-
      - \-
@@ -514,3 +514,14 @@ named. Area is standard-cell area in um2.
      - \-
      - \-
      - r046_views_probe.rst
+   * - R047
+     - 3fee201
+     - tile, top, top (ECO), tile (950), top (950)
+     - release 1.4, the run of record: make signoff from a clean checkout, SIGNOFF PASS on all five levels and every own check, the judged flat runs of both grades included; the views comparison of both grades fails one listed group (the 950 MHz tile's fold_out_act); signoff run --release on vfa_tile, vfa_top_eco, vfa_tile_950 and vfa_top_950; make handoff, handoff-start (R039's GDS and netlists) and handoff-950
+     - +19.5 (top 950), +24.0 (tile 950), +36.2 (top 850), +52.6 (tile 850); flat +11.2 (950), +11.4 (850)
+     - 0
+     - +10.8 (FF, top 950), +6.7 (FF, tile 950), +12.5 (FF, top 850), +9.1 (FF, tile 850)
+     - 0
+     - 0
+     - 2317 (top 950), 2026 (tiles), 2305 (top 850)
+     - r047_release_1_4.rst

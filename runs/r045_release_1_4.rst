@@ -1,8 +1,11 @@
-R045: release 1.4
-=================
+R045: release 1.4, the first release run
+========================================
 
-R045 is the release run of 1.4, at commit 6085cf2, in one clean checkout, as
-R042 was for 1.3: an empty build folder, an empty HOME, and the locked limits
+R045 was the first release run of 1.4, at commit 6085cf2, in one clean
+checkout, as R042 was for 1.3. Its views comparison failed on five groups,
+four of which R046 traced to the view step's early reading of the top's clock
+nets; the release was run again at 3fee201 (R047), which is the run of record.
+R045 had an empty build folder, an empty HOME, and the locked limits
 beside the checkout. A first start of the same run at the same commit was cut
 off when the machine was shut down, and nothing of it was kept; R045 started
 again on a new machine from a new clean checkout at 11:02. The run's script

@@ -4,11 +4,12 @@ R046: the top's view groups that read kinder than flat, probed
 R046 probed the 850 MHz top's port groups that fail the views comparison in
 the release run R045 (``scan_in`` 5.71 ps, ``iss_rm`` 2.08 ps and ``iss_tag``
 2.20 ps kinder than flat at SS setup), on a copy of R045's build folder, after
-the release. The working tree was f1daeab with one experimental setting in
+that run. The working tree was f1daeab with one experimental setting in
 the view step (``flow/common/ocv_views.tcl``), given by an environment
 variable and not committed; each try rewrote the 850 MHz hand-off views and
-the tile's 850 MHz views and ran ``make views-compare-850``. No layout, sign-off
-run or released file changed, and nothing of it is in release 1.4.
+the tile's 850 MHz views and ran ``make views-compare-850``. No layout or
+sign-off run changed. Try c below became part of release 1.4 after R045 (see
+the end).
 
 Cause, as far as it was split
 -----------------------------
@@ -61,10 +62,12 @@ sign-off's on data nets (R044), and the issue fields' clock branch runs
 through the schedule's delay buffers, whose wires weigh most.
 
 Try c changes only the top's hand-off views, so it moves no layout: the 950
-MHz top's repair reads the tile's views, which stay as released. It was not
-run at 950 MHz, where the top's ``scan_in`` reads 3.44 ps kinder in R045, and
-it does not reach the 950 MHz tile's ``fold_out_act`` gap (3.65 ps at FF
-hold), which lies in a clock-to-output arc that the view step keeps as the
-writer wrote it. Try c is not in release 1.4, whose release run R045 was made
-at 6085cf2; it is the change proposed for the next release, with a release
-run of its own.
+MHz top's repair reads the tile's views, which stay as released, byte for
+byte. Run at 950 MHz as well, try c took the top's ``scan_in`` from 3.44 ps
+kinder than flat to 5.2 ps harsher; the top's inputs there read 2 to 18 ps
+harsher than before (the issue fields 16 to 18 ps), and the 950 MHz grade's
+comparison failed only on the tile's ``fold_out_act`` (3.65 ps at FF hold),
+which lies in a clock-to-output arc that the view step keeps as the writer
+wrote it. Try c went into the view step at 27e8b09, and ``make
+views-compare`` now compares both grades before its verdict (3fee201); the
+release run was made again at 3fee201 (R047).

@@ -23,13 +23,13 @@ macros at the left and tiles 0 to 2 at the right: the AHB cells and the
 synchronizer at the top, the IDLE register and its cone at the bottom
 (`eco_cells.png` of the same run, reduced the same way).
 
-![the routed 950 MHz top of run R045 (release 1.4): the same floorplan, with the 950 MHz tiles](doc/images/vfa_top_950.png)
+![the routed 950 MHz top of run R047 (release 1.4): the same floorplan, with the 950 MHz tiles](doc/images/vfa_top_950.png)
 
-The 950 MHz top and tile of run R045 are drawn by `make grade-pictures`
+The 950 MHz top and tile of run R047 are drawn by `make grade-pictures`
 (`build/top_950/pnr/top_950.png` and `tile_950.png`) and reduced the same
 way; the tile is `doc/images/vfa_tile_950.png`.
 
-**Status.** Release 1.4 is built from commit 6085cf2. In run R045 a clean
+**Status.** Release 1.4 is built from commit 3fee201. In run R047 a clean
 checkout of that commit rebuilt both grades with `make signoff`: the 850 MHz
 tile, release 1.1's top and the ECO on it (release 1.2), and the 950 MHz tile
 and top. `vfa_tile`, `vfa_top` (the ECO's start), `vfa_top_eco`,
@@ -37,10 +37,12 @@ and top. `vfa_tile`, `vfa_top` (the ECO's start), `vfa_top_eco`,
 `signoff run --release` then passed on `vfa_tile`, `vfa_top_eco`,
 `vfa_tile_950` and `vfa_top_950` in the same checkout. Every own check passed,
 the judged flat runs of both grades among them, except the comparison of the
-views with flat timing, which fails on five listed groups (open items): `make
-signoff` ends with that failure at its last step, which stopped at the 950
-MHz grade, and the 850 MHz comparison was run by hand in the same checkout
-afterwards. 1.4 makes the flat run the judge of every path across the levels at both grades, writes views whose
+views with flat timing, which fails on one group, the 950 MHz tile's
+`fold_out_act` at FF hold (open items); `make signoff` ends with that failure
+at its last step. R045, the first release run of 1.4 (at 6085cf2), passed the
+same and failed the comparison on five groups; four of them were traced to
+the view step's early reading of the top's clock nets (R046), which 27e8b09
+changes, and the release was run again. 1.4 makes the flat run the judge of every path across the levels at both grades, writes views whose
 checks carry the block's own on-chip variation, and closes the 950 MHz grade
 flat: the 950 MHz tile's paths behind the pins that the top reaches late take
 faster flavours, and the top is repaired again with the new views (release
@@ -50,12 +52,13 @@ found every figure of its three levels equal to R039's, and only the timing
 views are new. Release 1.3 is built from commit 64955b8 (run R042), 1.2 from
 b2455c4 (R039), 1.1 from 3548148 (R037) and 1.0 from 046472c (R027). The
 release notes are `doc/release.rst`, and the runs' records
-`runs/r046_views_probe.rst` (after the release), `runs/r045_release_1_4.rst`, `runs/r044_views_and_grade.rst`,
+`runs/r047_release_1_4.rst`, `runs/r046_views_probe.rst`, `runs/r045_release_1_4.rst`, `runs/r044_views_and_grade.rst`,
 `runs/r043_flat_measure.rst`, `runs/r042_release_1_3.rst`,
 `runs/r040_grade_950.rst`, `runs/r039_release_1_2.rst`,
 `runs/r037_release_1_1.rst` and `runs/r027_release_1_0.rst`. The commit after
-each release run changes documents only (in 1.4, the documents and the
-pending list). The RTL was frozen at ac7489a; since
+each release run changes documents only (after 1.4's, the documents, the
+pending list and, in 6d64533, the formal self-test's time limit for its fault
+tasks, which sign-off does not read). The RTL was frozen at ac7489a; since
 then three changes were made, each with its reason and test (a lone subnormal
 partial of a reduction is flushed under CTRL.FZ, the FLAGS and CTRL handshakes
 wait eight `hclk` edges after a fabric reset, and, in 1.1, the six FLAGS bits
@@ -68,38 +71,38 @@ the end.
 
 | target | specification | 850 MHz grade | run | 950 MHz grade | run |
 |---|---|---|---|---|---|
-| core clock | 1176 ps (850 MHz) and 1052 ps (950.6 MHz), 35 ps setup and 8 ps hold uncertainty | 1176 ps | R039 | 1052 ps | R045 |
-| setup at SS with OCV | met; the 950 MHz grade's goal at least +10 ps a level | tile +52.6 ps, top +36.2 ps | R039 | tile +24.0 ps, top +19.5 ps | R045 |
-| hold at FF (and SS) | met; the 950 MHz grade's goal at least +5 ps | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 | tile +6.7 ps (+20.7), top +10.8 ps (+23.5) | R045 |
-| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 | met | R045 |
-| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps, in both grades | met at SS and FF | R039 | met at SS and FF | R045 |
-| clock crossings | bounded by the faster period | 1176 ps, met | R039 | 1052 ps, met (`ahb_hresetn` +19.5 ps) | R045 |
-| port skew | within 5% of the period; 1.3's goal 47.6 ps at 1052 ps | 49.96 ps (window 58.8 ps) | R039 | 36.4 ps (window 52.6 ps) | R045 |
-| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 | the same, at 1052 ps | R045 |
-| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 | the same | R045 |
-| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 | the same | R045 |
-| flat, top registers into tiles (setup SS / hold SS / hold FF) | 950 MHz: setup at least +10 ps, hold at least +5 ps; 850 MHz: met, figures against +10 / +5 | +43.5 / +37.5 / +92.2 ps | R045 | +34.2 / +95.3 / +90.7 ps | R045 |
-| flat, tiles into top registers | as above | +262.5 / +144.3 / +72.4 ps | R045 | +144.5 / +147.2 / +65.8 ps | R045 |
-| flat, fold loop (tile into tile), every lane pair | as above | +203.5 / +400.2 / +183.8 ps | R045 | +112.4 / +386.4 / +178.8 ps | R045 |
-| flat, input ports into tiles (port budgets) | as above | +15.8 / +122.1 / +38.2 ps | R045 | +26.8 / +127.0 / +45.9 ps | R045 |
-| flat, tiles to output ports (port budgets) | as above | +11.4 / +112.3 / +67.5 ps | R045 | +11.2 / +88.2 / +61.3 ps | R045 |
-| flat, hold inside each tile at FF | as above | +9.1 ps | R045 | +6.7 ps | R045 |
-| flat port reference | the mean arrival of the top's own registers | `u_seq.lane_src[12]`, 8.1 ps after it at SS | R045 | the same register, 7.4 ps after it | R045 |
-| views against flat, each tile pin group and top port group | views at most 2 ps better than flat (SS setup, FF hold) | 3 groups miss (open items) | R045 | 2 groups miss (open items) | R045 |
-| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R045 | 4.9 / 7.1 ps; fold-loop registers 13.2 / 12.6 ps | R045 |
-| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 | the same outline | R045 |
-| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 | the same | R045 |
-| tile utilization, routed | 58%; 1.3's goal at most 58.5% | 58.30% (sign-off's figure) | R039 | 58.30% | R045 |
-| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 | the same | R045 |
-| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 | the same | R045 |
-| top channels between tiles | at most 10 um | 8.37 um | R011 | the same | R045 |
-| top routing | signals to M7, power M8 and M9 | as specified | R039 | as specified | R045 |
-| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 | tile 0.20%, top 1.87% (VDD), 1.45% (VSS) | R045 |
-| power, sign-off's figure (typical corner) | 1.3's goals: tile 5.497 mW, top 175.43 mW (15% over 1.2) | tile 4.780 mW, top 152.544 mW | R039 | tile 5.471 mW, top 168.45 mW | R045 |
-| SLVT share | at most 28% a level | 0%, 0% | R039 | tile 5.7%, top 2.5% | R045 |
-| top hold cells | 1.3's bound 1,000 | 823 | R039 | 825 | R045 |
-| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 | the same | R045 |
-| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 | 141,332 (8 x 15,637 + 16,236) | R045 |
+| core clock | 1176 ps (850 MHz) and 1052 ps (950.6 MHz), 35 ps setup and 8 ps hold uncertainty | 1176 ps | R039 | 1052 ps | R047 |
+| setup at SS with OCV | met; the 950 MHz grade's goal at least +10 ps a level | tile +52.6 ps, top +36.2 ps | R039 | tile +24.0 ps, top +19.5 ps | R047 |
+| hold at FF (and SS) | met; the 950 MHz grade's goal at least +5 ps | tile +9.1 ps, top +12.5 ps (+28.1 ps at SS) | R039 | tile +6.7 ps (+20.7), top +10.8 ps (+23.5) | R047 |
+| fabric clock | 2000 ps, 60 ps uncertainty | met (within the top's slack) | R039 | met | R047 |
+| port budgets | issue 530, credit 470, writeback 590, AHB 900 ps, in both grades | met at SS and FF | R039 | met at SS and FF | R047 |
+| clock crossings | bounded by the faster period | 1176 ps, met | R039 | 1052 ps, met (`ahb_hresetn` +19.5 ps) | R047 |
+| port skew | within 5% of the period; 1.3's goal 47.6 ps at 1052 ps | 49.96 ps (window 58.8 ps) | R039 | 36.4 ps (window 52.6 ps) | R047 |
+| sustained rate | 1.0 add a cycle | 1.0 on the RTL and on the routed netlists | R039 | the same, at 1052 ps | R047 |
+| element-wise latency | at most 8 | 5 on the RTL and on the routed netlists | R039 | the same | R047 |
+| horizontal FP64 / FP32 / FP16 / BF16 / FP8 | 16 / 20 / 24 / 24 / 28 | 13 / 17 / 21 / 21 / 25, RTL and netlists | R039 | the same | R047 |
+| flat, top registers into tiles (setup SS / hold SS / hold FF) | 950 MHz: setup at least +10 ps, hold at least +5 ps; 850 MHz: met, figures against +10 / +5 | +43.5 / +37.5 / +92.2 ps | R047 | +34.2 / +95.3 / +90.7 ps | R047 |
+| flat, tiles into top registers | as above | +262.5 / +144.3 / +72.4 ps | R047 | +144.5 / +147.2 / +65.8 ps | R047 |
+| flat, fold loop (tile into tile), every lane pair | as above | +203.5 / +400.2 / +183.8 ps | R047 | +112.4 / +386.4 / +178.8 ps | R047 |
+| flat, input ports into tiles (port budgets) | as above | +15.8 / +122.1 / +38.2 ps | R047 | +26.8 / +127.0 / +45.9 ps | R047 |
+| flat, tiles to output ports (port budgets) | as above | +11.4 / +112.3 / +67.5 ps | R047 | +11.2 / +88.2 / +61.3 ps | R047 |
+| flat, hold inside each tile at FF | as above | +9.1 ps | R047 | +6.7 ps | R047 |
+| flat port reference | the mean arrival of the top's own registers | `u_seq.lane_src[12]`, 8.1 ps after it at SS | R047 | the same register, 7.4 ps after it | R047 |
+| views against flat, each tile pin group and top port group | views at most 2 ps better than flat (SS setup, FF hold) | all 56 groups met | R047 | 55 of 56 met; the tile's `fold_out_act` misses (open items) | R047 |
+| skew across all tiles | 100 ps | 6.4 ps (SS), 6.9 ps (FF); fold-loop registers 15.9 / 12.4 ps | R047 | 4.9 / 7.1 ps; fold-loop registers 13.2 / 12.6 ps | R047 |
+| tile aspect | 4:1 (3.95 to 4.05) | 4.00 (122.04 x 30.51 um) | R039 | the same outline | R047 |
+| die area (outline goals) | tile 3,705 to 3,742 um2, top 62,940 to 63,575 um2 | 3,723.4 um2, 63,258.1 um2 | R039 | the same | R047 |
+| tile utilization, routed | 58%; 1.3's goal at most 58.5% | 58.30% (sign-off's figure) | R039 | 58.30% | R047 |
+| tile routing | M1 to M5 | M1 to M5, M5 straps | R039 | the same | R047 |
+| top aspect | 1.7 (1.65 to 1.75) | 1.704 (192.67 x 328.32 um) | R039 | the same | R047 |
+| top channels between tiles | at most 10 um | 8.37 um | R011 | the same | R047 |
+| top routing | signals to M7, power M8 and M9 | as specified | R039 | as specified | R047 |
+| static IR drop | tile 1%, top 2% of 3% | tile 0.17%, top 1.68% (VDD), 1.33% (VSS) | R039 | tile 0.20%, top 1.87% (VDD), 1.45% (VSS) | R047 |
+| power, sign-off's figure (typical corner) | 1.3's goals: tile 5.497 mW, top 175.43 mW (15% over 1.2) | tile 4.780 mW, top 152.544 mW | R039 | tile 5.471 mW, top 168.45 mW | R047 |
+| SLVT share | at most 28% a level | 0%, 0% | R039 | tile 5.7%, top 2.5% | R047 |
+| top hold cells | 1.3's bound 1,000 | 823 | R039 | 825 | R047 |
+| scan chains | at most 600, each tile alone | tile 398 to 399 (4 chains); top 394 to 396 on clk (8), 45 on hclk | R039 | the same | R047 |
+| placed cells, all levels | about 197,000 | 141,266 (8 x 15,637 + 16,170), 28% under | R039 | 141,332 (8 x 15,637 + 16,236) | R047 |
 | release 1.2's ECO | no start cell moved, at most 150 cells added, 1.1's timing targets, port skew at most 50.5 ps, power at most 153.0 mW | 0 moved, 31 added, 1 removed; +36.2 / +12.5 ps; 49.96 ps; 152.544 mW | R039 | | |
 
 Figures come from the runs in `runs/`, each of which names its commit. Paths
@@ -158,7 +161,7 @@ the committed files.
 ## Open items
 
 * The placed design is 28% under the 197,000 cells of the estimate (141,266
-  at 850 MHz, R039; 141,332 at 950 MHz, R045). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
+  at 850 MHz, R039; 141,332 at 950 MHz, R047). `CVT_WIDTH` is at 64, its largest value, and no logic is added to
   reach a size. Widths below 64 are not built: the half-rate convert mode they
   need is not implemented, and the RTL stops elaboration for them.
 * Mutants survive sign-off's draw at both levels. At the top: 13 (a constant
@@ -172,7 +175,7 @@ the committed files.
 * The buffer macro has a typical-only timing view; its paths are derated 10%
   and remain estimates.
 * The top holds 823 hold cells (R037, kept by the ECO; 1.0 had 1,859), and
-  the 950 MHz top 825 (R045). 111 of them (113 at 950 MHz) reach
+  the 950 MHz top 825 (R047). 111 of them (113 at 950 MHz) reach
   scan inputs, on shift paths that join two leaves of the clock tree or start
   at a `scan_in` port; no shift path within a leaf has one. Most of the rest
   sit on the issue inputs, whose hold budget is 0 ps at the mean arrival
@@ -190,7 +193,7 @@ the committed files.
   first and last read by a script, the second by sign-off); the second cost
   117 hold cells (runs R030, R032, R033).
   The 950 MHz top reads 36.4 ps against its 52.6 ps window and its goal of
-  47.6 ps (R045): with the tree in SLVT, the issue registers lead by less.
+  47.6 ps (R047): with the tree in SLVT, the issue registers lead by less.
 * The top's power is 152.544 mW in sign-off's figure (R039; 1.1: 152.541
   mW), within 1.2's bound of 153.0 mW; 1.1's equal to 1.0's within 0.001 mW
   was a miss of 1.1's target of a lower figure: the 1,036 hold
@@ -207,34 +210,26 @@ the committed files.
   port, and no proof shows them redundant. From release 1.3 the FLAGS and
   crossing proofs read the patched slave; they check what a STATUS read
   returns for IDLE, not what IDLE means (verification plan, "Not covered").
-* Views against flat timing (`make views-compare`, R045): five pin groups
-  read more than 2 ps kinder by views than flat, and the comparison fails on
-  them. 950 MHz: the tile's `fold_out_act` at FF hold by 3.65 ps, traced to
-  the launching tile's early clock-to-output arc as the model writer builds
-  it (sign-off's parasitics did not change it), and the top's `scan_in` at SS
-  setup by 3.44 ps. 850 MHz: the top's `scan_in` by 5.71 ps and `iss_rm` and
-  `iss_tag` by 2.08 and 2.20 ps at SS setup. The `scan_in` gaps come from the
-  router's extraction in the top's view session; a trial that wrote the views
-  from sign-off's parasitics closed the 950 MHz one but left six AHB input
-  groups of the 850 MHz top 2.6 ps kind, and was not kept
-  (`runs/r044_views_and_grade.rst`). After the release, R046 tried three
-  early readings of the clock nets in the view step on R045's build
-  (`runs/r046_views_probe.rst`): with the top's clock nets on the least
-  capacitance, as the data nets are, all 56 groups of the 850 MHz grade pass,
-  with the top's inputs 8 to 27 ps harsher and no layout moved, since only the
-  top's hand-off views change; it is not in 1.4, was not run at 950 MHz, and
-  does not reach `fold_out_act`, whose gap is in a clock-to-output arc that
-  the view step keeps as written (one attempt on it, R044). The groups are also rows of
-  `signoff/pending`. Paths held by the crossing bounds (`ahb_hresetn` and
+* Views against flat timing (`make views-compare`, R047): one pin group
+  reads more than 2 ps kinder by views than flat, and the comparison fails on
+  it: the 950 MHz tile's `fold_out_act` at FF hold, by 3.65 ps, traced to the
+  launching tile's early clock-to-output arc as the model writer builds it
+  (sign-off's parasitics did not change it, R044). The view step keeps delay
+  arcs as written, and a change to the tile's views would move the 950 MHz
+  top's repair; one attempt was made on it. In R045 four more groups failed
+  (the top's `scan_in` at both grades, `iss_rm` and `iss_tag` at 850 MHz, 2.1
+  to 5.7 ps); R046 traced them to the early reading of the top's clock nets,
+  and from 27e8b09 those take the least capacitance as the data nets do
+  (`runs/r046_views_probe.rst`). The top's input groups then read 2 to 27 ps
+  harsher than before by views (the issue fields most), pessimism that the
+  hand-off views carry. Paths held by the crossing bounds (`ahb_hresetn` and
   `rst_n` into the other clock's synchronizer) are not in any view and are
-  left out of the comparison. `make views-compare` runs the 950 MHz grade
-  first and stops on its failure, so in R045 the 850 MHz comparison was run
-  by hand (`make views-compare-850`) in the release checkout.
+  left out of the comparison.
 * The top's hand-off views are pessimistic at the output ports: timed by them
   with the port budgets, the output groups read 12 to 42 ps harsher than flat
   at SS setup, and `wb_flags` reads -10.3 ps (950 MHz) and -11.0 ps (850
   MHz) and `wb_be` -13.2 ps (950 MHz), where flat timing reads +11.2, +11.4
-  and +22.7 ps (R045). Each clock-to-output arc carries the whole insertion
+  and +22.7 ps (R047). Each clock-to-output arc carries the whole insertion
   delay under the integrating level's late derate, with no credit for the
   clock path that the launching register shares with the port delays'
   reference register; that cause is reasoned, not split path by path. An
