@@ -125,11 +125,12 @@ Clocks
 ------
 
 ``clk`` (1176 ps) and ``hclk`` (2000 ps) are asynchronous to each other, and
-every crossing between them is synchronized inside. Each clock enters on one
-pin and has its own tree inside the macro. The insertion delay below runs from
-the clock pin to the mean arrival at the top's own registers, midway between
-early and late, and leaves out the buffer macros' clock pins and the tiles'
-internal registers.
+every crossing between them is synchronized inside. ``hclk`` may be stopped
+(held low) between transfers, and while ``ahb_hresetn`` is asserted once an
+edge has sampled it low. Each clock enters on one pin and has its own tree
+inside the macro. The insertion delay below runs from the clock pin to the
+mean arrival at the top's own registers, midway between early and late, and
+leaves out the buffer macros' clock pins and the tiles' internal registers.
 
 ======== ========================= ================= =================
 clock    pin                       insertion at SS   insertion at FF
@@ -269,23 +270,31 @@ Resets
 
 Both resets are synchronous and active low, so the clock of each must run
 while it is asserted. They can be asserted independently, and the interface
-specification ("Resets") gives what each does alone and both together.
+specification ("Resets") gives what each does alone and both together, edge
+by edge.
 
 ``rst_n`` with ``clk`` clears the operand queue, the credit count (back to
 64), every operation in flight and FLAGS, and keeps CTRL. While it is
-asserted the issue port accepts nothing, ``crd_return`` and ``wb_valid`` are
-0, and a FLAGS access ends in an ERROR response, while CTRL and STATUS
-accesses complete as usual. An operation sampled at the first edge after the
-reset is accepted.
+asserted the issue port accepts nothing and a FLAGS access ends in an ERROR
+response, while CTRL and STATUS accesses complete as usual. An operation
+sampled at the first edge after the reset is accepted.
 
-``ahb_hresetn`` with ``hclk`` returns CTRL to 0, and its ``clk``-side copy
-within three ``clk`` edges, and clears the slave's state and any FLAGS access in flight. FLAGS and the
-operations in flight are kept. While it is asserted ``ahb_hreadyout`` is 1
-with an OKAY response, and no transfer is accepted. A transfer whose address
-phase is sampled at the first edge after the reset is served. For eight
-``hclk`` edges after the reset ends neither the FLAGS nor the CTRL handshake
-starts, so a FLAGS access in that window waits and a CTRL write completes but
-stays pending.
+``ahb_hresetn`` with ``hclk`` returns CTRL to 0 and clears the slave's state
+and any FLAGS access in flight. FLAGS and the operations in flight are kept.
+``clk`` need not run during it. The ``clk``-side copy of CTRL takes 0 within
+three ``clk`` edges of the first edge that ``clk`` gives once ``ahb_hresetn``
+has fallen, so where ``clk`` is stopped or not yet started it keeps its old
+value until ``clk`` runs. Meanwhile CTRL and STATUS.CTRL_PENDING read 0. For
+eight ``hclk`` edges after the reset ends neither the FLAGS nor the CTRL
+handshake starts, and the ``clk`` side stays in reset until the ``hclk`` side
+has seen it in reset after those eight edges, and then for four or five more
+``clk`` edges. A FLAGS access in that time waits and a CTRL write completes
+but stays pending.
+
+After power-up the ``clk``-side copy of CTRL is undefined until the ``clk``
+side has taken the first ``ahb_hresetn``. So ``ahb_hresetn`` must be asserted
+before the first operation is issued, and that operation issued no earlier
+than the third ``clk`` edge that ``clk`` gives once ``ahb_hresetn`` has fallen.
 
 STATUS.IDLE (from release 1.2) reads 1 when the ``clk`` side holds no
 operation. Before asserting ``rst_n`` or stopping ``clk`` without losing
@@ -298,6 +307,10 @@ operation that enters and leaves between two reads can be missed. The crossing
 is bounded like the others (1176 ps from the clock edge, clock latency left
 out; +904 ps of setup slack at SS in sign-off of run R038). The interface specification
 gives the bounds and the value after each reset.
+
+While ``clk`` is stopped, a FLAGS access waits until ``clk`` runs again and
+holds the bus, so software makes none. A CTRL write completes but stays
+pending until then.
 
 Test
 ----

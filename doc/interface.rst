@@ -222,9 +222,10 @@ An operation that is invalid with no NaN operand gives the default NaN. With
 CTRL.DN set every NaN result is the default NaN. With CTRL.DN clear, a NaN result
 of an operation with a NaN operand is operand A if A is a NaN, else operand B, as
 given (SUB does not change B's sign), made quiet by setting its most significant
-mantissa bit. A convert of a NaN keeps the sign and the most significant mantissa
-bits that fit, fills the rest with zeros, and sets the most significant mantissa
-bit. A NaN written to E4M3 is ``S.1111.111``.
+mantissa bit, in the FP8 formats too (E5M2 ``0x7D`` gives ``0x7F``). A convert
+of a NaN keeps the sign and the most significant mantissa bits that fit, fills
+the rest with zeros, and sets the most significant mantissa bit. A NaN written
+to E4M3 is ``S.1111.111``.
 
 Minimum and maximum
 ~~~~~~~~~~~~~~~~~~~
@@ -276,8 +277,9 @@ out with the operation's rounding and flags, and the result is active. When one
 is active it passes on unrounded and with no flag. It is still read as an
 operand, so with CTRL.FZ set a subnormal partial passes on as a zero of its
 sign, in every pass. Any other partial, a NaN or an infinity included, passes
-on unchanged. When neither is active the result is inactive. Only the pairs in
-the table are carried out, so no other lane or element adds a flag in any pass.
+on unchanged, also with CTRL.DN set. When neither is active the result is
+inactive. Only the pairs in the table are carried out, so no other lane or
+element adds a flag in any pass.
 A reduction with no active element gives +0 with no flag. The ``wb_flags`` of a
 horizontal operation are the OR of the flags of every pass.
 
@@ -318,8 +320,8 @@ Credits
 The scheduler holds 64 credits after ``rst_n`` and sends an operation only while
 it holds one. The top keeps the same count: it falls when ``iss_valid`` is
 sampled 1 and rises at each read edge. An ``iss_valid`` sampled while the count is
-0 is dropped and sets FLAGS.OVERRUN. An issue and a returned credit in one cycle
-are both counted.
+0 is dropped and sets FLAGS.OVERRUN at that edge. An issue and a returned credit
+in one cycle are both counted.
 
 Results on the east port
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,12 +355,23 @@ bit  name    meaning
 4    SAT     saturate FP8 results
 ==== ======= ===============================================================
 
+Bits 31:5 of CTRL read as zero and ignore writes.
+
 CTRL is held in the ``hclk`` domain and copied to the ``clk`` domain by a
 handshake. An access to CTRL completes with no wait state and OKAY. A read
 returns the ``hclk``-side value. An operation uses the ``clk``-side copy in force
 at its read edge. The ``clk``-side copy takes each written value whole, every
 field at one edge. STATUS.CTRL_PENDING is 1 from the data phase of a write until
-the ``clk``-side copy holds the written value.
+the ``clk``-side copy holds the last value written, also when the copy held that
+value already.
+
+CTRL_PENDING falls no later than the 18th ``hclk`` edge after the edge at which
+the data phase of the last write ends, or the 28th ``hclk`` edge after
+``ahb_hresetn`` ends where that is later. This bound and that of a FLAGS access
+below hold with both clocks running, ``clk`` at 1176 ps or faster and ``hclk``
+at 2000 ps, and count a synchronizer that resolves one edge late at every
+crossing, the eight-edge holdoff after ``ahb_hresetn`` and the ``clk`` side's
+reset that follows it (section "Resets").
 
 FLAGS
 ~~~~~
@@ -374,6 +387,8 @@ bit  name       set by
 5    ILLEGAL    an operation with an illegal encoding
 ==== ========== ============================================================
 
+Bits 31:6 of FLAGS read as zero and ignore writes.
+
 FLAGS is held in the ``clk`` domain. Every access, read or write, is passed to a
 ``clk``-side responder, and the transfer waits (``ahb_hreadyout`` 0) until it
 answers. At the ``clk`` edge at which the responder takes the request it answers
@@ -383,6 +398,11 @@ cleared stays set. While ``rst_n`` is asserted at that edge the responder answer
 "in reset", and the transfer ends with a two-cycle ERROR response and changes
 nothing. Accesses complete in order, so a read that follows a clear returns the
 flags after the clear.
+
+An access ends no later than the latest of three ``hclk`` edges: the eighth
+after the edge that samples its address phase, the 12th after the edge at which
+the previous FLAGS access ended, and the 17th after ``ahb_hresetn`` ends. An
+ERROR response ends one edge later.
 
 STATUS
 ~~~~~~
@@ -396,7 +416,10 @@ bit  name          meaning
                    releases 1.0 and 1.1)
 ==== ============= ==========================================================
 
-Bits 31:3 of STATUS read as zero.
+Bits 31:3 of STATUS read as zero. An access to STATUS completes with no wait
+state and OKAY, and a write is ignored. The read data show ``rst_n`` as the
+first flop of CORE_RESET's synchronizer took it two ``hclk`` edges earlier, as
+for IDLE below.
 
 IDLE
   An operation is *held* from the ``clk`` edge that accepts it until the ``clk``
@@ -443,10 +466,14 @@ Resets
   Clears the queue, the credit count (back to 64), every operation in flight (no
   result of it appears) and FLAGS. CTRL, its ``clk``-side copy and the FLAGS
   responder, which only ``ahb_hresetn`` resets, are kept; an answer that the
-  responder gave before the reset stands. While it is asserted the issue port accepts
-  nothing, ``crd_return`` and ``wb_valid`` are 0, FLAGS accesses end in ERROR, and
-  CTRL and STATUS accesses complete as usual. An operation sampled at the first
-  edge after it ends is accepted. The IDLE register is 1 from the first ``clk``
+  responder gave before the reset stands. From the first edge that samples it
+  low the issue port accepts nothing, and ``crd_return`` and ``wb_valid`` are 0.
+  A credit or result whose ``crd_return`` or ``wb_valid`` is sampled 1 at that
+  edge still leaves, and FLAGS is cleared at that edge, so the flags of that
+  result are lost. While it is asserted FLAGS accesses end in ERROR, CTRL and
+  STATUS accesses complete as usual, and a CTRL write made during it reaches
+  the ``clk``-side copy as usual. An operation sampled at the first edge after
+  it ends is accepted. The IDLE register is 1 from the first ``clk``
   edge at which ``rst_n`` is sampled low, so once the synchronizer has passed it
   (in the read data sampled at the third ``hclk`` edge after that ``clk`` edge,
   or at the fourth where that edge falls within the first flop's window) STATUS
@@ -457,20 +484,39 @@ Resets
   sampled low.
 
 ``ahb_hresetn`` alone
-  Returns CTRL to 0, and its ``clk``-side copy within three ``clk`` edges, and
-  clears the slave's state and any FLAGS access in flight. A FLAGS access that
-  the reset cuts is either dropped or carried out once, at a ``clk`` edge no
-  later than the third after ``ahb_hresetn`` is asserted, so a flag raised at
-  that edge or later stays set. FLAGS and the operations in flight are kept.
-  While it is asserted ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no
-  transfer is accepted. A transfer whose address phase is sampled at the first
-  edge after it ends is served. For eight ``hclk`` edges after it ends, while
-  the ``clk`` side takes the reset and the acknowledge of any cut access dies
-  out, neither handshake starts: a FLAGS access waits (``ahb_hreadyout`` 0),
-  and a CTRL write completes at once but stays pending. The reset may be as
-  short as one ``hclk`` edge. Eight edges leave about 3 ns to spare at
-  850 MHz, and would serve a ``clk`` down to about 550 MHz. The IDLE
-  synchronizer has no reset and goes on sampling while ``hclk`` runs, so a
+  Returns CTRL to 0, clears the slave's state and any FLAGS access in flight,
+  and keeps FLAGS and the operations in flight. From the first ``hclk`` edge
+  that samples it low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no
+  transfer is accepted. A transfer whose data phase ends at that edge still
+  ends with its own response, and CTRL returns to 0 at that edge, also when a
+  CTRL write ends there. CTRL and STATUS.CTRL_PENDING then read 0 until the
+  next CTRL write. A transfer whose address phase is sampled at the first edge
+  after the reset ends is served. The reset may be as short as one ``hclk``
+  edge, and ``clk`` need not run during it.
+
+  The ``clk`` side takes the reset at the ``clk`` edges that ``clk`` gives once
+  ``ahb_hresetn`` has fallen. Where ``clk`` is stopped or not yet started, these
+  are its first edges after it starts. Counting from the first of them, the
+  ``clk``-side copy of CTRL holds 0 from the third edge, or from the fourth
+  where the first falls within the setup and hold window of the reset
+  synchronizer's first flop. Until then the copy keeps its old value, while
+  CTRL and CTRL_PENDING already read 0. An operation sampled at the third edge
+  or later is read after the copy holds 0. A FLAGS access that the reset cuts
+  is either dropped or carried out once, at the third edge or earlier, so a
+  flag raised at that edge or later stays set.
+
+  For eight ``hclk`` edges after the reset ends, while the acknowledge of any
+  cut access dies out, neither handshake starts: a FLAGS access waits
+  (``ahb_hreadyout`` 0), and a CTRL write completes at once but stays pending.
+  Eight edges leave about 3 ns to spare at 850 MHz, and would serve a ``clk``
+  down to about 550 MHz. The ``clk`` side (the copy, its acknowledge and the
+  FLAGS responder) stays in reset until the ``hclk`` side, after the eight
+  edges, has seen it in reset through a synchronizer, and then for four more
+  ``clk`` edges, or five where the first of them falls within the reset
+  synchronizer's window. A handshake that starts in that time is taken once
+  the ``clk`` side leaves reset.
+
+  The IDLE synchronizer has no reset and goes on sampling while ``hclk`` runs, so a
   STATUS read whose address phase is sampled at the first ``hclk`` edge after
   ``ahb_hresetn`` ends returns
   the IDLE register's value from two ``hclk`` edges before its data are
@@ -499,8 +545,10 @@ reduction behind element-wise work        the reduction's read waits for no earl
                                           they empty behind the earlier operations
 element-wise work behind a reduction      its read waits until the reduction's last
                                           pass has entered the operand registers
-two CTRL writes in quick succession       the ``clk``-side copy takes each value in
-                                          turn, in write order
+CTRL writes in quick succession           the ``clk``-side copy takes them in write
+                                          order, skipping a value that is written
+                                          over before its handshake starts, so the
+                                          last value always reaches it
 CTRL write with operations in flight      operations read before the ``clk``-side
                                           copy changes use the old value, later ones
                                           the new value
