@@ -8,6 +8,9 @@ CHECK_SIM := poppy sim -nospecify --threads $(CHECK_SIM_THREADS) --seed 1 --time
 # and two random states) that must sample as the four-state run does
 XCHECK_SIM := $(CHECK_SIM) --top vfa_xcheck_tb
 XCHECK_START_OPTIONS := --two-state-module vfa_top
+
+# the testbench with every flop of vfa_top starting at 1
+ONES_START_OPTIONS := $(XCHECK_START_OPTIONS) --two-state=1
 XCHECK_STARTS := --two-state=1 --two-state=random:1 --two-state=random:2
 
 # netlist shift simulation, $(1) folder of the generated chain table and
