@@ -14,6 +14,7 @@
     "build/grade_950/src/rtl/vfa_cvt.sv",
     "build/grade_950/src/rtl/vfa_tile.sv",
     "build/grade_950/src/rtl/vfa_sync.sv",
+    "build/grade_950/src/rtl/vfa_reset_sync.sv",
     "build/grade_950/src/rtl/vfa_regfile.sv",
     "build/grade_950/src/rtl/vfa_issue.sv",
     "build/grade_950/src/rtl/vfa_queue.sv",
@@ -73,7 +74,10 @@
       "+test=reset_fabric +hclk_offset_ps=371",
       "+test=flags_access +hclk_offset_ps=371",
       "+test=ctrl_write +hclk_offset_ps=371",
-      "+test=idle +hclk_offset_ps=371"
+      "+test=idle +hclk_offset_ps=371",
+      "+test=fabric_reset_stopped +hclk_offset_ps=371",
+      "+test=fabric_reset_late +hclk_offset_ps=371",
+      "+test=fabric_reset_handshake +hclk_offset_ps=371"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,6 +14,7 @@
     "build/eco/src/rtl/vfa_cvt.sv",
     "build/eco/src/rtl/vfa_tile.sv",
     "build/eco/src/rtl/vfa_sync.sv",
+    "build/eco/src/rtl/vfa_reset_sync.sv",
     "build/eco/src/rtl/vfa_regfile.sv",
     "build/eco/src/rtl/vfa_issue.sv",
     "build/eco/src/rtl/vfa_queue.sv",
@@ -73,7 +74,10 @@
       "+test=reset_fabric",
       "+test=flags_access",
       "+test=ctrl_write",
-      "+test=idle"
+      "+test=idle",
+      "+test=fabric_reset_stopped",
+      "+test=fabric_reset_late",
+      "+test=fabric_reset_handshake"
     ]
   },
   "spec": "doc/interface.rst",

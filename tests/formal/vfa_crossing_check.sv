@@ -20,7 +20,7 @@ module vfa_crossing_check #(
   input logic        result_illegal,
   input logic        overrun,
   input logic        core_idle,
-  input logic [5:0]  late
+  input logic [7:0]  late
 );
 
   // the slave, the CTRL copy with the fabric reset synchronizer, and the FLAGS responder
@@ -29,6 +29,8 @@ module vfa_crossing_check #(
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic        fabric_rst_n;
+  logic        fabric_reset_hold;
+  logic        fabric_reset_first;
   logic        ctrl_req;
   logic [4:0]  ctrl_data;
   logic        ctrl_ack;
@@ -55,16 +57,21 @@ module vfa_crossing_check #(
   logic ctrl_ack_old;
   logic rst_n_old;
   logic core_idle_old;
+  logic hold_old;
+  logic first_old;
   logic flags_req_seen;
   logic ctrl_req_seen;
   logic flags_ack_seen;
   logic ctrl_ack_seen;
   logic rst_n_seen;
   logic core_idle_seen;
+  logic hold_seen;
+  logic first_seen;
 
   always_ff @(posedge hclk) begin
     flags_req_old <= flags_req;
     ctrl_req_old <= ctrl_req;
+    hold_old <= fabric_reset_hold;
   end
 
   always_ff @(posedge clk) begin
@@ -72,6 +79,7 @@ module vfa_crossing_check #(
     ctrl_ack_old <= ctrl_ack;
     rst_n_old <= rst_n;
     core_idle_old <= core_idle;
+    first_old <= fabric_reset_first;
   end
 
   assign flags_req_seen = late[0] && hclk_rose ? flags_req_old : flags_req;
@@ -80,6 +88,8 @@ module vfa_crossing_check #(
   assign ctrl_ack_seen = late[3] && clk_rose ? ctrl_ack_old : ctrl_ack;
   assign rst_n_seen = late[4] && clk_rose ? rst_n_old : rst_n;
   assign core_idle_seen = late[5] && clk_rose ? core_idle_old : core_idle;
+  assign hold_seen = late[6] && hclk_rose ? hold_old : fabric_reset_hold;
+  assign first_seen = late[7] && clk_rose ? first_old : fabric_reset_first;
 
   vfa_ahb #(
     .HANDSHAKE_HOLD (HANDSHAKE_HOLD)
@@ -98,6 +108,8 @@ module vfa_crossing_check #(
     .ahb_hrdata     (ahb_hrdata),
     .rst_n          (rst_n_seen),
     .core_idle      (core_idle_seen),
+    .fabric_reset_hold (fabric_reset_hold),
+    .fabric_reset_first (first_seen),
     .ctrl_req       (ctrl_req),
     .ctrl_data      (ctrl_data),
     .ctrl_ack       (ctrl_ack_seen),
@@ -113,7 +125,9 @@ module vfa_crossing_check #(
     .clk          (clk),
     .scan_en      (1'b0),
     .ahb_hresetn  (hresetn_clk),
+    .fabric_reset_hold (hold_seen),
     .fabric_rst_n (fabric_rst_n),
+    .fabric_reset_first (fabric_reset_first),
     .ctrl_req     (ctrl_req_seen),
     .ctrl_data    (ctrl_data),
     .ctrl_ack     (ctrl_ack),
@@ -153,7 +167,7 @@ module vfa_crossing_check #(
     .req_synced (u_flags_resp.req_sync),
     .take       (u_flags_resp.take),
     .accept     (ahb_hresetn && u_ahb.flags_state == 3'd1 && u_ahb.flags_ack_sync),
-    .reset_held (!u_ctrl_copy.reset_first)
+    .reset_held (!u_ctrl_copy.u_reset_sync_0.meta)
   );
 
   vfa_handshake_check u_ctrl_handshake (
@@ -170,7 +184,7 @@ module vfa_crossing_check #(
     .req_synced (u_ctrl_copy.req_sync),
     .take       (u_ctrl_copy.take),
     .accept     (ahb_hresetn && ctrl_req && u_ahb.ctrl_ack_sync),
-    .reset_held (!u_ctrl_copy.reset_first)
+    .reset_held (!u_ctrl_copy.u_reset_sync_0.meta)
   );
 
   // a FLAGS clear acts once, and never after the reset has reached the clk side
@@ -266,6 +280,23 @@ module vfa_crossing_check #(
     end
     if (armed && hclk_rose && pending_edge && !u_ahb.ctrl_pending) begin
       copy_equal_when_pending_falls: assert (copy == u_ahb.ctrl);
+    end
+  end
+
+  // Steps for the proofs by induction, which the held fabric reset (release
+  // 1.5) needs: it keeps the clk side in reset for long. A running handshake
+  // carries CTRL as it stands unless a write followed, no handshake runs
+  // while the reset is held, and after the holdoff the clk side stays in
+  // reset while it is held.
+  always_comb begin
+    if (armed && hclk_rose) begin
+      data_of_running_handshake: assert (!u_ahb.ctrl_req || u_ahb.ctrl_dirty || u_ahb.ctrl_data == u_ahb.ctrl);
+      if (u_ahb.fabric_reset_hold) begin
+        no_request_while_held: assert (!ctrl_req && !flags_req);
+      end
+      if (u_ahb.fabric_reset_hold && !u_ahb.holdoff) begin
+        clk_side_in_reset_while_held: assert (!fabric_rst_n);
+      end
     end
   end
 

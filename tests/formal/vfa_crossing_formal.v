@@ -18,7 +18,7 @@ module vfa_crossing_formal #(
   input        idle_next,
   input [8:0]  arrival,
   input        hresetn_late,
-  input [5:0]  late
+  input [7:0]  late
 );
 
   // Time runs in units of 4 ps, and each solver step goes to the next clock
@@ -60,10 +60,10 @@ module vfa_crossing_formal #(
     assume (clk_wait >= 9'd1 && clk_wait <= CLK_HALF + 9'd1);
     assume (hclk_wait >= 9'd1 && hclk_wait <= HCLK_HALF + 9'd1);
     if (!(clk_rising && hclk_rose && step_time <= METASTABLE)) begin
-      assume (late[1:0] == 2'd0);
+      assume ({late[6], late[1:0]} == 3'd0);
     end
     if (!(hclk_rising && clk_rose && step_time <= METASTABLE)) begin
-      assume (late[5:2] == 4'd0);
+      assume ({late[7], late[5:2]} == 5'd0);
     end
   end
 
