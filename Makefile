@@ -159,9 +159,10 @@ include flow/eco/eco.mk
 include grade_950/grade.mk
 include flow/tile_950/tile_950.mk
 include flow/top_950/top_950.mk
+include flow/eco/fabric_reset.mk
 include tests/views.mk
 
-all: tile top-synth top-early $(TOP_TARGETS) eco tile-950 top-950
+all: tile top-synth top-early $(TOP_TARGETS) eco tile-950 top-950 fabric-reset-eco
 
 # the top's placed layout against its floorplan and scan settings
 TOP_CHECK = python3 flow/check_floorplan.py --limits $(CHECK_LIMITS) --prefix top \

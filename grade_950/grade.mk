@@ -1,17 +1,14 @@
-# sources of the 950 MHz grade: release 1.2's patched RTL and testbench, with
-# the testbench's hclk offset as a plusarg
+# sources of the 950 MHz grade: the patched RTL and testbench of releases 1.2
+# and 1.5, with the testbench's hclk offset as a plusarg
 GRADE := $(B)/grade_950
 GRADE_SRC := $(GRADE)/src
-GRADE_PATCHES := $(ECO_PATCHES) grade_950/tb_hclk_offset.patch
+GRADE_PATCHES := $(ECO_LOCKED_PATCHES) grade_950/tb_hclk_offset.patch $(FABRIC_RESET_PATCHES)
 
 $(GRADE_SRC)/src.sum: FORCE
 	$(call stamp,$(wildcard rtl/*.sv rtl/models/*.sv tb/*) $(GRADE_PATCHES),)
 
 $(GRADE_SRC)/applied: $(GRADE_SRC)/src.sum
-	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
-	cp -r rtl tb $(GRADE_SRC)/
-	for p in $(GRADE_PATCHES); do patch -s -d $(GRADE_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$p || exit 1; done
-	@if find $(GRADE_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "grade-src: a patch left rejects"; exit 1; fi
+	$(call apply_patches,$(GRADE_SRC),$(GRADE_PATCHES))
 	touch $@
 
 grade-src: $(GRADE_SRC)/applied
@@ -29,7 +26,7 @@ grade-bench-selftest: $(GRADE_SRC)/applied
 	@mkdir -p $(GRADE_BENCH_SELFTEST)
 	@for c in $(GRADE_SELFTEST_CASES); do \
 	  offset=$${c%:*}; log=$(GRADE_BENCH_SELFTEST)/offset_$$offset.log; \
-	  timeout 300 $(BENCH_SIM) $(addprefix $(GRADE_SRC)/,$(TOP_RTL)) rtl/models/fakeregfile_64x64.sv $(ICG_MODEL) \
+	  timeout 300 $(BENCH_SIM) $(addprefix $(GRADE_SRC)/,$(ECO_TOP_RTL)) rtl/models/fakeregfile_64x64.sv $(ICG_MODEL) \
 	    $(GRADE_SELFTEST_TB)/vfa_tb_pkg.sv $(GRADE_SELFTEST_TB)/vfa_tb.sv \
 	    +test=offset_probe +period_ns=1.052 +hclk_offset_ps=$$offset > $$log 2>&1; \
 	  grep -q 'unknown test offset_probe' $$log \

@@ -5,11 +5,12 @@
 include = "signoff/vfa_top_eco.limits.toml"
 design = "designs/vfa_top_eco.json"
 
-# the ECO's netlist is the patched RTL synthesised with 1.1's top settings
+# the top after release 1.5's ECO on release 1.2's; the netlist is the RTL
+# with both patches synthesised with 1.1's top settings
 [files]
-synth = "build/eco/synth/vfa_top.v"
-def = "build/top_eco/final.def"
-gds = "build/top_eco/final.gds"
+synth = "build/eco/synth_fabric_reset/vfa_top.v"
+def = "build/top_fabric_reset/final.def"
+gds = "build/top_fabric_reset/final.gds"
 
 [[mode]]
 name = "func"
@@ -155,7 +156,20 @@ reason = "request and acknowledge toggles of the CTRL handshake and the FLAGS ch
 scheme = "reset"
 from = ["ahb_hresetn"]
 to = ["u_ctrl_copy.u_reset_sync_0.meta"]
-reason = "the fabric reset reaches the clk-side CTRL copy and the FLAGS responder only through its reset synchronizer"
+gated_by = ["u_ctrl_copy.u_reset_sync_0.hold_meta"]
+reason = "the fabric reset reaches the clk-side CTRL copy and the FLAGS responder only through its reset synchronizer; from release 1.5 the held reset's own first stage clears the second stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.fabric_reset_hold"]
+to = ["u_ctrl_copy.u_reset_sync_0.hold_meta"]
+reason = "the fabric reset held on hclk until the clk side is seen in reset (release 1.5); its own first stage clears the second stage of the pin's synchronizer, so both resolve in that flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_copy.u_reset_sync_0.q"]
+to = ["u_ahb.u_sync_fabric.meta"]
+reason = "the clk side's first reset stage, read on hclk through its own two-flop vfa_sync to end the held fabric reset (release 1.5)"
 
 [[crossing]]
 scheme = "reset"
@@ -193,8 +207,15 @@ reason = "the responder's answer is held on clk from the acknowledge on; the sla
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_08568_", "u_ahb.u_sync_idle.meta$_DFF_P_", "u_ahb.u_sync_idle.q$_DFF_P_", "u_seq.idle$_SDFF_PP1_"]
-reason = "_08568_ was the gate that drove ahb_hrdata[2] through its port buffer; the ECO's copy of that output's cone, which adds STATUS.IDLE, drives the buffer now, and the old gate, left without a load, is removed. The IDLE register and the two flops of its synchronizer are the new clock sinks, each on an existing leaf with no clock gate above it: the register on a leaf of the clk register tree, the synchronizer on a leaf of the existing hclk synchronizer"
+except = ["_08568_", "u_ahb.u_sync_idle.meta$_DFF_P_", "u_ahb.u_sync_idle.q$_DFF_P_", "u_seq.idle$_SDFF_PP1_",
+  "u_ahb.u_sync_fabric.meta$_DFF_P_", "u_ahb.u_sync_fabric.q$_DFF_P_", "u_ahb.fabric_reset_hold$_SDFFE_PP1P_",
+  "u_ctrl_copy.u_reset_sync_0.hold_meta$_DFF_P_",
+  "_10743_", "_10744_", "_10745_", "_10746_", "_10747_", "_10748_", "_10749_", "_10750_", "_10751_",
+  "_10752_", "_11015_", "_11016_", "_11017_", "_11019_", "_11020_", "_11021_", "_11022_", "_11023_",
+  "_11024_", "_11025_", "_11336_", "_11338_", "_11339_", "_11340_", "_11341_", "_11415_", "_11417_",
+  "_11418_", "_11419_", "_11470_", "hold12973", "hold12984", "hold13115", "hold13273", "load_slew10423",
+  "load_slew10424"]
+reason = "_08568_ was the gate that drove ahb_hrdata[2] through its port buffer; the ECO's copy of that output's cone, which adds STATUS.IDLE, drives the buffer now, and the old gate, left without a load, is removed. The IDLE register and the two flops of its synchronizer are the new clock sinks, each on an existing leaf with no clock gate above it: the register on a leaf of the clk register tree, the synchronizer on a leaf of the existing hclk synchronizer. Release 1.5 adds the held fabric reset and the two flops of its synchronizer as sinks on that same hclk leaf, and the held reset's first stage on clk as a sink on the nearest leaf of the clk register tree; the second stage of the pin's synchronizer keeps its place, and the D pins of the hclk side's handshake registers (CTRL and FLAGS requests, held data, state) and of the second synchronizer's second stage move to the new cones; the 36 cells of their old cones, left without a load, are removed"
 
 # the ECO's own targets (specification, "Release 1.2: STATUS.IDLE as a functional ECO")
 [[goal]]

@@ -2,9 +2,11 @@
 """Functional ECO patch: the fan-in cones that change between two netlists.
 
 Registers are matched by instance name. A register of the new netlist that the
-start lacks is new, and so is every register or output port whose cone reaches
-a new register. The cones of those endpoints, back to registers, ports and
-constants, are written as a Tcl patch that the layout's ECO step applies.
+start lacks is new. Every register or output port whose cone reaches a new
+register is an endpoint of the patch: the cones of the endpoints, back to
+registers, ports and constants, are written as a Tcl patch that the layout's
+ECO step applies, and a start register among them keeps its place while its D
+pin moves to the copied cone.
 """
 import argparse
 import re
@@ -100,6 +102,9 @@ def main():
     parser.add_argument("--start", required=True, help="netlist of the start layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--take", nargs="*", default=[],
+                        help="start registers, by name before the kind's suffix, whose cone changes among "
+                             "registers that both netlists hold, so that no new register shows it")
     parser.add_argument("--out", required=True, help="Tcl patch")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -107,6 +112,22 @@ def main():
     directions = read_lef_pins(args.lef)
     ports, instances, aliases = read_netlist(args.new)
     _, start_instances, _ = read_netlist(args.start)
+
+    # Synthesis names a register after its kind too ($_DFF_P_, $_SDFF_PP0_),
+    # which changes with the logic at its D pin: a register of the start is
+    # matched by the name before that suffix.
+    def base_name(name):
+        return re.sub(r"\$_[A-Z0-9_]+$", "", name)
+
+    start_by_base = defaultdict(list)
+    for name, (master, _) in start_instances.items():
+        if SEQUENTIAL.match(master):
+            start_by_base[base_name(name)].append(name)
+    renamed = {}
+    for name, (master, _) in list(instances.items()):
+        if SEQUENTIAL.match(master) and name not in start_instances and len(start_by_base[base_name(name)]) == 1:
+            renamed[name] = start_by_base[base_name(name)][0]
+            instances[renamed[name]] = instances.pop(name)
 
     def resolve(net):
         seen = set()
@@ -168,13 +189,21 @@ def main():
         return [(pin, net) for pin, net in pins.items()
                 if net and pin_direction(directions, master, pin) == "INPUT" and pin != "CLK"]
 
-    # endpoints: new registers, and registers and outputs whose cone reaches one
+    taken = set()
+    for base in args.take:
+        matches = [name for name in registers if base_name(name) == base and name in start_instances]
+        if len(matches) != 1:
+            sys.exit(f"cones: --take {base} matches {len(matches)} registers of both netlists")
+        taken.add(matches[0])
+
+    # endpoints: new registers, registers and outputs whose cone reaches one,
+    # and the registers taken by name
     endpoints = {}
     for name in registers:
         for pin, net in data_pins(name):
             cells, leaves = set(), set()
             cone(net, cells, leaves)
-            if name in new_registers or any(leaf[0] == "reg" and leaf[1] in new_registers for leaf in leaves):
+            if name in new_registers or name in taken or any(leaf[0] == "reg" and leaf[1] in new_registers for leaf in leaves):
                 endpoints[(name, pin)] = (net, cells, leaves)
     for port, direction in ports.items():
         if direction != "output":
@@ -187,9 +216,12 @@ def main():
         if any(leaf[0] == "reg" and leaf[1] in new_registers for leaf in leaves):
             endpoints[("port", port)] = (net, cells, leaves)
 
+    # a start register whose cone changes keeps its place, and its data pin
+    # moves to the copy
     changed_registers = sorted({name for name, pin in endpoints if name != "port" and name not in new_registers})
-    if changed_registers:
-        sys.exit(f"cones: registers of the start whose cone changes are not handled: {changed_registers}")
+    for name, pin in endpoints:
+        if name in changed_registers and pin != "D":
+            sys.exit(f"cones: register {name} of the start changes at its pin {pin}, not at D")
 
     cells = set(new_registers)
     leaves = set()
@@ -231,6 +263,10 @@ def main():
     for (name, pin), (net, _, _) in sorted(endpoints.items()):
         if name == "port":
             lines.append(f"lappend eco_outputs [list {{{pin}}} [list {reference(net)}]]")
+    lines.append("set eco_inputs {}")
+    for (name, pin), (net, _, _) in sorted(endpoints.items()):
+        if name in changed_registers:
+            lines.append(f"lappend eco_inputs [list {{{name}}} {pin} [list {reference(net)}]]")
     lines.append("set eco_clocks {}")
     for name in new_registers:
         lines.append(f"lappend eco_clocks [list {{{name}}} {resolve(instances[name][1]['CLK'])}]")
@@ -241,6 +277,11 @@ def main():
         report.write(f"new registers: {len(new_registers)}\n")
         for name in new_registers:
             report.write(f"  {name} ({instances[name][0]}, clock {instances[name][1]['CLK']})\n")
+        for name, start_name in sorted(renamed.items()):
+            report.write(f"register {name} is the start's {start_name}\n")
+        report.write(f"start registers whose data pin moves to the copy: {len(changed_registers)}\n")
+        for name in changed_registers:
+            report.write(f"  {name} ({instances[name][0]})\n")
         report.write(f"endpoints: {len(endpoints)}\n")
         for (name, pin), (net, endpoint_cells, endpoint_leaves) in sorted(endpoints.items()):
             report.write(f"  {name} {pin}: {len(endpoint_cells)} cells, {len(endpoint_leaves)} inputs\n")

@@ -1,34 +1,50 @@
 # Release 1.2: STATUS.IDLE as a functional ECO on release 1.1's routed top
 # (specification, "Release 1.2: STATUS.IDLE as a functional ECO").
 #
-# rtl/ and tb/ stay as at release 1.1; the change to them is kept as patches in
-# eco/, which are applied here to copies under build/eco/src.
+# rtl/ and tb/ stay as at release 1.1; the changes to them are kept as patches,
+# which are applied here to copies: release 1.2's in eco/, release 1.5's in
+# fabric_reset/. build/eco/src holds them all and serves the checks; the 1.2
+# ECO itself is built from build/eco/base/src, with release 1.2's alone.
 ECO := $(B)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_BASE_SRC := $(ECO)/base/src
+ECO_LOCKED_PATCHES := eco/rtl.patch eco/tb.patch
+FABRIC_RESET_PATCHES := fabric_reset/rtl.patch fabric_reset/tb.patch
+ECO_PATCHES := $(ECO_LOCKED_PATCHES) $(FABRIC_RESET_PATCHES)
+
+# the sources after the patches, which add the fabric reset's synchronizer
+ECO_TOP_RTL = $(patsubst rtl/vfa_sync.sv,rtl/vfa_sync.sv rtl/vfa_reset_sync.sv,$(TOP_RTL))
+ECO_TOP_SYNTH_RTL = $(patsubst rtl/vfa_sync.sv,rtl/vfa_sync.sv rtl/vfa_reset_sync.sv,$(TOP_SYNTH_RTL))
+
+# copies of rtl/ and tb/ in $(1) with the patches $(2) applied in order
+apply_patches = rm -rf $(1)/rtl $(1)/tb && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
+  for p in $(2); do patch -s -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$p || exit 1; done && \
+  if find $(1) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "$(1): a patch left rejects"; exit 1; fi
 
 $(ECO_SRC)/src.sum: FORCE
 	$(call stamp,$(wildcard rtl/*.sv rtl/models/*.sv tb/*) $(ECO_PATCHES),)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/src.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
-	for p in $(ECO_PATCHES); do \
-	  if [ -s $$p ]; then patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$p || exit 1; fi; \
-	done
-	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: a patch left rejects"; exit 1; fi
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
+	touch $@
+
+$(ECO_BASE_SRC)/src.sum: FORCE
+	$(call stamp,$(wildcard rtl/*.sv rtl/models/*.sv tb/*) $(ECO_LOCKED_PATCHES),)
+
+$(ECO_BASE_SRC)/applied: $(ECO_BASE_SRC)/src.sum
+	$(call apply_patches,$(ECO_BASE_SRC),$(ECO_LOCKED_PATCHES))
 	touch $@
 
 eco-src: $(ECO_SRC)/applied
 
 .PHONY: eco-src
 
-# the patched RTL synthesised with release 1.1's top settings: the ECO's
+# release 1.2's RTL synthesised with release 1.1's top settings: the ECO's
 # reference netlist, from which the changed cones are taken
 ECO_SYNTH := $(ECO)/synth
-ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(TOP_SYNTH_RTL))
+ECO_SYNTH_RTL = $(addprefix $(ECO_BASE_SRC)/,$(TOP_SYNTH_RTL))
 
-$(ECO_SYNTH)/inputs.sum: $(ECO_SRC)/applied $(TILE)/vfa_tile.ss.lib FORCE
+$(ECO_SYNTH)/inputs.sum: $(ECO_BASE_SRC)/applied $(TILE)/vfa_tile.ss.lib FORCE
 	$(call stamp,$(ECO_SYNTH_RTL) $(TILE)/vfa_tile.ss.lib constraints/vfa_top.func.sdc flow/common/platform.mk flow/common/vt_mix.py $(TOOL_FILES),$(VT_LIST) $(DONT_USE))
 
 $(ECO_SYNTH)/vfa_top.v: $(ECO_SYNTH)/inputs.sum
@@ -95,58 +111,66 @@ eco: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds
 
 .PHONY: eco
 
+# Release 1.5's ECO on the 1.2 ECO's routed top gives the 850 MHz top that is
+# released (flow/eco/fabric_reset.mk); sign-off, checks, hand-off and pictures
+# read it.
+FABRIC := $(B)/top_fabric_reset
+FABRIC_PNR := $(FABRIC)/pnr
+FABRIC_SYNTH := $(ECO)/synth_fabric_reset
+FABRIC_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(ECO_TOP_SYNTH_RTL))
+
 # sign-off of the ECO's top, after the tile's and the start's
-eco-signoff: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds $(ECO_SRC)/applied $(ECO_SYNTH)/vfa_top.v $(TOP_FINAL)/final.def $(TILE_VIEWS) $(TILE_GDS)
+eco-signoff: $(FABRIC)/final.def $(FABRIC)/final.gds $(ECO_SRC)/applied $(FABRIC_SYNTH)/vfa_top.v $(TOP_FINAL)/final.def $(TILE_VIEWS) $(TILE_GDS)
 	signoff run signoff/vfa_top_eco.toml --out $(B)/signoff/vfa_top_eco
 
 .PHONY: eco-signoff
 
 # the project's own checks on the ECO's top: the patched RTL and bench, the
 # routed netlist, layout and sign-off run
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(ECO_TOP_RTL))
 ECO_CHECKS := $(B)/checks/eco
 ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) CHECK_RTL='$(ECO_RTL)' CHECK_RTL_ROOT=$(ECO_SRC)/ \
-  CHECK_SYNTH_RTL='$(ECO_SYNTH_RTL)' CHECK_DESIGN=designs/vfa_top_eco.json ROUTED_TOP_NETLIST=$(ECO_FINAL)/final.v \
-  FLAT=$(ECO_CHECKS)/flat FLAT_SIGNOFF_TOP=$(B)/signoff/vfa_top_eco FLAT_TOP_DEF=$(ECO_FINAL)/final.def \
-  TOP_CHECK_DEF=$(ECO_FINAL)/final.def INPUTS_TOP=$(ECO_PNR)/6_final.odb INPUTS_DIR=$(ECO_CHECKS)/inputs \
-  BUMPS_DEF=$(ECO_FINAL)/final.def BUMPS_CONFIG=signoff/vfa_top_eco.toml
+  CHECK_SYNTH_RTL='$(FABRIC_SYNTH_RTL)' CHECK_DESIGN=designs/vfa_top_eco.json ROUTED_TOP_NETLIST=$(FABRIC)/final.v \
+  FLAT=$(ECO_CHECKS)/flat FLAT_SIGNOFF_TOP=$(B)/signoff/vfa_top_eco FLAT_TOP_DEF=$(FABRIC)/final.def \
+  TOP_CHECK_DEF=$(FABRIC)/final.def INPUTS_TOP=$(FABRIC_PNR)/6_final.odb INPUTS_DIR=$(ECO_CHECKS)/inputs \
+  BUMPS_DEF=$(FABRIC)/final.def BUMPS_CONFIG=signoff/vfa_top_eco.toml
 
-eco-checks: $(ECO_SRC)/applied $(ECO_FINAL)/final.def
-	$(MAKE) eco-bench-selftest
+eco-checks: $(ECO_SRC)/applied $(FABRIC)/final.def
+	$(MAKE) eco-bench-selftest fabric-reset-late fabric-reset-selftest
 	$(MAKE) xcheck xcheck-selftest scan-routed-top latency latency-selftest flat flat-views flat-selftest \
 	  top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest $(ECO_CHECK_VARS)
 
 .PHONY: eco-checks
 
 # hand-off views of the ECO's top; the tile's are the same files as 1.1's
-handoff: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds
-	$(MAKE) handoff-start HANDOFF=$(B)/handoff TOP_VIEW_SOURCE=$(ECO_PNR)/6_final.odb HANDOFF_TOP=$(ECO_FINAL)
+handoff: $(FABRIC)/final.def $(FABRIC)/final.gds
+	$(MAKE) handoff-start HANDOFF=$(B)/handoff TOP_VIEW_SOURCE=$(FABRIC_PNR)/6_final.odb HANDOFF_TOP=$(FABRIC)
 
 .PHONY: handoff
 
 # pictures: the whole top, and the ECO's cells highlighted in the logic column
-$(ECO_PNR)/eco_top.png: $(ECO_FINAL)/final.def flow/top/picture.tcl
+$(FABRIC_PNR)/eco_top.png: $(FABRIC)/final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=900 \
-	  $(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(ECO_PNR)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(ECO_PNR)/logs/picture.log; exit 1; }
+	  $(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(FABRIC_PNR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FABRIC_PNR)/logs/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
 ECO_PICTURE_AREA := 35 190 85 330
 
-$(ECO_PNR)/eco_cells.png: $(ECO_FINAL)/final.def flow/eco/picture.tcl
+$(FABRIC_PNR)/eco_cells.png: $(FABRIC)/final.def flow/eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=500 \
-	  PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_CELLS='eco_* u_seq.idle* u_ahb.u_sync_idle*' \
-	  $(OPENROAD) -no_splash -exit flow/eco/picture.tcl > $(ECO_PNR)/logs/picture_cells.log 2>&1 \
-	  || { tail -n 20 $(ECO_PNR)/logs/picture_cells.log; exit 1; }
+	  PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_CELLS='eco_* fabric_reset_* u_seq.idle* u_ahb.u_sync_idle* u_ahb.u_sync_fabric* u_ahb.fabric_reset_hold* u_ctrl_copy.u_reset_sync_0.hold_meta*' \
+	  $(OPENROAD) -no_splash -exit flow/eco/picture.tcl > $(FABRIC_PNR)/logs/picture_cells.log 2>&1 \
+	  || { tail -n 20 $(FABRIC_PNR)/logs/picture_cells.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
-eco-pictures: $(ECO_PNR)/eco_top.png $(ECO_PNR)/eco_cells.png
+eco-pictures: $(FABRIC_PNR)/eco_top.png $(FABRIC_PNR)/eco_cells.png
 
 .PHONY: eco-pictures
 
 # the clock schedule and the port slacks of the ECO's top
-eco-clock-report: $(ECO_PNR)/6_final.odb
-	$(MAKE) top-clock-report CLOCK_REPORT_STAGE=$(ECO_PNR)/6_final.odb CLOCK_REPORT_DIR=$(ECO_PNR)/reports
+eco-clock-report: $(FABRIC_PNR)/6_final.odb
+	$(MAKE) top-clock-report CLOCK_REPORT_STAGE=$(FABRIC_PNR)/6_final.odb CLOCK_REPORT_DIR=$(FABRIC_PNR)/reports
 
 eco-port-slacks:
 	$(MAKE) top-port-slacks PORT_SLACKS_RUN=$(B)/signoff/vfa_top_eco

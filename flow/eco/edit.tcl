@@ -81,6 +81,11 @@ proc net_slack {net} {
   return [expr {$slack eq "" || $slack eq "INF" ? "inf" : $slack}]
 }
 
+# A start repaired on its extracted wires keeps guides that its new cells
+# left; it takes fresh guides first, and its wires stay.
+if {[info exists ::env(ECO_FRESH_GUIDES)]} {
+  global_route
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
 set start_slacks [list [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
@@ -106,6 +111,9 @@ set new_nets [dict create]
 set touched [dict create]
 foreach cell $eco_cells {
   lassign $cell name master_name pins
+  if {[info exists ::env(ECO_FLAVOUR)] && ![regexp {^DFF} $master_name]} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_$::env(ECO_FLAVOUR) master_name
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
@@ -151,9 +159,41 @@ foreach cell $eco_cells {
 note "cells added for the cones: [llength $new_insts]"
 note "nets added: [dict size $new_nets]"
 
+# gates left without loads behind a net that lost its load
+set removed {}
+proc sweep {net} {
+  set queue [list [$net getName]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net_name]
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [loads_of $net]] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [regexp {^TIE} [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set in_net [$iterm getNet]
+      if {[$iterm isInputSignal] && $in_net ne "NULL"} {
+        lappend queue [$in_net getName]
+        dict set ::touched [$in_net getName] $in_net
+      }
+    }
+    lappend ::removed [$inst getName]
+    odb::dbInst_destroy $inst
+    dict unset ::touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+
 # outputs that the copy takes over: the port's buffer, or the port itself,
 # moves to the copy's net, and the old cone is swept behind it
-set removed {}
 foreach output $eco_outputs {
   lassign $output port reference
   set port_net [[$block findBTerm $port] getNet]
@@ -177,33 +217,31 @@ foreach output $eco_outputs {
     dict set new_nets [lindex $reference 1] $port_net
     note "output $port: driven by the copy directly"
   }
-  # sweep gates left without loads
-  set queue [list $old_net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[$net isSpecial] || [llength [loads_of $net]] || [llength [$net getBTerms]]} {
-      continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || [regexp {^TIE} [$master getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set in_net [$iterm getNet]
-      if {[$iterm isInputSignal] && $in_net ne "NULL"} {
-        lappend queue $in_net
-        dict set touched [$in_net getName] $in_net
-      }
-    }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
+  sweep $old_net
+}
+
+# start registers whose data pin moves to the copy; the copy's gate at that
+# pin reads its start signals where the register read them
+set held_taps [dict create]
+set old_nets {}
+foreach input $eco_inputs {
+  lassign $input name pin reference
+  set iterm [[inst_of $name] findITerm $pin]
+  set old_net [$iterm getNet]
+  set new_net [dict get $new_nets [lindex $reference 1]]
+  $iterm disconnect
+  $iterm connect $new_net
+  dict set touched [$old_net getName] $old_net
+  note "register $name: $pin now on the copy's net [$new_net getName], off [$old_net getName]"
+  dict set held_taps [$new_net getName] [$old_net getName]
+  lappend old_nets [$old_net getName]
+}
+
+# the old cones are swept once every pin has moved, since they can share gates
+foreach net_name $old_nets {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    sweep $net
   }
 }
 note "cells removed: [llength $removed] ([join $removed {, }])"
@@ -292,6 +330,14 @@ proc nearest_copies {inst places} {
     set best_distance inf
     set copies [lmap copy [copies_of $net] {expr {[$copy isDoNotTouch] ? [continue] : $copy}}]
     set spare [lmap copy $copies {expr {[net_slack $copy] >= $::eco_tap_slack ? $copy : [continue]}}]
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $::held_taps [[$output getNet] getName]]} {
+      set held [dict get $::held_taps [[$output getNet] getName]]
+      set held_copies [lmap copy $copies {expr {[$copy getName] eq $held ? $copy : [continue]}}]
+      if {[llength $held_copies]} {
+        set spare $held_copies
+      }
+    }
     if {![llength $spare]} {
       set spare [lindex [lsort -real -decreasing -index 0 [lmap copy $copies {list [net_slack $copy] $copy}]] 0 1]
     }
@@ -477,8 +523,17 @@ write_db $results/2_place.odb
 # the nearest flop on the same leaf, so that the chain keeps its ends and no
 # chain ends on a synchronizer's first stage
 set spliced {}
+set grouped {}
 foreach group $eco_scan_groups {
-  set members [lmap name $group {inst_of $name}]
+  set members [lmap name $group {$block findInst $name}]
+  set new_members [lmap member $members {expr {$member ne "NULL" && [lsearch -exact $new_insts $member] >= 0 ? $member : [continue]}}]
+  if {![llength $new_members]} {
+    continue
+  }
+  if {[llength $new_members] != [llength $group]} {
+    error "eco: scan group {$group} is new only in part"
+  }
+  lappend grouped {*}$group
   set first [lindex $members 0]
   set last [lindex $members end]
   set leaf [[$first findITerm CLK] getNet]
@@ -516,6 +571,11 @@ foreach group $eco_scan_groups {
   lappend spliced $best
   note [format "scan: %s spliced ahead of %s (%.2f um), on the chain link %s" [join $group { -> }] [$best getName] \
     [expr {$best_distance / 1000.0}] [$link getName]]
+}
+foreach flop $flops {
+  if {[lsearch -exact $grouped [$flop getName]] < 0} {
+    error "eco: new flop [$flop getName] is in no scan group"
+  }
 }
 write_db $results/3_scan.odb
 

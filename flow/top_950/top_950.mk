@@ -2,6 +2,11 @@
 # 950 MHz tile's views (specification, "Release 1.3: a 950 MHz speed grade").
 TOP_950 := $(B)/top_950
 TOP_950_PNR := $(TOP_950)/pnr
+
+# release 1.5's ECO on this top gives the 950 MHz top that is released
+# (flow/eco/fabric_reset.mk); sign-off, checks, hand-off and pictures read it
+FABRIC_950 := $(B)/top_950_fabric_reset
+FABRIC_950_PNR := $(FABRIC_950)/pnr
 GRADE_SDC_TOP := constraints/vfa_top_950.func.sdc
 TILE_950_LEF := $(TILE_950)/vfa_tile.lef
 
@@ -77,14 +82,14 @@ $(TOP_950)/final.gds: $(TOP_950)/final.def $(TOP_950_PNR)/klayout.lyt $(TOP_950_
 top-950: $(TOP_950)/final.def $(TOP_950)/final.gds
 
 # sign-off of the 950 MHz top, after the 950 MHz tile's
-top-950-signoff: $(TOP_950)/final.def $(TOP_950)/final.gds $(GRADE_SRC)/applied $(ECO_SYNTH)/vfa_top.v $(TILE_950_OCV_VIEWS) $(TILE_950_LEF) $(TILE_950)/final.gds
+top-950-signoff: $(FABRIC_950)/final.def $(FABRIC_950)/final.gds $(GRADE_SRC)/applied $(FABRIC_SYNTH)/vfa_top.v $(TILE_950_OCV_VIEWS) $(TILE_950_LEF) $(TILE_950)/final.gds
 	signoff run signoff/vfa_top_950.toml --out $(B)/signoff/vfa_top_950
 
 # hand-off views of the 950 MHz grade, both levels, each corner in a session
 # of its own, with the layouts, netlists, parasitics and constraints
 HANDOFF_950 := $(B)/handoff_950
-TOP_950_VIEW_INPUTS := $(TOP_950_PNR)/6_final.odb $(TILE_950_OCV_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(OCV_SCRIPTS) $(TOOL_FILES)
-TOP_950_VIEW_ENV := DESIGN=vfa_top SDC_FUNC= STAGE_IN=$(TOP_950_PNR)/6_final.odb VIEW_PERIOD=1052 \
+TOP_950_VIEW_INPUTS := $(FABRIC_950_PNR)/6_final.odb $(TILE_950_OCV_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(OCV_SCRIPTS) $(TOOL_FILES)
+TOP_950_VIEW_ENV := DESIGN=vfa_top SDC_FUNC= STAGE_IN=$(FABRIC_950_PNR)/6_final.odb VIEW_PERIOD=1052 \
   CELL_LEFS='$(TILE_950_CELL_LEFS) $(MACRO_LEFS) $(TILE_950_LEF)'
 HANDOFF_950_FILES := vfa_top.gds vfa_top.lef vfa_top.ocv.ss.lib vfa_top.ocv.tt.lib vfa_top.ocv.ff.lib vfa_top.spef vfa_top.v \
   vfa_top.func.sdc vfa_top.shift.sdc vfa_tile.gds vfa_tile.lef vfa_tile.ocv.ss.lib vfa_tile.ocv.tt.lib vfa_tile.ocv.ff.lib \
@@ -100,8 +105,8 @@ $(HANDOFF_950)/vfa_top.lef $(HANDOFF_950)/vfa_top.ocv.ss.lib $(HANDOFF_950)/vfa_
 $(HANDOFF_950)/vfa_top.ocv.%.lib: $(HANDOFF_950)/views.sum
 	$(call ocv_view,$(TOP_950_VIEW_ENV) LIBS_SS='$(GRADE_LIBS_$(call corner_upper,$*)) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ocv.$*.lib',$*,$(HANDOFF_950),vfa_top,$@)
 
-$(HANDOFF_950)/vfa_top.gds: $(TOP_950)/final.gds
-$(HANDOFF_950)/vfa_top.v: $(TOP_950)/final.v
+$(HANDOFF_950)/vfa_top.gds: $(FABRIC_950)/final.gds
+$(HANDOFF_950)/vfa_top.v: $(FABRIC_950)/final.v
 $(HANDOFF_950)/vfa_top.func.sdc: constraints/vfa_top_950.func.sdc
 $(HANDOFF_950)/vfa_top.shift.sdc: constraints/vfa_top_950.shift.sdc
 $(HANDOFF_950)/vfa_tile.gds: $(TILE_950)/final.gds
@@ -126,12 +131,12 @@ handoff-950: $(HANDOFF_950)/SHA256SUMS
 
 # the clock schedule of the 950 MHz top at each corner alone, and its port
 # slacks from its sign-off run
-GRADE_CLOCK_REPORTS := $(TOP_950_PNR)/reports/clock_schedule.ss.txt $(TOP_950_PNR)/reports/clock_schedule.ff.txt
+GRADE_CLOCK_REPORTS := $(FABRIC_950_PNR)/reports/clock_schedule.ss.txt $(FABRIC_950_PNR)/reports/clock_schedule.ff.txt
 
-$(GRADE_CLOCK_REPORTS): $(TOP_950_PNR)/reports/clock_schedule.%.txt: $(TOP_950_PNR)/6_final.odb flow/top/clock_report.tcl FORCE
+$(GRADE_CLOCK_REPORTS): $(FABRIC_950_PNR)/reports/clock_schedule.%.txt: $(FABRIC_950_PNR)/6_final.odb flow/top/clock_report.tcl FORCE
 	$(call run_pnr,$(TOP_950_ENV) CORNER_LIBS='$(call grade_libs,$(if $(filter ss,$*),SS,FF)) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ocv.$*.lib' \
-	  LIBS_SS='$(TILE_950)/vfa_tile.ocv.$*.lib' STAGE_IN=$(TOP_950_PNR)/6_final.odb REPORT_CORNER=$* REPORT_FILE=$@ \
-	  REPORT_INPUT='$(CLOCK_REPORT_INPUT)',flow/top/clock_report.tcl,$(TOP_950_PNR)/reports/clock_report.$*.log,$(PNR_CHECKS_VIEWS))
+	  LIBS_SS='$(TILE_950)/vfa_tile.ocv.$*.lib' STAGE_IN=$(FABRIC_950_PNR)/6_final.odb REPORT_CORNER=$* REPORT_FILE=$@ \
+	  REPORT_INPUT='$(CLOCK_REPORT_INPUT)',flow/top/clock_report.tcl,$(FABRIC_950_PNR)/reports/clock_report.$*.log,$(PNR_CHECKS_VIEWS))
 
 grade-clock-report: $(GRADE_CLOCK_REPORTS)
 	cat $^
@@ -142,11 +147,11 @@ grade-port-slacks:
 .PHONY: handoff-950 grade-clock-report grade-port-slacks
 
 # pictures of the 950 MHz top and tile
-$(TOP_950_PNR)/top_950.png: $(TOP_950)/final.def flow/top/picture.tcl
+$(FABRIC_950_PNR)/top_950.png: $(FABRIC_950)/final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen CELL_LEFS='$(TILE_950_CELL_LEFS)' TILE_LEF=$(TILE_950_LEF) PICTURE_DEF=$< \
 	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=900 \
-	  $(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(TOP_950_PNR)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(TOP_950_PNR)/logs/picture.log; exit 1; }
+	  $(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(FABRIC_950_PNR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FABRIC_950_PNR)/logs/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
 $(TOP_950_PNR)/tile_950.png: $(TILE_950)/final.def flow/top/picture.tcl
@@ -156,7 +161,7 @@ $(TOP_950_PNR)/tile_950.png: $(TILE_950)/final.def flow/top/picture.tcl
 	  || { tail -n 20 $(TOP_950_PNR)/logs/picture_tile.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
-grade-pictures: $(TOP_950_PNR)/top_950.png $(TOP_950_PNR)/tile_950.png
+grade-pictures: $(FABRIC_950_PNR)/top_950.png $(TOP_950_PNR)/tile_950.png
 
 .PHONY: grade-pictures
 
@@ -165,18 +170,18 @@ grade-pictures: $(TOP_950_PNR)/top_950.png $(TOP_950_PNR)/tile_950.png
 # and the sign-off runs of both levels, at 1052 ps with the SLVT cells
 GRADE_CHECKS := $(B)/checks/top_950
 GRADE_BENCH_PLUSARGS := +period_ns=1.052 +hclk_offset_ps=371
-GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_RTL='$(addprefix $(GRADE_SRC)/,$(TOP_RTL))' CHECK_RTL_ROOT=$(GRADE_SRC)/ \
-  CHECK_SYNTH_RTL='$(addprefix $(GRADE_SRC)/,$(TOP_SYNTH_RTL))' CHECK_DESIGN=designs/vfa_top_950.json \
+GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_RTL='$(addprefix $(GRADE_SRC)/,$(ECO_TOP_RTL))' CHECK_RTL_ROOT=$(GRADE_SRC)/ \
+  CHECK_SYNTH_RTL='$(addprefix $(GRADE_SRC)/,$(ECO_TOP_SYNTH_RTL))' CHECK_DESIGN=designs/vfa_top_950.json \
   CHECK_LIMITS=signoff/vfa_top_950.limits.toml CHECK_TILE=$(TILE_950) CHECK_CELL_LEFS='$(TILE_950_CELL_LEFS)' \
   CHECK_LIBS_SS='$(GRADE_LIBS_SS)' CHECK_LIBS_FF='$(GRADE_LIBS_FF)' \
-  ROUTED_TOP_NETLIST=$(TOP_950)/final.v LATENCY_PLUSARGS='$(GRADE_BENCH_PLUSARGS)' \
-  FLAT=$(GRADE_CHECKS)/flat FLAT_SETUP_GOAL=10 FLAT_HOLD_GOAL=5 FLAT_TOP_DEF=$(TOP_950)/final.def \
+  ROUTED_TOP_NETLIST=$(FABRIC_950)/final.v LATENCY_PLUSARGS='$(GRADE_BENCH_PLUSARGS)' \
+  FLAT=$(GRADE_CHECKS)/flat FLAT_SETUP_GOAL=10 FLAT_HOLD_GOAL=5 FLAT_TOP_DEF=$(FABRIC_950)/final.def \
   FLAT_TILE_LIB_SS=$(TILE_950)/vfa_tile.ocv.ss.lib FLAT_TILE_LIB_FF=$(TILE_950)/vfa_tile.ocv.ff.lib \
   FLAT_SIGNOFF_TILE=$(B)/signoff/vfa_tile_950 FLAT_SIGNOFF_TOP=$(B)/signoff/vfa_top_950 \
-  TOP_CHECK_DEF=$(TOP_950)/final.def INPUTS_TOP=$(TOP_950_PNR)/6_final.odb INPUTS_DIR=$(GRADE_CHECKS)/inputs \
-  BUMPS_DEF=$(TOP_950)/final.def BUMPS_CONFIG=signoff/vfa_top_950.toml SELFTEST_DIR=$(GRADE_CHECKS)/selftest
+  TOP_CHECK_DEF=$(FABRIC_950)/final.def INPUTS_TOP=$(FABRIC_950_PNR)/6_final.odb INPUTS_DIR=$(GRADE_CHECKS)/inputs \
+  BUMPS_DEF=$(FABRIC_950)/final.def BUMPS_CONFIG=signoff/vfa_top_950.toml SELFTEST_DIR=$(GRADE_CHECKS)/selftest
 
-grade-checks: grade-src $(TOP_950)/final.def
+grade-checks: grade-src $(FABRIC_950)/final.def
 	$(MAKE) grade-bench-selftest
 	$(MAKE) xcheck xcheck-selftest scan-routed-tile scan-routed-top latency latency-selftest flat flat-views flat-selftest \
 	  top-check top-check-selftest inputs inputs-selftest bumps-check bumps-check-selftest $(GRADE_CHECK_VARS)
