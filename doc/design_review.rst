@@ -443,3 +443,73 @@ what was built instead.
        listed as a miss of that grade; none does.
      - the flat run of the 850 MHz top (R043, R047), the pending list and the
        README
+
+Release 1.5
+-----------
+
+The plan's section on release 1.5 (the ``clk`` side takes every fabric reset)
+was reviewed in its first version against the requirements, the interface
+specification and the RTL, working each case edge by edge on both clocks, in
+simulation where it could. Its four findings are rows W1 to W4. W1 and W2 are
+mended in the RTL patch; W3 is a correction of the interface; W4 predates
+release 1.5 and is listed, not mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - ``clk`` stops after the ``clk`` side has seen a CTRL request (0x05)
+       and before it acknowledges it. A one-edge ``ahb_hresetn`` sets the hold,
+       and after the holdoff software writes 0x1A. The handshake starts,
+       since it waited for the holdoff alone. At the first restart edge the
+       ``clk`` side, still out of reset, takes 0x1A and acknowledges; the hold
+       clears ``reset_first`` at the second and the copy takes 0 at the third.
+       The acknowledge lasted two edges, so CTRL_PENDING falls: CTRL reads
+       0x1A and the copy holds 0.
+     - serious
+     - Neither handshake starts while the hold is set.
+     - ``fabric_reset_handshake`` (clk stopped 0 to 10 edges after the write,
+       three phases, resets of 1, 2 and 5 edges), which fails in 12 of 99
+       rounds on the first version; the crossing proof's step that no request
+       runs while the hold is set
+   * - W2
+     - A one-edge reset whose release reaches the ``clk`` side before the
+       hold does (the AHB hold budget is 0 ps): ``reset_first`` goes 0, 1, 0,
+       and the second synchronizer's output, still 1 from before, lets
+       ``fabric_rst_n`` rise for one cycle while the hold is set (128 of 300
+       simulated resets with the hold 0.4 ns late).
+     - moderate
+     - The second synchronizer's second stage is cleared while
+       ``reset_first`` is 0; the release still comes four ``clk`` edges after
+       the hold ends.
+     - the review's simulation (0 of 300 after the fix); sign-off's crossing
+       check with the clear listed
+   * - W3
+     - At 850 MHz ``ahb_hresetn`` may fall 900 ps after an ``hclk`` edge and
+       rise at the next, so that it is low for 1100 ps, less than a ``clk``
+       period, and no ``clk`` edge sees the pin. The hold then reaches the
+       ``clk`` side one edge later, and the copy takes 0 at the fourth edge
+       after the fall, not the third (19 of 300 simulated resets).
+     - minor
+     - The interface gives the fourth edge for a reset shorter than a ``clk``
+       period. Operations are not affected beyond that edge.
+     - interface specification, "Resets"
+   * - W4
+     - Present since release 1.0. A fabric reset one ``hclk`` edge after a
+       handshake starts clears the held data with the request, while the
+       ``clk`` side may still take the request within two of its edges. A data
+       bit whose path is longer than the request's by enough could then be
+       caught changing, so that the copy holds a mix of the old value and 0
+       for a cycle, or a FLAGS clear applies part of its mask.
+     - minor
+     - Not mended in 1.5, which mends only the lost reset. The data could
+       stay unreset, with only the requests reset. Listed in the README and
+       the pending list.
+     - worked by hand; not simulated, and the crossing proof moves data and
+       requests at the same edge

@@ -283,13 +283,13 @@ sampled at the first edge after the reset is accepted.
 and any FLAGS access in flight. FLAGS and the operations in flight are kept.
 ``clk`` need not run during it. The ``clk``-side copy of CTRL takes 0 within
 three ``clk`` edges of the first edge that ``clk`` gives once ``ahb_hresetn``
-has fallen, so where ``clk`` is stopped or not yet started it keeps its old
-value until ``clk`` runs. Meanwhile CTRL and STATUS.CTRL_PENDING read 0. For
-eight ``hclk`` edges after the reset ends neither the FLAGS nor the CTRL
-handshake starts, and the ``clk`` side stays in reset until the ``hclk`` side
-has seen it in reset after those eight edges, and then for four or five more
-``clk`` edges. A FLAGS access in that time waits and a CTRL write completes
-but stays pending.
+has fallen (four for a reset shorter than a ``clk`` period), so where ``clk``
+is stopped or not yet started it keeps its old value until ``clk`` runs.
+Meanwhile CTRL and STATUS.CTRL_PENDING read 0. Neither the FLAGS nor the CTRL
+handshake starts until the ``hclk`` side, eight ``hclk`` edges after the reset
+ends or later, has seen the ``clk`` side in reset, which needs ``clk`` to run.
+The ``clk`` side then stays in reset for four or five more ``clk`` edges. A
+FLAGS access in that time waits and a CTRL write completes but stays pending.
 
 After power-up the ``clk``-side copy of CTRL is undefined until the ``clk``
 side has taken the first ``ahb_hresetn``. So ``ahb_hresetn`` must be asserted

@@ -499,7 +499,8 @@ Resets
   are its first edges after it starts. Counting from the first of them, the
   ``clk``-side copy of CTRL holds 0 from the third edge, or from the fourth
   where the first falls within the setup and hold window of the reset
-  synchronizer's first flop. Until then the copy keeps its old value, while
+  synchronizer's first flop or ``ahb_hresetn`` is low for less than a ``clk``
+  period (it can be, at 1100 ps, with the AHB input delay of 900 ps). Until then the copy keeps its old value, while
   CTRL and CTRL_PENDING already read 0. An operation sampled at the third edge
   or later is read after the copy holds 0. A FLAGS access that the reset cuts
   is either dropped or carried out once, at the third edge or earlier, so a
@@ -509,12 +510,14 @@ Resets
   cut access dies out, neither handshake starts: a FLAGS access waits
   (``ahb_hreadyout`` 0), and a CTRL write completes at once but stays pending.
   Eight edges leave about 3 ns to spare at 850 MHz, and would serve a ``clk``
-  down to about 550 MHz. The ``clk`` side (the copy, its acknowledge and the
-  FLAGS responder) stays in reset until the ``hclk`` side, after the eight
-  edges, has seen it in reset through a synchronizer, and then for four more
-  ``clk`` edges, or five where the first of them falls within the reset
-  synchronizer's window. A handshake that starts in that time is taken once
-  the ``clk`` side leaves reset.
+  down to about 550 MHz. After the eight edges the ``hclk`` side holds the
+  reset for the ``clk`` side (the copy, its acknowledge and the FLAGS
+  responder) until it has seen that side in reset through a synchronizer,
+  which needs ``clk`` to run, and neither handshake starts before then. The
+  ``clk`` side stays in reset for four more ``clk`` edges after that, or five
+  where the first of them falls within the reset synchronizer's window. A
+  handshake that starts in that time is taken once the ``clk`` side leaves
+  reset.
 
   The IDLE synchronizer has no reset and goes on sampling while ``hclk`` runs, so a
   STATUS read whose address phase is sampled at the first ``hclk`` edge after

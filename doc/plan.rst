@@ -728,3 +728,99 @@ one more round against the top's arrivals (control inputs 300 ps, ``rst_n``
 as they are for sign-off. The top's repair ends with a swap round on the paths
 it leaves under its margin, since its new buffers come in RVT. Every 1.3 goal
 still holds.
+
+Release 1.5: the clk side takes every fabric reset
+--------------------------------------------------
+
+Up to release 1.4 the ``clk`` side (the CTRL copy, its acknowledge and the
+FLAGS responder) took ``ahb_hresetn`` only through its synchronizer on
+``clk``. A reset given while ``clk`` was stopped, after software had drained
+the unit, or before ``clk`` first ran at power-up, never reached it, while the
+``hclk`` side returned CTRL to 0 and CTRL_PENDING read 0. The copy then kept
+its old value, and every operation with ``iss_rm`` = 7 used it. Release 1.5
+holds the reset on the ``hclk`` side until the ``clk`` side has been seen in
+reset, as an ECO on the routed tops of both grades. The tiles do not change.
+The RTL and testbench changes are the patches ``fabric_reset/rtl.patch`` and
+``fabric_reset/tb.patch``, applied after release 1.2's (and, for the 950 MHz
+grade, after the testbench's ``hclk`` offset).
+
+The RTL change
+~~~~~~~~~~~~~~
+
+================================= ================================================
+register (RTL)                    does
+================================= ================================================
+``u_ahb.fabric_reset_hold``       set at each ``hclk`` edge that samples
+                                  ``ahb_hresetn`` low; cleared at the first edge
+                                  after the eight-edge holdoff at which the
+                                  ``clk`` side reads as in reset
+``u_ahb.u_sync_fabric``           two-flop ``vfa_sync`` on ``hclk`` of the ``clk``
+                                  side's ``reset_first``, the echo
+``u_ahb`` handshake starts        CTRL and FLAGS handshakes wait for the hold to
+                                  clear as well as for the holdoff
+``u_ctrl_copy.u_reset_sync_0``    now ``vfa_reset_sync``: ``meta`` takes the pin as
+                                  before, ``hold_meta`` takes the hold, and ``q``
+                                  (``reset_first``) takes ``meta`` and not
+                                  ``hold_meta``
+``u_ctrl_copy.u_reset_sync_1``    ``vfa_reset_sync`` without a hold stage: ``q``
+                                  (``reset_second``) is cleared while
+                                  ``reset_first`` is 0
+================================= ================================================
+
+The hold gets one stage of its own, which clears the second stage of the pin's
+synchronizer, so that both resolve in ``q``. The pin's path into ``meta`` keeps
+no gate: it is bounded by the crossing bound from the AHB input budget
+(900 ps after the ``hclk`` mean arrival, within 1176 ps or 1052 ps), and an AND
+ahead of ``meta`` left it +16.8 ps at 850 MHz and +2.2 ps at 950 MHz in the
+router's timer, short of the ECO's +30 ps and the grade's +10 ps goals. From
+``q`` on, the chain, ``fabric_rst_n`` and every register behind it are as
+before.
+
+A handshake waits for the hold, since a ``clk`` side stopped in the middle of
+a handshake can still answer from before the reset: with ``clk`` stopped after
+it had seen a CTRL request but not acknowledged it, a write after the holdoff
+was taken at the first restart edge and then reset at the third, leaving
+CTRL and the copy apart with CTRL_PENDING at 0 (design review W1). The second
+stage of the second synchronizer is cleared by ``reset_first``, since a reset
+that the first stages see for one edge before the hold arrives would otherwise
+let ``fabric_rst_n`` rise for a cycle while the hold is set (W2).
+
+After a reset with ``clk`` stopped, the first ``clk`` edge takes the hold into
+``hold_meta``, the second clears ``reset_first``, and the copy takes 0 at the
+third, as it does from the pin when ``clk`` runs. The echo cannot end the hold
+on a reading from before the reset: it samples ``reset_first`` at most three
+``hclk`` edges late, and the hold ends no earlier than the ninth edge after
+the reset. A reading of 0 from after the reset means the ``clk`` side was in
+reset then, and since ``reset_first`` changes only at ``clk`` edges, the copy
+takes 0 at the next ``clk`` edge, whenever ``clk`` gives it. After the hold
+ends, ``fabric_rst_n`` rises four ``clk`` edges later, as it did after the pin.
+At power-up the hold is set by the first reset whatever the flops' start
+state, so the copy is reset once ``clk`` runs.
+
+The ECO
+~~~~~~~
+
+``flow/eco/fabric_reset.mk`` runs the steps of release 1.2's ECO flow on the
+routed top of each grade: the 1.2 ECO's top at 850 MHz
+(``build/top_eco/pnr/6_final.odb``) and the 950 MHz grade's
+(``build/top_950/pnr/6_final.odb``). The reference netlist is the RTL with
+both patches (``build/eco/synth_fabric_reset/vfa_top.v``), and both tops are
+proved equal to it. Release 1.2's ECO is built from the sources with its
+patches alone, so its top is the same file as before. Two changes to the flow
+serve this ECO, and neither changes release 1.2's result:
+
+* ``cones.py`` matches a register of the start by its name before the suffix
+  that synthesis gives for its kind (``q$_DFF_P_`` became ``q$_SDFF_PP0_``
+  with the new clear), and a start register whose cone changes keeps its place
+  while its D pin moves to the copied cone. Eighteen do: the slave's CTRL and
+  FLAGS handshake registers, whose start now reads the hold, and both second
+  stages of the reset synchronizers. The second synchronizer's cone changes
+  among registers that the start holds, so it is named (``--take``). The old
+  gates left without a load are removed once every pin has moved.
+* At 950 MHz the repaired top's stored guides no longer match its cells, so
+  the edit takes fresh global guides first (the wires stay), and the new gates
+  take the grade's SLVT flavour.
+
+The new flops join the chain of their own clock ahead of the nearest flop on
+their leaf, the ``hclk`` ones on the leaf of the existing synchronizer. The
+tops keep every start cell in place. The figures are in the release notes.

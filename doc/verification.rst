@@ -31,47 +31,59 @@ The testbench (``tb/``) drives the ports only, obeys the credits, compares
 ``wb_data``, ``wb_be`` and ``wb_flags`` of every result bit-exactly in issue
 order, keeps its own model of the sticky FLAGS and reads them over AHB.
 
-=============== ==========================================================
-run             contents
-=============== ==========================================================
-workload        back-to-back adds, the rate over a steady window (the power
-                workload)
-latency         every latency class, asserted equal to the plan's figures
-special         every operation and format over special values, rounding in
-                every mode, flush-to-zero and default NaN, converts with
-                every leading-zero count, narrowing converts under each
-                predicate pattern, float-to-integer converts at the ends of
-                the integer range in each element alone, and adds that
-                normalize by every leading-zero count
-reduce          the testbench's own reductions, then ``reduce.hex``: sparse
-                and empty reductions, flags raised in one pass only, trap
-                vectors for pairings outside a pass, horizontal results
-                under five predicates, lone partials with FZ set and clear
-random          a random mix with random issue gaps and FLAGS and CTRL reads
-                while operations flow
-illegal         every illegal encoding, back to back and one at a time
-credit          an issue without a credit (dropped, FLAGS.OVERRUN), and an
-                issue and a credit return at one edge
-reset_core      ``rst_n`` alone in mid-traffic: FLAGS and operations cleared,
-                CTRL kept and used, an issue in the first cycle after
-reset_fabric    ``ahb_hresetn`` alone in mid-traffic: CTRL back to its
-                default on both sides, FLAGS kept, operations carried on;
-                then FLAGS accesses cut by ``ahb_hresetn`` (below)
-flags_access    FLAGS reads and clears before, during and after ``rst_n``,
-                a clear followed at once by a read, a read against a new flag
-ctrl_write      CTRL writes in quick succession, changing RM, FZ, DN and SAT
-                alone and together, each value checked by add and FP8 convert
-                probes issued every cycle
-idle            (release 1.2) STATUS.IDLE in 21 cases: a single add into an
-                empty queue at eight phases of ``clk`` against ``hclk``, a
-                second add accepted at or one edge after the first result
-                leaves, 16 adds back to back, an FP8 horizontal minimum, a
-                full queue (64 reductions and an issue without a credit),
-                ``rst_n`` alone in mid-traffic (3, 4 and 7 edges),
-                ``ahb_hresetn`` alone mid-reduction (1, 2 and 5 edges) and
-                with the unit empty, and both resets, each ending last, every
-                reset followed by a read in the first ``hclk`` cycle after it
-=============== ==========================================================
+====================== ==========================================================
+run                    contents
+====================== ==========================================================
+workload               back-to-back adds, the rate over a steady window (the power
+                       workload)
+latency                every latency class, asserted equal to the plan's figures
+special                every operation and format over special values, rounding in
+                       every mode, flush-to-zero and default NaN, converts with
+                       every leading-zero count, narrowing converts under each
+                       predicate pattern, float-to-integer converts at the ends of
+                       the integer range in each element alone, and adds that
+                       normalize by every leading-zero count
+reduce                 the testbench's own reductions, then ``reduce.hex``: sparse
+                       and empty reductions, flags raised in one pass only, trap
+                       vectors for pairings outside a pass, horizontal results
+                       under five predicates, lone partials with FZ set and clear
+random                 a random mix with random issue gaps and FLAGS and CTRL reads
+                       while operations flow
+illegal                every illegal encoding, back to back and one at a time
+credit                 an issue without a credit (dropped, FLAGS.OVERRUN), and an
+                       issue and a credit return at one edge
+reset_core             ``rst_n`` alone in mid-traffic: FLAGS and operations cleared,
+                       CTRL kept and used, an issue in the first cycle after
+reset_fabric           ``ahb_hresetn`` alone in mid-traffic: CTRL back to its
+                       default on both sides, FLAGS kept, operations carried on;
+                       then FLAGS accesses cut by ``ahb_hresetn`` (below)
+flags_access           FLAGS reads and clears before, during and after ``rst_n``,
+                       a clear followed at once by a read, a read against a new flag
+ctrl_write             CTRL writes in quick succession, changing RM, FZ, DN and SAT
+                       alone and together, each value checked by add and FP8 convert
+                       probes issued every cycle
+idle                   (release 1.2) STATUS.IDLE in 21 cases: a single add into an
+                       empty queue at eight phases of ``clk`` against ``hclk``, a
+                       second add accepted at or one edge after the first result
+                       leaves, 16 adds back to back, an FP8 horizontal minimum, a
+                       full queue (64 reductions and an issue without a credit),
+                       ``rst_n`` alone in mid-traffic (3, 4 and 7 edges),
+                       ``ahb_hresetn`` alone mid-reduction (1, 2 and 5 edges) and
+                       with the unit empty, and both resets, each ending last, every
+                       reset followed by a read in the first ``hclk`` cycle after it
+fabric_reset_stopped   (release 1.5) ``ahb_hresetn`` while ``clk`` is stopped after
+                       a drain, in five rounds: CTRL = 0x0D, STATUS.IDLE, ``clk``
+                       held low, a reset of 1, 2, 5 or 12 ``hclk`` edges, CTRL and
+                       CTRL_PENDING read 0, ``clk`` started 2, 8 or 20 ``hclk``
+                       cycles after the reset (three of them inside the holdoff);
+                       operations sampled at the first, second, third, 11th and
+                       12th ``clk`` edges after the restart, every one from the
+                       second on held to CTRL = 0
+fabric_reset_late      (release 1.5) power-up with ``clk`` starting 12 ``hclk``
+                       cycles after ``ahb_hresetn`` (two edges) and ``rst_n`` low
+                       for its first four edges, no CTRL write; CTRL and
+                       CTRL_PENDING read 0 and three converts use CTRL = 0
+====================== ==========================================================
 
 Release 1.2's tests are a patch to a copy of the locked bench
 (``eco/tb.patch``), which runs as ``vfa_top_eco``'s bench with the patched RTL.
@@ -87,6 +99,21 @@ see the register itself without reaching inside the top, so the check at every
 ``clk`` edge is an assertion in the RTL patch: IDLE is 0 after each edge that
 follows a cycle in which an operation was held, with the operations counted
 from the issue register and the writeback register alone.
+
+Release 1.5's tests are a patch applied after release 1.2's
+(``fabric_reset/tb.patch``). The bench stops ``clk`` by forcing its own clock
+low at a falling edge and releases it half a period before a rising one, so
+that no short pulse is made and the edges stay on their grid. Two FP16 to
+E4M3 converts with ``iss_rm`` = 7 carry the checks: one with 0x3C5A in every
+element (0x39 under CTRL = 0, 0x38 under 0x0D), and one whose 16 values per
+lane give a different result for every CTRL value from 0x01 to 0x1F, with
+RM, FZ, DN and SAT each changing some element alone. An operation sampled at
+the first edge after the restart is read at the third, at which the copy
+takes 0, so it may still use the old value; the bench prints which it used.
+In the four-state run the late power-up cannot show a copy that missed the
+reset, since an unknown select between two zeros reads 0, so
+``make fabric-reset-late`` runs it again with every flop of ``vfa_top``
+starting at 1.
 
 In every cycle outside ``rst_n`` without a result, every run checks that the
 bytes of ``wb_data`` without an enable are zero.
@@ -141,6 +168,10 @@ command             checks                             self-test input          
                     patched bench's ``idle`` run       has no IDLE
                     must fail on release 1.1's RTL
                     (``eco-bench-selftest``)
+``fabric-reset-``   (release 1.5) the late power-up    both fabric reset runs on       sign-off
+``late``            run with every flop of ``vfa_top`` release 1.2's RTL, where each
+                    starting at 1, on the patched RTL  must fail on a result
+                                                       (``fabric-reset-selftest``)
 ``grade-checks``    the checks of this table on the    as above, and first the bench   CI (the
                     950 MHz grade's routed levels      with ``hclk`` started at two    self-test),
                     and the patched RTL and bench      offsets 2 ps apart, which must  sign-off
@@ -227,6 +258,19 @@ request cut in the synchronizer and one cut after its take, each followed by
 an answered access, a CTRL field written alone, and a CTRL write in the
 first cycle after a reset.
 
+From release 1.5 the proof reads the held fabric reset: its first stage on
+``clk`` and the echo on ``hclk`` each may resolve one edge late, as the other
+crossings do. A handshake's reset is the pin's reset as the ``clk`` side's
+first stage takes it, since the held reset can keep the ``clk`` side in reset
+past the holdoff while a new request, raised after the reset, arrives; the
+old reading (the first synchronizer's output) then flagged the new request's
+answer. Three steps help the induction close, and are proved with the rest:
+a running CTRL handshake carries CTRL as it stands unless a write followed, no
+handshake starts in the holdoff while the hold is set, and after the holdoff
+the ``clk`` side is in reset while the hold is set. Both clocks always run in
+the proof, so a stopped ``clk`` is covered only by the testbench's
+``fabric_reset_stopped`` and ``fabric_reset_late`` runs.
+
 Failures found and fixed
 ------------------------
 
@@ -296,6 +340,10 @@ Not covered
   what a STATUS read returns; whether IDLE has a synchronizer of its own is
   left to sign-off's crossing check, and what IDLE means to the RTL
   assertion and the bench.
+* A stopped or late ``clk`` is run at the phases and reset lengths of the two
+  release 1.5 runs only, in a simulation without delays, so a first stage
+  that resolves late after the restart is not shown; the copy then takes 0
+  one edge later, as the interface allows.
 * The 950 MHz grade runs the same bench at 1052 ps with ``hclk`` 371 ps
   late (``grade_950/tb_hclk_offset.patch``); every ``hclk`` edge then falls
   1 ps or more from a ``clk`` edge, and no run sweeps the offset.
