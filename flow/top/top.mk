@@ -115,7 +115,8 @@ HANDOFF_TOP ?= $(TOP_FINAL)
 TOP_VIEW_INPUTS := $(TOP_VIEW_SOURCE) $(TILE_LEF) $(TILE_OCV_VIEWS) flow/top/views.tcl flow/common/setup.tcl $(OCV_SCRIPTS) $(TOOL_FILES)
 TOP_VIEW_ENV := DESIGN=vfa_top SDC_FUNC= STAGE_IN=$(TOP_VIEW_SOURCE) CELL_LEFS='$(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)'
 HANDOFF_FILES := vfa_top.gds vfa_top.lef vfa_top.ocv.ss.lib vfa_top.ocv.tt.lib vfa_top.ocv.ff.lib vfa_top.spef vfa_top.v \
-  vfa_tile.v vfa_tile.spef vfa_top.func.sdc vfa_top.shift.sdc
+  vfa_top.func.sdc vfa_top.shift.sdc vfa_tile.gds vfa_tile.lef vfa_tile.ocv.ss.lib vfa_tile.ocv.tt.lib vfa_tile.ocv.ff.lib \
+  vfa_tile.spef vfa_tile.v vfa_tile.func.sdc vfa_tile.shift.sdc
 
 $(HANDOFF)/views.sum: $(TOP_VIEW_INPUTS) FORCE
 	$(call stamp,$(TOP_VIEW_INPUTS),$(VT_LIST))
@@ -135,17 +136,39 @@ $(HANDOFF)/vfa_top.v: $(HANDOFF_TOP)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/vfa_tile.gds: $(TILE_GDS)
+$(HANDOFF)/vfa_tile.lef: $(TILE_LEF)
 $(HANDOFF)/vfa_tile.v: $(TILE)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF)/vfa_tile.spef: $(TILE)/final.spef
+
+$(addprefix $(HANDOFF)/,vfa_tile.gds vfa_tile.lef vfa_tile.v vfa_tile.spef):
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/vfa_top.%.sdc: constraints/vfa_top.%.sdc
+$(HANDOFF)/vfa_tile.ocv.%.lib: $(TILE)/vfa_tile.ocv.%.lib
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Constraints that stand alone, without the sign-off procedures: the
+# project's, read after the tree on the routed layout and its hand-off
+# parasitics, written with each port delay counted from its reference
+# register, which in shift mode no clock gate may feed. $(1) environment,
+# $(2) constraints, $(3) parasitics, $(4) output
+handoff_sdc = $(call run_pnr,$(1) HANDOFF_SDC_IN=$(2) HANDOFF_SPEF=$(3) HANDOFF_SDC_OUT=$(4) \
+  HANDOFF_REFERENCE=$(if $(filter %.shift.sdc,$(4)),ungated,flow),flow/common/handoff_sdc.tcl,$(dir $(4))logs/$(notdir $(4)).log,$(PNR_CHECKS_VIEWS))
+
+HANDOFF_TOP_SDC_ENV = STAGE_IN=$(TOP_VIEW_SOURCE) \
+  LIBS_SS='$(LIBS_SS) $(MACRO_LIBS) $(TILE)/vfa_tile.ocv.ss.lib' LIBS_FF='$(LIBS_FF) $(MACRO_LIB_FF) $(TILE)/vfa_tile.ocv.ff.lib'
+HANDOFF_TILE_SDC_ENV := STAGE_IN=$(TILE)/5_final.odb LIBS_SS='$(LIBS_SS)' LIBS_FF='$(LIBS_FF)'
+
+$(HANDOFF)/vfa_top.%.sdc $(HANDOFF)/vfa_tile.%.sdc: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS)
+
+$(HANDOFF)/vfa_top.%.sdc: constraints/vfa_top.%.sdc $(HANDOFF)/vfa_top.spef $(TOP_VIEW_SOURCE) \
+    $(TILE)/vfa_tile.ocv.ss.lib $(TILE)/vfa_tile.ocv.ff.lib $(MACRO_LIB_FF) flow/common/handoff_sdc.tcl
+	$(call handoff_sdc,$(HANDOFF_TOP_SDC_ENV),$<,$(HANDOFF)/vfa_top.spef,$@)
+
+$(HANDOFF)/vfa_tile.%.sdc: constraints/vfa_tile.%.sdc $(TILE)/final.spef $(TILE)/5_final.odb flow/common/handoff_sdc.tcl
+	$(call handoff_sdc,$(HANDOFF_TILE_SDC_ENV),$<,$(TILE)/final.spef,$@)
 
 # the views and a list of their checksums
 $(HANDOFF)/SHA256SUMS: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))

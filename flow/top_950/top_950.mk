@@ -107,8 +107,6 @@ $(HANDOFF_950)/vfa_top.ocv.%.lib: $(HANDOFF_950)/views.sum
 
 $(HANDOFF_950)/vfa_top.gds: $(FABRIC_950)/final.gds
 $(HANDOFF_950)/vfa_top.v: $(FABRIC_950)/final.v
-$(HANDOFF_950)/vfa_top.func.sdc: constraints/vfa_top_950.func.sdc
-$(HANDOFF_950)/vfa_top.shift.sdc: constraints/vfa_top_950.shift.sdc
 $(HANDOFF_950)/vfa_tile.gds: $(TILE_950)/final.gds
 $(HANDOFF_950)/vfa_tile.lef: $(TILE_950)/vfa_tile.lef
 $(HANDOFF_950)/vfa_tile.ocv.ss.lib: $(TILE_950)/vfa_tile.ocv.ss.lib
@@ -116,13 +114,26 @@ $(HANDOFF_950)/vfa_tile.ocv.tt.lib: $(TILE_950)/vfa_tile.ocv.tt.lib
 $(HANDOFF_950)/vfa_tile.ocv.ff.lib: $(TILE_950)/vfa_tile.ocv.ff.lib
 $(HANDOFF_950)/vfa_tile.spef: $(TILE_950)/final.spef
 $(HANDOFF_950)/vfa_tile.v: $(TILE_950)/final.v
-$(HANDOFF_950)/vfa_tile.func.sdc: constraints/vfa_tile_950.func.sdc
-$(HANDOFF_950)/vfa_tile.shift.sdc: constraints/vfa_tile_950.shift.sdc
 
-$(addprefix $(HANDOFF_950)/,vfa_top.gds vfa_top.v vfa_top.func.sdc vfa_top.shift.sdc vfa_tile.gds vfa_tile.lef \
-  vfa_tile.ocv.ss.lib vfa_tile.ocv.tt.lib vfa_tile.ocv.ff.lib vfa_tile.spef vfa_tile.v vfa_tile.func.sdc vfa_tile.shift.sdc):
+$(addprefix $(HANDOFF_950)/,vfa_top.gds vfa_top.v vfa_tile.gds vfa_tile.lef \
+  vfa_tile.ocv.ss.lib vfa_tile.ocv.tt.lib vfa_tile.ocv.ff.lib vfa_tile.spef vfa_tile.v):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# constraints that stand alone, as for the 850 MHz grade
+HANDOFF_950_TOP_SDC_ENV := STAGE_IN=$(FABRIC_950_PNR)/6_final.odb \
+  LIBS_SS='$(GRADE_LIBS_SS) $(MACRO_LIBS) $(TILE_950)/vfa_tile.ocv.ss.lib' \
+  LIBS_FF='$(GRADE_LIBS_FF) $(MACRO_LIB_FF) $(TILE_950)/vfa_tile.ocv.ff.lib'
+HANDOFF_950_TILE_SDC_ENV := STAGE_IN=$(TILE_950)/5_final.odb LIBS_SS='$(GRADE_LIBS_SS)' LIBS_FF='$(GRADE_LIBS_FF)'
+
+$(HANDOFF_950)/vfa_top.%.sdc $(HANDOFF_950)/vfa_tile.%.sdc: PNR_ALLOW += $(PNR_ALLOW_TWO_CORNERS)
+
+$(HANDOFF_950)/vfa_top.%.sdc: constraints/vfa_top_950.%.sdc $(HANDOFF_950)/vfa_top.spef $(FABRIC_950_PNR)/6_final.odb \
+    $(TILE_950)/vfa_tile.ocv.ss.lib $(TILE_950)/vfa_tile.ocv.ff.lib $(MACRO_LIB_FF) flow/common/handoff_sdc.tcl
+	$(call handoff_sdc,$(HANDOFF_950_TOP_SDC_ENV),$<,$(HANDOFF_950)/vfa_top.spef,$@)
+
+$(HANDOFF_950)/vfa_tile.%.sdc: constraints/vfa_tile_950.%.sdc $(TILE_950)/final.spef $(TILE_950)/5_final.odb flow/common/handoff_sdc.tcl
+	$(call handoff_sdc,$(HANDOFF_950_TILE_SDC_ENV),$<,$(TILE_950)/final.spef,$@)
 
 $(HANDOFF_950)/SHA256SUMS: $(addprefix $(HANDOFF_950)/,$(HANDOFF_950_FILES))
 	cd $(HANDOFF_950) && sha256sum $(HANDOFF_950_FILES) > SHA256SUMS
