@@ -161,6 +161,7 @@ include flow/tile_950/tile_950.mk
 include flow/top_950/top_950.mk
 include flow/eco/fabric_reset.mk
 include tests/views.mk
+include tests/handoff_sdc.mk
 
 all: tile top-synth top-early $(TOP_TARGETS) eco tile-950 top-950 fabric-reset-eco
 
