@@ -37,13 +37,55 @@ file                      contents
 ``.ocv.ff.lib``           earlier releases shipped ``vfa_top.ss.lib`` and so on)
 ``vfa_top.v``             the routed netlist, with ``vfa_tile`` and
                           ``fakeregfile_64x64`` as instances
-``vfa_tile.v``            the routed tile netlist, for gate-level simulation and flat
-                          timing
-``vfa_top.spef``,         extracted parasitics of the top's own nets and of one tile,
-``vfa_tile.spef``         which serves all eight copies (read with ``read_spef -path``)
+``vfa_top.spef``          extracted parasitics of the top's own nets
 ``vfa_top.func.sdc``      the constraints the top was closed to, functional mode
 ``vfa_top.shift.sdc``     the same, scan shift mode
+``vfa_tile.gds``          the tile's layout
+``vfa_tile.lef``          the tile's abstract
+``vfa_tile.ocv.ss.lib``,  the tile's timing models, as for the top
+``.ocv.tt.lib``,
+``.ocv.ff.lib``
+``vfa_tile.v``            the routed tile netlist, for gate-level simulation and flat
+                          timing
+``vfa_tile.spef``         extracted parasitics of one tile, which serves all eight
+                          copies (read with ``read_spef -path``)
+``vfa_tile.func.sdc``,    the constraints the tile was closed to, functional and scan
+``vfa_tile.shift.sdc``    shift mode
 ========================= ==============================================================
+
+The constraint files are plain SDC in ps and fF. They source no script and
+call no procedure, so any SDC reader takes them. Each is written by ``make
+handoff`` from the routed level, with the project's constraints read once the
+clock tree is built, as the flow reads them. Every port delay names its
+reference register with ``-reference_pin``. That register's clock arrival is
+the mean arrival of the level's registers (specification, "Clocking"), so the
+budgets count from the mean at every corner and the insertion delay under
+"Clocks" is already in them. To time a level, read its netlist, then its
+parasitics, then the constraints, and propagate the clocks (the files also
+set ``set_propagated_clock``). Derates, case analysis, the bounds and false
+paths between ``clk`` and ``hclk``, driving cells, loads and uncertainty are
+as in the project's constraints.
+
+In functional mode the reference is the register that the flow chose for
+both corners at once. At the top's ``clk`` it lies 6.9 ps from the mean
+arrival at the worse corner, because the issue registers lead the others
+(see "Clocks"), and the ``hclk`` and tile references lie within 0.3 ps. In
+shift mode ``scan_en`` holds every clock gate open through its test enable,
+and OpenSTA then stops the clock at the gate. A reference behind a gate is
+therefore replaced in the shift files by the register nearest the mean that
+no gate feeds: 1.1 ps from the mean in the 850 MHz tile and 1.4 ps in the
+950 MHz tile. OpenSTA also leaves the registers behind those gates untimed,
+so the tile's ``fold_in_*`` and ``scan_out`` read no path there in shift mode.
+
+``make handoff-sdc-check`` reads both grades' files as above, in OpenSTA at
+SS and at FF, and compares the worst setup and hold slack of each port group
+with the project's constraints read as the flow reads them. In functional
+mode the two agree to 0.01 ps, in OpenSTA and in the layout tool alike. The
+two timers agree within 3.1 ps on the input groups, but OpenSTA reads the
+output groups up to 48 ps kinder than the layout tool. It takes an output's
+reference register as a capture clock on the data path's side (late for
+setup, early for hold), and credits no clock path that the launching register
+shares with it.
 
 The timing models hold the block's own timing. The clocks are propagated
 when they are written, on the top's extracted wires, so every setup, hold and
