@@ -10,9 +10,9 @@ STA ?= sta
 
 handoff_sdc_folder_850 := $(B)/handoff
 handoff_sdc_folder_950 := $(B)/handoff_950
-handoff_sdc_database_850_top := $(ECO_PNR)/6_final.odb
+handoff_sdc_database_850_top := $(FABRIC_PNR)/6_final.odb
 handoff_sdc_database_850_tile := $(TILE)/5_final.odb
-handoff_sdc_database_950_top := $(TOP_950_PNR)/6_final.odb
+handoff_sdc_database_950_top := $(FABRIC_950_PNR)/6_final.odb
 handoff_sdc_database_950_tile := $(TILE_950)/5_final.odb
 handoff_sdc_project_850 = constraints/vfa_$(1).$(2).sdc
 handoff_sdc_project_950 = constraints/vfa_$(1)_950.$(2).sdc
