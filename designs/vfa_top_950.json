@@ -74,10 +74,7 @@
       "+test=reset_fabric +hclk_offset_ps=371",
       "+test=flags_access +hclk_offset_ps=371",
       "+test=ctrl_write +hclk_offset_ps=371",
-      "+test=idle +hclk_offset_ps=371",
-      "+test=fabric_reset_stopped +hclk_offset_ps=371",
-      "+test=fabric_reset_late +hclk_offset_ps=371",
-      "+test=fabric_reset_handshake +hclk_offset_ps=371"
+      "+test=idle +hclk_offset_ps=371"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,10 +74,7 @@
       "+test=reset_fabric",
       "+test=flags_access",
       "+test=ctrl_write",
-      "+test=idle",
-      "+test=fabric_reset_stopped",
-      "+test=fabric_reset_late",
-      "+test=fabric_reset_handshake"
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",

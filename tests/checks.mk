@@ -335,18 +335,20 @@ run_formal = { rm -rf $(FORMAL)/$(1)_$(2); \
     > $(FORMAL)/$(1)_$(2).log 2>&1; \
   python3 tests/formal/sby_verdict.py $(FORMAL)/$(1)_$(2) $(4); }
 
-# The crossing proof's cover task searches to its full depth of 90 steps:
-# 214 s at release 1.0, 269 s at 1.1 on a quiet machine, and over 600 s in a
-# CI run beside a sign-off run, so it has 1200 s. The crossing fault tasks
-# have as long: field_alone ended, failing as it must, after 387 s in a CI
-# run beside a release run, and was cut off after 600 s in one beside
-# another (release 1.4).
+# The crossing proof's cover task searches to its full depth of 100 steps.
+# From release 1.5 an access cut by a fabric reset is answered only after the
+# held reset ends, which the cover reaches at step 98 after 19 minutes on a
+# loaded machine (at 90 steps, 214 s at release 1.0 and over 600 s in a CI run
+# beside a sign-off run), so it has 2400 s. The crossing fault tasks have
+# 1200 s: field_alone ended, failing as it must, after 387 s in a CI run
+# beside a release run, and was cut off after 600 s in one beside another
+# (release 1.4).
 formal: eco-src FORCE
 	@mkdir -p $(FORMAL)
 	@status=0; \
 	for task in prove cover; do $(call run_formal,flags_resp,$$task,60,) || status=1; done; \
 	for task in prove prove_short; do $(call run_formal,crossing,$$task,600,) || status=1; done; \
-	$(call run_formal,crossing,cover,1200,) || status=1; \
+	$(call run_formal,crossing,cover,2400,) || status=1; \
 	exit $$status
 
 # Copies with one fault each must fail the proof on the property that the copy

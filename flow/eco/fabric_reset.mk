@@ -88,38 +88,41 @@ fabric-reset-eco: $(FABRIC)/final.def $(FABRIC)/final.gds $(FABRIC_950)/final.de
 
 .PHONY: fabric-reset-eco
 
-# The testbench's two fabric reset cases: clk stopped after a drain, and clk
-# starting late at power-up with every flop of vfa_top at 1, where the
-# clk-side copy of CTRL keeps its power-up value 1F unless the reset reaches
-# it. The self-test runs both on release 1.2's RTL, where each must fail on a
-# result.
+# The testbench's reset_fabric run begins with a late power-up (clk starts
+# after ahb_hresetn, no CTRL write). With every flop of vfa_top starting at 1
+# the clk-side copy of CTRL keeps its power-up value 1F there unless the reset
+# reaches it, which a four-state start hides. The self-test runs reset_fabric
+# on release 1.2's RTL from both starts: the four-state run must fail first in
+# its stopped-clock rounds and the run from ones in its late power-up, each on
+# a result.
 FABRIC_RESET_CHECKS = $(CHECKS)/fabric_reset
 FABRIC_RESET_MODELS := rtl/models/fakeregfile_64x64.sv $(ICG_MODEL)
 
-# $(1) RTL sources, $(2) test, $(3) log, $(4) simulator options
-run_fabric_reset = mkdir -p $(dir $(3)) && timeout 300 $(BENCH_SIM) $(4) \
-  $(1) $(FABRIC_RESET_MODELS) $(ECO_SRC)/tb/vfa_tb_pkg.sv $(ECO_SRC)/tb/vfa_tb.sv +test=$(2) > $(3) 2>&1
+# $(1) RTL sources, $(2) log, $(3) simulator options
+run_fabric_reset = mkdir -p $(dir $(2)) && timeout 600 $(BENCH_SIM) $(3) \
+  $(1) $(FABRIC_RESET_MODELS) $(ECO_SRC)/tb/vfa_tb_pkg.sv $(ECO_SRC)/tb/vfa_tb.sv +test=reset_fabric > $(2) 2>&1
 
 fabric-reset-late: $(ECO_SRC)/applied
-	@$(call run_fabric_reset,$(ECO_RTL),fabric_reset_late,$(FABRIC_RESET_CHECKS)/late_ones.log,$(ONES_START_OPTIONS)) \
-	  || { tail -n 8 $(FABRIC_RESET_CHECKS)/late_ones.log; echo "fabric-reset-late: the run fails with every flop at 1"; exit 1; }
-	@grep -h '^test fabric_reset_late' $(FABRIC_RESET_CHECKS)/late_ones.log
-	@echo "fabric-reset-late: the run passes with every flop at 1"
+	@$(call run_fabric_reset,$(ECO_RTL),$(FABRIC_RESET_CHECKS)/ones.log,$(ONES_START_OPTIONS)) \
+	  || { grep -m 5 '^ERROR' $(FABRIC_RESET_CHECKS)/ones.log; tail -n 3 $(FABRIC_RESET_CHECKS)/ones.log; \
+	       echo "fabric-reset-late: reset_fabric fails with every flop at 1"; exit 1; }
+	@grep -h '^test reset_fabric' $(FABRIC_RESET_CHECKS)/ones.log
+	@echo "fabric-reset-late: reset_fabric passes with every flop at 1"
 
 FABRIC_RESET_BEFORE = $(addprefix $(ECO_BASE_SRC)/,$(TOP_RTL))
 
 fabric-reset-selftest: $(ECO_SRC)/applied $(ECO_BASE_SRC)/applied
-	@for run in fabric_reset_stopped: fabric_reset_late:ones; do \
-	  test=$${run%:*}; log=$(FABRIC_RESET_CHECKS)/before_mend_$$test.log; \
-	  if [ -n "$${run#*:}" ]; then options='$(ONES_START_OPTIONS)'; else options=; fi; \
-	  if $(call run_fabric_reset,$(FABRIC_RESET_BEFORE),$$test,$$log,$$options); then \
-	    echo "fabric-reset-selftest: $$test passes on the RTL before the mend"; exit 1; \
+	@for run in 'four:clk stopped' 'ones:late power-up'; do \
+	  start=$${run%%:*}; part=$${run#*:}; log=$(FABRIC_RESET_CHECKS)/before_mend_$$start.log; \
+	  if [ $$start = ones ]; then options='$(ONES_START_OPTIONS)'; else options=; fi; \
+	  if $(call run_fabric_reset,$(FABRIC_RESET_BEFORE),$$log,$$options); then \
+	    echo "fabric-reset-selftest: reset_fabric from $$start passes on the RTL before the mend"; exit 1; \
 	  fi; \
-	  grep -m 1 '^ERROR' $$log | grep -q ': wb_data' \
-	    || { echo "fabric-reset-selftest: $$test fails before the mend, but not first on a result"; \
+	  grep -m 1 '^ERROR' $$log | grep -q "^ERROR \[reset_fabric $$part.*: wb_data" \
+	    || { echo "fabric-reset-selftest: reset_fabric from $$start fails before the mend, but not first on a result of its $$part part"; \
 	         grep -m 3 -e '^ERROR' -e 'BENCH FAIL' $$log; exit 1; }; \
 	  grep -q '^BENCH FAIL' $$log \
-	    || { echo "fabric-reset-selftest: $$test before the mend did not reach the end of the test"; exit 1; }; \
+	    || { echo "fabric-reset-selftest: reset_fabric from $$start before the mend did not reach the end of the run"; exit 1; }; \
 	  grep -m 1 '^ERROR' $$log | cut -c 1-160; \
 	done
 	@echo "fabric-reset-selftest: both runs fail on a result before the mend, as they must"
