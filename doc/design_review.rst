@@ -474,7 +474,7 @@ release 1.5 and is listed, not mended.
        0x1A and the copy holds 0.
      - serious
      - Neither handshake starts while the hold is set.
-     - ``fabric_reset_handshake`` (clk stopped 0 to 10 edges after the write,
+     - ``reset_fabric``'s handshake rounds (clk stopped 0 to 10 edges after the write,
        three phases, resets of 1, 2 and 5 edges), which fails in 12 of 99
        rounds on the first version; the crossing proof's step that no request
        runs while the hold is set

@@ -54,9 +54,25 @@ credit                 an issue without a credit (dropped, FLAGS.OVERRUN), and a
                        issue and a credit return at one edge
 reset_core             ``rst_n`` alone in mid-traffic: FLAGS and operations cleared,
                        CTRL kept and used, an issue in the first cycle after
-reset_fabric           ``ahb_hresetn`` alone in mid-traffic: CTRL back to its
-                       default on both sides, FLAGS kept, operations carried on;
-                       then FLAGS accesses cut by ``ahb_hresetn`` (below)
+reset_fabric           (from release 1.5) a late power-up: ``clk`` first runs 12
+                       ``hclk`` cycles after a two-edge ``ahb_hresetn``, with
+                       ``rst_n`` low for its first four edges and no CTRL write;
+                       CTRL and CTRL_PENDING read 0 and three converts use
+                       CTRL = 0. Then ``ahb_hresetn`` alone in mid-traffic: CTRL
+                       back to its default on both sides, FLAGS kept, operations
+                       carried on; FLAGS accesses cut by ``ahb_hresetn``
+                       (below). Then (release 1.5) five rounds with ``clk``
+                       stopped after a drain: CTRL = 0x0D, a reset of 1, 2, 5
+                       or 12 ``hclk`` edges, CTRL and CTRL_PENDING read 0,
+                       ``clk`` started 2, 8 or 20 ``hclk`` cycles after the
+                       reset (three inside the holdoff), operations sampled at
+                       the first, second, third, 11th and 12th edges after the
+                       restart, every one from the second on held to CTRL = 0.
+                       Then 99 rounds with ``clk`` stopped 0 to 10 edges after
+                       a CTRL write of 0x05, at three phases, a reset of 1, 2
+                       or 5 edges, 0x1A written after the holdoff with ``clk``
+                       still stopped, and six probes after CTRL_PENDING falls
+                       held to 0x1A
 flags_access           FLAGS reads and clears before, during and after ``rst_n``,
                        a clear followed at once by a read, a read against a new flag
 ctrl_write             CTRL writes in quick succession, changing RM, FZ, DN and SAT
@@ -71,18 +87,6 @@ idle                   (release 1.2) STATUS.IDLE in 21 cases: a single add into 
                        ``ahb_hresetn`` alone mid-reduction (1, 2 and 5 edges) and
                        with the unit empty, and both resets, each ending last, every
                        reset followed by a read in the first ``hclk`` cycle after it
-fabric_reset_stopped   (release 1.5) ``ahb_hresetn`` while ``clk`` is stopped after
-                       a drain, in five rounds: CTRL = 0x0D, STATUS.IDLE, ``clk``
-                       held low, a reset of 1, 2, 5 or 12 ``hclk`` edges, CTRL and
-                       CTRL_PENDING read 0, ``clk`` started 2, 8 or 20 ``hclk``
-                       cycles after the reset (three of them inside the holdoff);
-                       operations sampled at the first, second, third, 11th and
-                       12th ``clk`` edges after the restart, every one from the
-                       second on held to CTRL = 0
-fabric_reset_late      (release 1.5) power-up with ``clk`` starting 12 ``hclk``
-                       cycles after ``ahb_hresetn`` (two edges) and ``rst_n`` low
-                       for its first four edges, no CTRL write; CTRL and
-                       CTRL_PENDING read 0 and three converts use CTRL = 0
 ====================== ==========================================================
 
 Release 1.2's tests are a patch to a copy of the locked bench
@@ -101,9 +105,11 @@ follows a cycle in which an operation was held, with the operations counted
 from the issue register and the writeback register alone.
 
 Release 1.5's tests are a patch applied after release 1.2's
-(``fabric_reset/tb.patch``). The bench stops ``clk`` by forcing its own clock
-low at a falling edge and releases it half a period before a rising one, so
-that no short pulse is made and the edges stay on their grid. Two FP16 to
+(``fabric_reset/tb.patch``), within the ``reset_fabric`` run, since sign-off
+allows the bench twelve runs. The bench stops ``clk`` by forcing its own
+clock low at a falling edge, and releases it a quarter period into a low
+phase of a grid clock that repeats the generator's ticks, so that no short
+pulse is made and the edges stay on their grid. Two FP16 to
 E4M3 converts with ``iss_rm`` = 7 carry the checks: one with 0x3C5A in every
 element (0x39 under CTRL = 0, 0x38 under 0x0D), and one whose 16 values per
 lane give a different result for every CTRL value from 0x01 to 0x1F, with
@@ -112,8 +118,8 @@ the first edge after the restart is read at the third, at which the copy
 takes 0, so it may still use the old value; the bench prints which it used.
 In the four-state run the late power-up cannot show a copy that missed the
 reset, since an unknown select between two zeros reads 0, so
-``make fabric-reset-late`` runs it again with every flop of ``vfa_top``
-starting at 1.
+``make fabric-reset-late`` runs ``reset_fabric`` again with every flop of
+``vfa_top`` starting at 1.
 
 In every cycle outside ``rst_n`` without a result, every run checks that the
 bytes of ``wb_data`` without an enable are zero.
@@ -168,9 +174,12 @@ command             checks                             self-test input          
                     patched bench's ``idle`` run       has no IDLE
                     must fail on release 1.1's RTL
                     (``eco-bench-selftest``)
-``fabric-reset-``   (release 1.5) the late power-up    both fabric reset runs on       sign-off
-``late``            run with every flop of ``vfa_top`` release 1.2's RTL, where each
-                    starting at 1, on the patched RTL  must fail on a result
+``fabric-reset-``   (release 1.5) ``reset_fabric``     ``reset_fabric`` on release     sign-off
+``late``            with every flop of ``vfa_top``     1.2's RTL, four-state and from
+                    starting at 1, on the patched RTL  ones, which must fail on a
+                                                       result in the stopped-clock
+                                                       rounds and in the late
+                                                       power-up
                                                        (``fabric-reset-selftest``)
 ``grade-checks``    the checks of this table on the    as above, and first the bench   CI (the
                     950 MHz grade's routed levels      with ``hclk`` started at two    self-test),
@@ -269,7 +278,7 @@ a running CTRL handshake carries CTRL as it stands unless a write followed, no
 handshake starts in the holdoff while the hold is set, and after the holdoff
 the ``clk`` side is in reset while the hold is set. Both clocks always run in
 the proof, so a stopped ``clk`` is covered only by the testbench's
-``fabric_reset_stopped`` and ``fabric_reset_late`` runs.
+``reset_fabric`` run.
 
 Failures found and fixed
 ------------------------
@@ -340,8 +349,8 @@ Not covered
   what a STATUS read returns; whether IDLE has a synchronizer of its own is
   left to sign-off's crossing check, and what IDLE means to the RTL
   assertion and the bench.
-* A stopped or late ``clk`` is run at the phases and reset lengths of the two
-  release 1.5 runs only, in a simulation without delays, so a first stage
+* A stopped or late ``clk`` is run at the phases and reset lengths of
+  ``reset_fabric``'s rounds only, in a simulation without delays, so a first stage
   that resolves late after the restart is not shown; the copy then takes 0
   one edge later, as the interface allows.
 * The 950 MHz grade runs the same bench at 1052 ps with ``hclk`` 371 ps
