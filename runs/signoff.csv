@@ -67,20 +67,20 @@ vfa_top_950,bench_latency_horizontal_fp16,21
 vfa_top_950,bench_latency_horizontal_fp32,17
 vfa_top_950,bench_latency_horizontal_fp64,13
 vfa_top_950,bench_latency_horizontal_fp8,25
-vfa_top_950,cell_area_um2,2316.79
+vfa_top_950,cell_area_um2,2320.3
 vfa_top_950,core_area_um2,58984.7
 vfa_top_950,die_area_um2,63258.1
-vfa_top_950,excepted_endpoints,120
+vfa_top_950,excepted_endpoints,128
 vfa_top_950,exceptions,11
 vfa_top_950,hold_slack_ns,0.010808
 vfa_top_950,max_delays_ns,1.052
 vfa_top_950,period_ns,1.052
-vfa_top_950,power_mw,168.451
-vfa_top_950,setup_slack_ns,0.019481
-vfa_top_950,synth_cells,6596
-vfa_top_950,timed_endpoints,20080
+vfa_top_950,power_mw,168.455
+vfa_top_950,setup_slack_ns,0.019302
+vfa_top_950,synth_cells,6610
+vfa_top_950,timed_endpoints,20096
 vfa_top_950,top_aspect,1.70404
-vfa_top_950,wire_length_um,251160
+vfa_top_950,wire_length_um,251447
 vfa_top_eco,bench_adds_per_cycle,1
 vfa_top_eco,bench_latency_elementwise,5
 vfa_top_eco,bench_latency_horizontal_bf16,21
@@ -88,17 +88,17 @@ vfa_top_eco,bench_latency_horizontal_fp16,21
 vfa_top_eco,bench_latency_horizontal_fp32,17
 vfa_top_eco,bench_latency_horizontal_fp64,13
 vfa_top_eco,bench_latency_horizontal_fp8,25
-vfa_top_eco,cell_area_um2,2305.3
+vfa_top_eco,cell_area_um2,2308.82
 vfa_top_eco,core_area_um2,58984.7
 vfa_top_eco,die_area_um2,63258.1
-vfa_top_eco,excepted_endpoints,120
+vfa_top_eco,excepted_endpoints,128
 vfa_top_eco,exceptions,11
-vfa_top_eco,hold_slack_ns,0.012502
+vfa_top_eco,hold_slack_ns,0.01073
 vfa_top_eco,max_delays_ns,1.176
 vfa_top_eco,period_ns,1.176
-vfa_top_eco,power_mw,152.544
+vfa_top_eco,power_mw,152.548
 vfa_top_eco,setup_slack_ns,0.036193
-vfa_top_eco,synth_cells,6596
-vfa_top_eco,timed_endpoints,20080
+vfa_top_eco,synth_cells,6610
+vfa_top_eco,timed_endpoints,20096
 vfa_top_eco,top_aspect,1.70404
-vfa_top_eco,wire_length_um,251196
+vfa_top_eco,wire_length_um,251483
