@@ -339,15 +339,16 @@ run_formal = { rm -rf $(FORMAL)/$(1)_$(2); \
 # From release 1.5 an access cut by a fabric reset is answered only after the
 # held reset ends, which the cover reaches at step 98 after 19 minutes on a
 # loaded machine (at 90 steps, 214 s at release 1.0 and over 600 s in a CI run
-# beside a sign-off run), so it has 2400 s. The crossing fault tasks have
-# 1200 s: field_alone ended, failing as it must, after 387 s in a CI run
-# beside a release run, and was cut off after 600 s in one beside another
-# (release 1.4).
+# beside a sign-off run), so it has 2400 s. The proofs and the fault tasks
+# have 1200 s: prove_short took 67 s on a quiet machine at release 1.5 and was
+# cut off at 600 s in a CI run beside a release run, and field_alone ended,
+# failing as it must, after 387 s in a CI run beside a release run and was cut
+# off after 600 s in one beside another (release 1.4).
 formal: eco-src FORCE
 	@mkdir -p $(FORMAL)
 	@status=0; \
 	for task in prove cover; do $(call run_formal,flags_resp,$$task,60,) || status=1; done; \
-	for task in prove prove_short; do $(call run_formal,crossing,$$task,600,) || status=1; done; \
+	for task in prove prove_short; do $(call run_formal,crossing,$$task,1200,) || status=1; done; \
 	$(call run_formal,crossing,cover,2400,) || status=1; \
 	exit $$status
 
