@@ -12,7 +12,9 @@ case $name in
   unsynchronized_reset)
     file=$rtl/vfa_ctrl_copy.sv
     edit='s/assign fabric_rst_n = reset_first \&\& reset_second;/assign fabric_rst_n = ahb_hresetn;/'
-    property=u_flags_handshake.no_answer_after_reset
+    # from release 1.5 the step that the clk side stays in reset while the
+    # reset is held fails first, ahead of the handshake's own rule
+    property=clk_side_in_reset_while_held
     ;;
   send_without_wait)
     file=$rtl/vfa_ahb.sv
