@@ -509,14 +509,13 @@ Resets
   For eight ``hclk`` edges after the reset ends, while the acknowledge of any
   cut access dies out, neither handshake starts: a FLAGS access waits
   (``ahb_hreadyout`` 0), and a CTRL write completes at once but stays pending.
-  Eight edges leave about 3 ns to spare at 850 MHz, and would serve a ``clk``
-  down to about 550 MHz. After the eight edges the ``hclk`` side holds the
-  reset for the ``clk`` side (the copy, its acknowledge and the FLAGS
-  responder) until it has seen that side in reset through a synchronizer,
-  which needs ``clk`` to run, and neither handshake starts before then. The
-  ``clk`` side stays in reset for four more ``clk`` edges after that, or five
-  where the first of them falls within the reset synchronizer's window. A
-  handshake that starts in that time is taken once the ``clk`` side leaves
+  Eight edges leave about 3 ns to spare at 850 MHz. After the eight edges the
+  ``hclk`` side holds the reset for the ``clk`` side (the copy, its acknowledge
+  and the FLAGS responder) until it has seen that side in reset through a
+  synchronizer, which needs ``clk`` to run, and neither handshake starts before
+  then. The ``clk`` side stays in reset for four more ``clk`` edges after that,
+  or five where the first of them falls within the reset synchronizer's window.
+  A handshake that starts in that time is taken once the ``clk`` side leaves
   reset.
 
   The IDLE synchronizer has no reset and goes on sampling while ``hclk`` runs, so a

@@ -806,8 +806,8 @@ routed top of each grade: the 1.2 ECO's top at 850 MHz
 (``build/top_950/pnr/6_final.odb``). The reference netlist is the RTL with
 both patches (``build/eco/synth_fabric_reset/vfa_top.v``), and both tops are
 proved equal to it. Release 1.2's ECO is built from the sources with its
-patches alone, so its top is the same file as before. Two changes to the flow
-serve this ECO, and neither changes release 1.2's result:
+patches alone, so its top is the same file as before. The flow gained the
+following for this ECO, and none of it changes release 1.2's result:
 
 * ``cones.py`` matches a register of the start by its name before the suffix
   that synthesis gives for its kind (``q$_DFF_P_`` became ``q$_SDFF_PP0_``
@@ -816,7 +816,9 @@ serve this ECO, and neither changes release 1.2's result:
   FLAGS handshake registers, whose start now reads the hold, and both second
   stages of the reset synchronizers. The second synchronizer's cone changes
   among registers that the start holds, so it is named (``--take``). The old
-  gates left without a load are removed once every pin has moved.
+  gates left without a load are removed once every pin has moved, and the
+  copy's nets and cells take a prefix of their own (``fabric_reset_``), since
+  the 1.2 ECO's names came from another synthesis.
 * At 950 MHz the repaired top's stored guides no longer match its cells, so
   the edit takes fresh global guides first (the wires stay), and the new gates
   take the grade's SLVT flavour.

@@ -713,3 +713,112 @@ digits, and new timing models; sign-off's ``record`` check found every figure
 of the 850 MHz levels equal to R039's. ``make handoff-950`` wrote the 950 MHz
 grade's 18 views. The full checksums, the DEF files' among them, are in the
 run's record.
+
+Release 1.5
+-----------
+
+Release 1.5 is built from commit f2d53d8. Run R049 rebuilt both grades in one
+clean checkout of that commit with ``make signoff``, which signed off all five
+levels (SIGNOFF PASS), and ``vfa_tile``, ``vfa_top_eco``, ``vfa_tile_950`` and
+``vfa_top_950`` then passed ``signoff run --release`` in the same checkout.
+``make signoff`` stopped at its formal self-test, which expected one fault to
+fail on a property that the proof's new step now overtakes; the own checks on
+both grades' tops, the hand-offs and the views comparison that follow it were
+run by hand in the same checkout and passed, but for the comparison's one
+group that failed in 1.4 too. fbefc3c corrects the self-test, which passed in
+CI at that commit, and 48fbe91 gives the crossing proofs 1200 s. The record is
+``runs/r049_release_1_5.rst``; the development of the mend and its ECO, and
+the review that found three faults in its first version, are in
+``runs/r048_fabric_reset.rst``.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+A fabric reset given while ``clk`` was stopped, after software had drained
+the unit, or before ``clk`` first ran at power-up, never reached the ``clk``
+side. CTRL and CTRL_PENDING then read 0 while the ``clk``-side copy kept its
+old value, and every operation with ``iss_rm`` = 7 used it without a trace at
+the ports. 1.5 mends that, and makes the hand-off complete and readable
+without this flow (plan, "Release 1.5: the clk side takes every fabric
+reset").
+
+* **The held fabric reset (RTL).** The slave holds the reset for the ``clk``
+  side from every ``hclk`` edge that samples ``ahb_hresetn`` low until, after
+  the eight-edge holdoff, it has seen that side in reset through a new
+  synchronizer. On ``clk`` the hold has a first stage of its own that clears
+  the second stage of the pin's synchronizer, so the copy holds 0 from the
+  third ``clk`` edge that ``clk`` gives once ``ahb_hresetn`` has fallen, also
+  when ``clk`` was stopped or had not started. No handshake starts while the
+  reset is held, and the second synchronizer's second stage is cleared by the
+  first's output (design review W1 and W2). The change is
+  ``fabric_reset/rtl.patch``, applied after release 1.2's.
+* **Tests.** ``fabric_reset/tb.patch`` adds to the ``reset_fabric`` run a late
+  power-up, five rounds with ``clk`` stopped after a drain, and 99 rounds with
+  ``clk`` stopped in the middle of a CTRL handshake. It fails on release
+  1.2's RTL and on the mend's first version, and passes on the mend.
+  ``make fabric-reset-late`` runs it with every flop of the top starting at 1.
+* **ECO on both grades.** The same ECO steps as release 1.2's, on the 1.2
+  ECO's routed top at 850 MHz and on the 950 MHz grade's routed top, each
+  proved equal to the RTL with both patches. Each adds 78 cells and removes
+  36, and moves none. The tiles and release 1.2's ECO do not change.
+* **Hand-off constraints that stand alone.** The constraint files in both
+  hand-offs are written from the routed levels after the tree, with every
+  port delay counted from its reference register by ``-reference_pin``, in
+  place of copies that sourced sign-off's procedures and, read without this
+  flow, counted the budgets from the clock root. ``make handoff-sdc-check``
+  reads them as an integrator does and compares them with the project's
+  constraints as the flow reads them.
+* **The tile's views in the 850 MHz hand-off.** It now holds the tile's GDS,
+  LEF, Liberty at SS, TT and FF and constraints, as the 950 MHz hand-off does.
+* **Documents.** The interface specification and the integration notes close
+  sixteen points that a reader of the ports had to guess (the first edge of
+  each reset, the bits that read as zero, CTRL writes in quick succession,
+  quieting an FP8 NaN, bounds on a FLAGS access and on CTRL_PENDING, stopping
+  either clock), and say when the copy takes the reset.
+
+Targets
+~~~~~~~
+
+Sign-off's figures, R049 against 1.4's R047:
+
+================================= ========================= =========================
+target                            850 MHz top (vfa_top_eco) 950 MHz top (vfa_top_950)
+================================= ========================= =========================
+setup at SS                       +36.2 ps (+36.2)          +19.3 ps (+19.5)
+hold at FF / SS                   +10.7 / +28.1 ps          +10.8 / +23.5 ps
+                                  (+12.5 / +28.1)           (+10.8 / +23.5)
+cells moved / added / removed     0 / 109 / 37 from 1.1's   0 / 78 / 36 from 1.4's
+                                  top (0 / 31 / 1)          top
+port skew                         49.95 ps (49.96)          36.4 ps (36.4)
+power                             152.548 mW (152.544)      168.455 mW (168.451)
+IR drop                           1.68% (1.68%)             1.87% (1.87%)
+placed cells, top                 16,212 (16,170)           16,278 (16,236)
+================================= ========================= =========================
+
+The ECO's own goals at 850 MHz (no cell moved, at most 150 added, setup at
+least +30 ps, hold at least +8 ps, port skew at most 50.5 ps, power at most
+153.0 mW) and the 950 MHz grade's goals (setup +10 ps, hold +5 ps, port skew
+47.6 ps, power 175.43 mW) hold. The tiles are 1.4's.
+
+Still open
+~~~~~~~~~~
+
+* The views comparison still fails on the 950 MHz tile's ``fold_out_act``
+  (3.65 ps at FF hold), as in 1.4.
+* ``make eco-port-slacks`` has no setup figure for the 850 MHz top's AHB
+  inputs after the ECO (R049), since none starts the worst path of its
+  endpoint in sign-off's tables; the endpoints pass.
+* W4, since release 1.0: a fabric reset one ``hclk`` edge after a handshake
+  starts resets the held data with the request, while the ``clk`` side may
+  still take the request; a data bit much later than the request could be
+  caught changing. Worked by hand, not simulated, and not mended in 1.5.
+* The open items of 1.4 (README, "Open items").
+
+Rebuilding 1.5
+~~~~~~~~~~~~~~
+
+The same commands as for 1.4, in a clean checkout of f2d53d8 (or of fbefc3c,
+whose formal self-test passes). In R049 ``make signoff`` reached its formal
+self-test after 2 hours 8 minutes, and the release runs took 862, 1,487, 682
+and 1,572 s beside it. ``make ci`` passed 17 of 17 steps at fbefc3c. The
+checksums of the hand-offs and the DEF files are in the run's record.
