@@ -525,3 +525,25 @@ named. Area is standard-cell area in um2.
      - 0
      - 2317 (top 950), 2026 (tiles), 2305 (top 850)
      - r047_release_1_4.rst
+   * - R048
+     - 80d8913 to f2d53d8
+     - top (ECO), top (950)
+     - release 1.5 in a working tree: the held fabric reset and its ECO on both grades' routed tops; the first version's AND ahead of the reset synchronizer left the crossing +16.8 / +2.2 ps (router's timer), the review's faults W1 and W2 mended; full sign-off of both tops passed but for the bench's fifteen runs, then bench, coverage, mutants and gate-level runs passed with the cases folded into reset_fabric
+     - +36.2 (top 850), +19.3 (top 950)
+     - 0
+     - +10.7 (FF, top 850), +10.8 (FF, top 950)
+     - 0
+     - 0
+     - 2309 (top 850), 2320 (top 950)
+     - r048_fabric_reset.rst
+   * - R049
+     - f2d53d8
+     - tile, top, top (ECO), tile (950), top (950)
+     - release 1.5, the run of record: make signoff from a clean checkout, SIGNOFF PASS on all five levels, stopped at the formal self-test (a fault's expected property overtaken by the proof's new step, fixed in fbefc3c); the own checks of both grades, the hand-offs, the views comparison (one listed group) and the hand-off constraints check run by hand in the same checkout; signoff run --release on vfa_tile, vfa_top_eco, vfa_tile_950 and vfa_top_950
+     - +19.3 (top 950), +24.0 (tile 950), +36.2 (top 850), +52.6 (tile 850); flat +11.2 (950), +11.4 (850)
+     - 0
+     - +10.8 (FF, top 950), +6.7 (FF, tile 950), +10.7 (FF, top 850), +9.1 (FF, tile 850)
+     - 0
+     - 0
+     - 2320 (top 950), 2026 (tiles), 2309 (top 850)
+     - r049_release_1_5.rst
