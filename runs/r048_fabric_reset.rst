@@ -53,8 +53,8 @@ pin's second stage, and the pin's path kept no gate.
 Review and the faults it found
 ------------------------------
 
-An engineer with no part in the work reviewed the plan's first version
-(design review rows W1 to W4) and showed three faults in simulation:
+The review of the plan's first version (design review rows W1 to W4) showed
+three faults in simulation:
 
 * W1: with ``clk`` stopped after it had seen a CTRL request (0x05) and before
   it acknowledged it, a reset and a write of 0x1A after the holdoff ended with
